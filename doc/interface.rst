@@ -1,0 +1,302 @@
+Hemipode-PNC interface
+======================
+
+This document gives what you see at the ports and registers of ``pnc``. The
+algorithm and number formats are in the specification (Hemipode-PNC
+specification). A link moves a beat in a cycle in which its ``tvalid`` and
+``tready`` are both high. No output depends combinationally on an input.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - north
+     - 1.0625 GHz
+   * - ``ctrl_clk``
+     - in
+     - 1
+     - 
+     - north
+     - ``core_clk`` / 2, rising edges on every other ``core_clk`` rising edge
+   * - ``rst_n``
+     - in
+     - 1
+     - core
+     - north
+     - synchronous reset, active low, at least 8 ``core_clk`` cycles
+   * - ``s_sym_tdata``
+     - in
+     - 32
+     - core
+     - west
+     - subcarrier: [15:0] I, [31:16] Q
+   * - ``s_sym_tuser``
+     - in
+     - 14
+     - core
+     - west
+     - [0] PTRS (every beat); [1] first symbol of a slot, [5:2] block
+       exponent X, [9:6] symbol number in the slot, [13:10] slot number
+       (first beat only)
+   * - ``s_sym_tlast``
+     - in
+     - 1
+     - core
+     - west
+     - subcarrier 1,583
+   * - ``s_sym_tvalid``, ``s_sym_tready``
+     - in, out
+     - 1
+     - core
+     - west
+     - handshake
+   * - ``s_coef_tdata``
+     - in
+     - 32
+     - core
+     - north
+     - equalizer coefficient, Q4.12: [15:0] I, [31:16] Q
+   * - ``s_coef_tuser``
+     - in
+     - 4
+     - core
+     - north
+     - slot number of the set (first beat only)
+   * - ``s_coef_tlast``
+     - in
+     - 1
+     - core
+     - north
+     - coefficient 1,583
+   * - ``s_coef_tvalid``, ``s_coef_tready``
+     - in, out
+     - 1
+     - core
+     - north
+     - handshake
+   * - ``m_out_tdata``
+     - out
+     - 64
+     - core
+     - east
+     - two subcarriers, the lower first; each 32 bits are [11:0] I, [23:12]
+       Q, [31:24] decision byte
+   * - ``m_out_tuser``
+     - out
+     - 8
+     - core
+     - east
+     - [3:0] symbol number, [7:4] slot number, as received
+   * - ``m_out_tlast``
+     - out
+     - 1
+     - core
+     - east
+     - last beat of a symbol (beat 791)
+   * - ``m_out_tvalid``, ``m_out_tready``
+     - out, in
+     - 1
+     - core
+     - east
+     - handshake
+   * - ``s_axi_*``
+     - 
+     - 
+     - ctrl
+     - north
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no ``prot``
+   * - ``irq``
+     - out
+     - 1
+     - ctrl
+     - north
+     - level, high while any enabled sticky bit is set
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - west
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - 
+     - west
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - 
+     - east
+     - chain outputs, low until the flow stitches the chains
+
+A symbol is 1,584 beats on ``s_sym_``, a coefficient set 1,584 beats on
+``s_coef_``, and a corrected symbol 792 beats on ``m_out_``. Subcarrier 2b is
+in ``m_out_tdata[31:0]`` of beat b and subcarrier 2b + 1 in [63:32]. Output
+symbols leave in the order in which they started in the lane, which is the
+order of arrival.
+
+Symbols and sets
+----------------
+
+Frames on ``s_sym_`` and ``s_coef_`` are delimited by ``tlast``. A frame with
+``tlast`` on any beat but the 1,584th is dropped whole, and the next beat
+starts the next frame. The specification's rules for the symbol queue decide
+which set serves a symbol and which symbols are dropped.
+
+``s_sym_tready`` is low while the packer's clock gate is closed. The gate
+opens in the cycle after ``s_sym_tvalid`` or ``s_coef_tvalid`` is first seen
+high, and ``tready`` can rise in the cycle after that. ``s_sym_tready`` is
+also low while neither symbol buffer is free. ``s_coef_tready`` is high only
+while the store is released (``V`` clear) and the packer's gate is open.
+
+Registers
+---------
+
+The register file is on ``ctrl_clk``. Addresses are byte addresses; bits
+[1:0] are ignored. A read of a reserved bit gives 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x504E4301
+     - block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - 0x0000_1515
+     - [2:0] ``PASS_LIMIT`` (5); [4] ``EARLY_STOP`` (1); [12:8]
+       ``STEP_SHIFT`` (21); [19:16] ``REF_EXP`` (0)
+   * - 0x008
+     - ``PTRS_AMP``
+     - RW
+     - 0x0000_0B50
+     - [14:0] QPSK amplitude A of PTRS subcarriers, in ``z`` LSB (2,896)
+   * - 0x00C
+     - ``TAPS``
+     - RO
+     - ``N_TAPS``
+     - [2:0] number of ICI taps
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] lane busy; [1] coefficient set valid (``V``); [7:4] its slot
+       number ``T``; [10:8] passes of the last completed symbol; [15:12]
+       symbols queued (0 to 2)
+   * - 0x014
+     - ``ERRORS``
+     - W1C
+     - 0
+     - [0] ``SYM_FRAME``; [1] ``COEF_FRAME``; [2] ``SYM_DROP``; [3]
+       ``COEF_STALE``; [8] ``DONE`` (a symbol completed)
+   * - 0x018
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - one enable for each ``ERRORS`` bit, same positions
+   * - 0x020
+     - ``SYMBOL_COUNT``
+     - RO
+     - 0
+     - [15:0] symbols completed, wrapping
+   * - 0x024
+     - ``SYM_FRAME_COUNT``
+     - RO
+     - 0
+     - [15:0] symbol frames dropped for their length, wrapping
+   * - 0x028
+     - ``COEF_FRAME_COUNT``
+     - RO
+     - 0
+     - [15:0] coefficient sets dropped for their length, wrapping
+   * - 0x02C
+     - ``SYM_DROP_COUNT``
+     - RO
+     - 0
+     - [15:0] good symbol frames dropped by the queue rules, wrapping
+   * - 0x030
+     - ``COEF_STALE_COUNT``
+     - RO
+     - 0
+     - [15:0] good sets discarded as older than the waiting symbol,
+       wrapping
+   * - 0x034
+     - ``LAST_TAP0``
+     - RO
+     - 0
+     - final ``c_0`` of the last completed symbol: [15:0] I, [31:16] Q
+   * - 0x038
+     - ``TURNAROUND``
+     - RO
+     - 0
+     - [4:0] tap turnaround of the last pass in cycles; [12:8] the largest
+       since reset
+
+``irq`` is high while ``ERRORS & IRQ_ENABLE`` is not zero.
+
+Capture points
+~~~~~~~~~~~~~~
+
+A configuration field reaches ``core_clk`` at a capture point, and a write
+applies to the first symbol that reaches that point after the write
+completes (``bvalid``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - captured
+   * - ``REF_EXP``
+     - by the packer at each symbol's first beat, and kept with its buffer
+   * - ``PASS_LIMIT``, ``EARLY_STOP``, ``STEP_SHIFT``, ``PTRS_AMP``
+     - by the sequencer when the lane starts the symbol's pass 1
+   * - ``IRQ_ENABLE``
+     - at once
+
+A write that completes within 4 ``core_clk`` cycles of a capture point may
+apply to either symbol.
+
+AXI4-Lite behaviour
+~~~~~~~~~~~~~~~~~~~
+
+* A write is taken in the cycle in which ``awvalid`` and ``wvalid`` are both
+  high and no write response is waiting. ``awready`` and ``wready`` are high
+  together in that cycle only. The address and data may arrive in either
+  order, and each is held by the master until taken.
+* ``bvalid`` rises in the next cycle and stays high until ``bready``. A new
+  write is not taken while ``bvalid`` is high.
+* A read is taken when ``arvalid`` is high and no read response is waiting.
+  ``rvalid`` rises in the next cycle with the data and stays high until
+  ``rready``.
+* ``wstrb`` selects the bytes written. A read-only or reserved bit ignores
+  the write.
+* An offset that is not in the table answers ``SLVERR`` (``2'b10``) on read
+  or write. A read then returns 0 and a write changes nothing. All other
+  accesses answer ``OKAY``.
+* A read and a write taken in the same cycle are both served. The read
+  returns the value from before the write.
+* A W1C write that clears an ``ERRORS`` bit in the cycle in which the block
+  sets it leaves the bit set.
+* A counter that increments while it is read returns the value before the
+  increment.

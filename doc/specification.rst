@@ -1,0 +1,468 @@
+Hemipode-PNC specification
+==========================
+
+Hemipode-PNC is the decision-directed phase-noise canceller of a mmWave
+handset modem. It sits between the FFT and the demapper of one 200 MHz FR2
+component carrier at 120 kHz spacing, so a symbol has 1,584 subcarriers. It
+removes the common phase error (CPE) and the inter-carrier interference (ICI)
+that the oscillator's phase noise adds to each OFDM symbol.
+
+The block is one flat level, ``pnc``. It runs on ``core_clk`` at 1.0625 GHz
+(941 ps) and has an AXI4-Lite register file on ``ctrl_clk`` at 531.25 MHz.
+The ports and registers are specified in the interface document
+(Hemipode-PNC interface). This document specifies the algorithm, the number
+formats, the units, the memories, the clocking and the physical plan.
+
+Algorithm
+---------
+
+For one symbol, ``r_k`` is the scaled received subcarrier (k = 0 to 1,583,
+and zero outside that range), ``e_k`` its equalizer coefficient and ``c_j``
+the ICI taps. The tap offsets j run from ``J_LO = -floor((N_TAPS-1)/2)`` to
+``J_LO + N_TAPS - 1`` (-1, 0, +1 for three taps; -1 to +2 for four; -2 to +2
+for five). A pass computes, for every k in order:
+
+* ``y_k = sum_j c_j r_(k-j)`` (the ICI filter),
+* ``z_k = e_k y_k`` (equalization),
+* ``d_k = slice(z_k)`` (256-QAM on data subcarriers, QPSK at ``PTRS_AMP``
+  on PTRS subcarriers),
+* ``eps_k = d_k - z_k`` (the error),
+* ``w_k = eps_k conj(e_k)`` (the shared gradient factor),
+* ``g_j = sum_k w_k conj(r_(k-j))`` (the tap gradient, all k).
+
+Since ``eps conj(e r) = eps conj(e) conj(r)``, one complex multiply per tap
+forms the gradient. The tap update at the end of a pass is the block LMS
+update of "A 13-bit 60MS/s Split Pipelined ADC with Background Gain and
+Mismatch Error Calibration", section IV, equations (2), (3) and (6): each tap
+moves by the sum of error times regressor, times a step of
+``2^-STEP_SHIFT``:
+
+``c_j <- sat16(c_j + rnd(g_j, STEP_SHIFT))``
+
+Pass loop
+~~~~~~~~~
+
+* Pass 1 runs with the identity taps (``c_0 = 1``, all others 0). It sums
+  ``P = sum over PTRS subcarriers of z_k conj(q_k)``, with ``q_k`` the QPSK
+  decision, and ends with the seed: ``c_0 = exp(-j arg P)`` from the CORDIC
+  below, all other taps 0. Pass 1 makes no LMS update.
+* A symbol with no PTRS subcarrier, or with ``P = 0``, is seeded with the
+  held ``c_0``: the final ``c_0`` of the last symbol that completed, if that
+  symbol had the same slot number and this symbol is not marked as a slot's
+  first (``s_sym_tuser[1]`` = 0). Otherwise ``c_0 = 1``. Reset clears the
+  held value.
+* Passes 2 and later use the current taps, accumulate ``g_j`` and end with
+  the LMS update. The update is made at the end of every pass from pass 2 on,
+  the last one included. The final ``c_0`` is the value after that update.
+* The effective pass limit is ``L = min(max(PASS_LIMIT, 2), 5)``. Values 0
+  and 1 read as 2, and 6 and 7 read as 5, so the PTRS pass never ends a
+  symbol.
+* With early stop enabled, a pass p >= 3 whose 1,584 decision bytes all
+  equal those of pass p-1 ends the symbol. Otherwise the symbol ends after
+  pass L.
+* The output of a symbol is the last pass's ``z_k``, rounded to 12 bits,
+  with its decision byte.
+
+Number formats
+--------------
+
+All values are two's complement. ``rnd(x, s)`` rounds half up:
+``(x + 2^(s-1)) >>> s`` for s > 0, and x for s = 0. ``>>>`` is the
+arithmetic shift, which floors. ``satN(x)`` clamps x to
+``[-2^(N-1), 2^(N-1)-1]``. Complex products are exact:
+``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)``, computed at full width before
+any rounding. Rounding and saturation apply to the real and imaginary parts
+separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - scale and rule
+   * - input sample ``v`` (``s_sym_tdata``)
+     - 16
+     - integer
+   * - scale shift ``sh``
+     - 5
+     - ``sh = X - REF_EXP``, X the block exponent ``s_sym_tuser[5:2]`` of the
+       symbol's first beat, -15 to +15
+   * - ``r_k``
+     - 16
+     - ``sat16(v << sh)`` for sh >= 0, ``rnd(v, -sh)`` for sh < 0
+   * - ``e_k`` (``s_coef_tdata``)
+     - 16
+     - Q4.12, 1.0 = 4,096
+   * - ``c_j``
+     - 16
+     - Q2.14, 1.0 = 16,384
+   * - ``y_k``
+     - 16
+     - ``sat16(rnd(sum_j c_j r_(k-j), 14))``
+   * - ``z_k``
+     - 16
+     - ``sat16(rnd(e_k y_k, 12))``; one constellation unit is 256 LSB
+   * - ``d_k``, data
+     - 16
+     - per axis ``i = min(max(z >>> 9, -8), 7)``, ``d = (2i + 1) * 256``,
+       levels +-1 to +-15 units
+   * - ``d_k``, PTRS
+     - 16
+     - per axis ``+A`` if z >= 0, else ``-A``, ``A = PTRS_AMP``
+       (0 to 32,767)
+   * - decision byte
+     - 8
+     - data: ``{i_Q + 8, i_I + 8}``, I index in the low nibble; PTRS: each
+       nibble 8 if its axis of z is >= 0, else 7
+   * - ``eps_k``
+     - 16
+     - ``sat16(d_k - z_k)``
+   * - ``w_k``
+     - 16
+     - ``sat16(rnd(eps_k conj(e_k), 12))``
+   * - ``g_j``
+     - 44
+     - exact sum of ``w_k conj(r_(k-j))`` over k = 0 to 1,583, where the
+       regressor is zero outside the symbol
+   * - ``STEP_SHIFT``
+     - 5
+     - 0 to 31
+   * - ``P``
+     - 44
+     - exact sum of ``z_k conj(q_k)`` over PTRS subcarriers, ``q_k`` the PTRS
+       ``d_k``
+   * - output ``z``
+     - 12
+     - ``sat12(rnd(z_k, 1))``; one constellation unit is 128 LSB
+
+The accumulators cannot overflow: a term of ``g_j`` or ``P`` is below
+``2^31`` in magnitude per axis, and 1,584 terms are below ``2^42``.
+
+CORDIC seed
+~~~~~~~~~~~
+
+``P = (x, y)`` is turned into ``exp(-j arg P)`` in Q2.14 by a vectoring
+CORDIC of 12 iterations. A second vector ``u`` takes the same
+micro-rotations, so it ends at ``exp(-j arg P)`` times its start length
+times the CORDIC gain. The start length is ``G = 9,949``, which is
+``round(16,384 / K)`` with ``K = prod_(i=0..11) sqrt(1 + 2^-2i)``.
+
+1. If x < 0, set ``(x, y) = (-x, -y)`` and ``u = (-G, 0)``. Otherwise
+   ``u = (G, 0)``. x and y are held in 46 bits, u in 18 bits.
+2. For i = 0 to 11: if y >= 0, ``(x, y) = (x + (y >>> i), y - (x >>> i))`` and
+   ``u = (u_x + (u_y >>> i), u_y - (u_x >>> i))``. Otherwise
+   ``(x, y) = (x - (y >>> i), y + (x >>> i))`` and
+   ``u = (u_x - (u_y >>> i), u_y + (u_x >>> i))``. Every right side uses the
+   values from before the iteration.
+3. ``c_0 = (sat16(u_x), sat16(u_y))``.
+
+The residual angle is at most ``atan(2^-11)``, below ``2^-11`` rad. The
+hardware runs two iterations a cycle.
+
+Test signal
+~~~~~~~~~~~
+
+The reference model (``model/pnc_model.py``) is bit-exact to the RTL. Its
+signal generator makes 256-QAM on 1,584 subcarriers, with PTRS on every
+24th subcarrier (66 a symbol) as QPSK at the amplitude ``PTRS_AMP``. The
+channel is a 6-tap frequency-selective channel. Phase noise is a Wiener
+process with 0.25 degrees rms change per sample over the 2,048-point FFT
+(a CPE of several degrees and visible ICI), and white noise sets a 32 dB
+SNR. The equalizer coefficients are the inverse of the true channel. The
+model prints the EVM of plain equalization and of the canceller.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``pnc_packer``
+     - core, gated
+     - takes ``s_sym_``, scales by ``2^(X - REF_EXP)``, packs 4 subcarriers
+       into a 128-bit word, builds the PTRS bitmap and fills the free symbol
+       buffer; takes ``s_coef_`` into the coefficient store; checks the
+       framing of both
+   * - ``pnc_lane``
+     - core, gated with ``pnc_tapupd``
+     - one subcarrier a cycle: read, ICI filter, equalizer multiply, slicer,
+       error, gradient accumulation; writes output words and counts changed
+       decisions
+   * - ``pnc_ptrs``
+     - core, gated
+     - pass 1: sums P and runs the CORDIC
+   * - ``pnc_tapupd``
+     - core, gated with ``pnc_lane``
+     - tap registers, the block LMS update, the seed and the held ``c_0``
+   * - ``pnc_seq``
+     - core
+     - buffer ownership, the symbol queue, the coefficient store's state,
+       the pass loop, early stop, clock-gate enables, sticky errors and
+       counters
+   * - ``pnc_drain``
+     - core, gated
+     - reads a finished output buffer and streams ``m_out_``
+   * - ``pnc_regs``
+     - ctrl
+     - AXI4-Lite slave, configuration registers and the interrupt
+
+Every SRAM is behind a wrapper (``pnc_sram_256x128``, ``pnc_sram_256x256``)
+and every clock gate behind ``pnc_clock_gate``, which holds the kit's ICG
+cell with ``scan_en`` on its test enable.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Stages are one ``core_clk`` cycle each, counted from the read address: 0
+address; 1 macro data into holding registers; 2 unpack into the window
+``r_(k-J_HI)`` to ``r_(k-J_LO)``; 3 and 4 the ICI complex multiplies and
+their sum; 5 and 6 the equalizer multiply; 7 round, slice and error; 8
+``w_k``; 9 and 10 ``w_k conj(r_(k-j))`` for each tap; 11 accumulate. The
+old output word is read so that its decision bits meet stage 7. A new output
+word is written every 8 subcarriers.
+
+The tap turnaround is the time from the read of a pass's last symbol word to
+new taps in the tap registers. It is at most 20 cycles, for the LMS update
+and for the seed alike. The sequencer starts the next pass when the taps
+are loaded, so a pass costs 1,584 cycles plus a gap of about 25. The lane
+counts the turnaround and the sequencer holds the last and the largest
+value in the ``TURNAROUND`` register. An assertion in ``pnc_seq`` fails the
+simulation on a turnaround over 20 cycles.
+
+Internal handshakes
+~~~~~~~~~~~~~~~~~~~
+
+The sequencer pulses ``pass_start`` with the pass number (1 to 5). The lane
+runs the whole pass and pulses ``pass_done`` after its last output write,
+with the number of changed decisions. ``pnc_ptrs`` pulses ``seed_valid`` at
+the end of pass 1, and ``pnc_tapupd`` pulses ``taps_loaded`` when the seed or
+the update is in the tap registers. The sequencer starts the next pass, or
+ends the symbol, when it has seen both ``pass_done`` and ``taps_loaded``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macros
+     - layout
+   * - symbols
+     - 4 x ``fakeram_256x128``: buffer A = {SA0, SA1}, buffer B = {SB0, SB1}
+     - word ``w = k/4`` (4 subcarriers, subcarrier ``4w`` in bits [31:0],
+       I in the low half of each 32 bits), macro ``w mod 2``, address
+       ``w/2``; words 0 to 395 data, 396 to 408 the PTRS bitmap (bit b of
+       bitmap word ``396 + n`` flags subcarrier ``128n + b``)
+   * - coefficients
+     - 2 x ``fakeram_256x128``: C0, C1
+     - as one symbol buffer, without the bitmap; one set
+   * - output
+     - 2 x ``fakeram7_256x256``: O0, O1
+     - one symbol each; word ``w = k/8`` (8 subcarriers, subcarrier ``8w``
+       in bits [31:0]), addresses 0 to 197
+
+All macros are single-port. Read data is valid for the one cycle after the
+read, since the kit's model drives ``rd_out`` to X when ``ce_in`` is low.
+Every read word goes into a holding register at stage 1 (128 bits for
+symbol, coefficient and bitmap words, the 64 decision bits of an old output
+word, 256 bits in the drain). Chip enables are low when a macro is idle.
+
+A symbol buffer is either being filled or being read, never both. The lane
+reads one symbol word and one coefficient word every 4 cycles, which
+alternate between the two macros of a buffer, and one bitmap word every 128
+cycles, in a cycle in which that macro has no data read. In an output
+buffer the lane reads the old word (the previous pass's decisions) and
+writes the new one, two accesses in 8 cycles at fixed phases. Pass 1 reads
+no old word. The drain owns the other output buffer.
+
+The packer writes a data word every 4 beats, alternating between the
+macros, and a bitmap word after every 128 subcarriers and after the last
+one. A bitmap write that falls on the cycle of a data write to the same
+macro waits one cycle.
+
+Symbol queue and coefficient store
+----------------------------------
+
+A received symbol is a frame of exactly 1,584 beats (``s_sym_tlast`` on the
+last). The packer writes it into a free buffer as it arrives. Its first beat
+gives the block exponent, the slot-first mark ``F`` (``s_sym_tuser[1]``),
+the symbol number and the slot number ``s`` (interface document). A frame
+whose ``tlast`` comes on any other beat is dropped whole: the buffer is
+freed, the sticky bit ``SYM_FRAME`` is set and ``SYM_FRAME_COUNT`` counts
+it. A frame longer than 1,584 beats writes nothing past its 1,584th beat.
+
+The coefficient store holds one set, a valid flag ``V`` and the set's slot
+number ``T``. ``s_coef_tready`` is high while ``V`` is clear and the store is
+not being read. A set is a frame of exactly 1,584 beats; its first beat
+gives ``T`` (``s_coef_tuser[3:0]``). A good set sets ``V`` at its
+``tlast``. A bad set leaves ``V`` clear, sets ``COEF_FRAME`` and counts in
+``COEF_FRAME_COUNT``. Reset clears ``V``.
+
+Received symbols wait in arrival order. The oldest one that has not
+started, the head H with slot ``s``, is judged by these rules, with
+``dist = (s - T) mod 16``:
+
+1. ``V`` set and ``dist`` = 0: H starts when the lane and an output buffer
+   are free.
+2. ``V`` set and ``dist`` in 9 to 15 (the set is newer than H): H is
+   dropped.
+3. ``V`` clear, H not marked slot-first, and H has not released the store:
+   H is dropped. After a reset in mid-slot this drops the rest of the slot
+   without blocking its successor.
+4. ``V`` set and ``dist`` in 1 to 8 (the set is older than H): H waits.
+   When the lane has finished every older symbol, ``V`` is cleared (the
+   store is released) and ``s_coef_tready`` rises.
+5. ``V`` clear and H marked slot-first, or H has released the store: H
+   waits for a set. A set that loads is judged again by rules 1, 2 and 4,
+   so an older set is discarded (``COEF_STALE_COUNT``) and the store is
+   released once more.
+6. A bad set while H waits for a set drops H.
+
+A dropped symbol sets ``SYM_DROP`` and counts in ``SYM_DROP_COUNT``. It
+produces no output. With these rules one bad symbol or set costs at most its
+own slot, and a set loaded before its slot's first symbol serves that slot.
+
+Buffers and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane starts a symbol only when the whole frame is in its buffer, since
+the framing is known only at ``tlast``. It writes the passes of a symbol into
+one output buffer. When the symbol ends, that buffer passes to the drain,
+and the lane takes the other one once the drain has emptied it. A slot of 14
+symbols, offered back to back with one coefficient load, takes about
+1,584 + 14 x 8,030 + 792 cycles at five passes. The limit is 9,478 cycles a
+symbol.
+
+Clocks, reset and clock gating
+------------------------------
+
+``ctrl_clk`` is ``core_clk`` divided by two outside the block, so its rising
+edges coincide with every other rising edge of ``core_clk``. Both are ports
+with their own trees, timed as related clocks. Paths between them are
+ordinary single-cycle paths of 941 ps. The skew between the two clock ports
+at the block's edge must stay within 20 ps at every corner. The SDC adds
+20 ps to the setup and hold uncertainty between the clocks, and the
+integration notes give it as a requirement.
+
+There is one reset, ``rst_n``, active low and synchronous to ``core_clk``.
+Both domains sample it. It must be held low for at least 8 ``core_clk``
+cycles. In that time every clock gate is open, since each gate's enable
+flip-flop resets to 1, and every register with a reset takes it. Datapath
+registers have no reset, and their valid bits do. The sequencer closes the
+gates in the first cycle after reset. While ``rst_n`` is low, every
+``tready``, ``awready``, ``wready`` and ``arready`` is low, and every
+``tvalid``, ``bvalid`` and ``rvalid`` is low.
+
+There is one clock gate a unit near the root of ``core_clk``: lane with tap
+update, PTRS estimator, packer and drain. Its enable comes from a flip-flop
+in ``pnc_seq`` that is set one cycle before the unit's first active cycle.
+The packer's gate opens when ``s_sym_tvalid`` or ``s_coef_tvalid`` is seen
+while it is closed, and the matching ``tready`` rises one cycle later. It
+closes when the packer has no frame in progress and no write pending. With
+no symbols only the sequencer, the register file and the clock trunk to the
+gates toggle. Register banks with enables get further gates from
+synthesis.
+
+Scan
+----
+
+Every flip-flop becomes an ASAP7 scan flip-flop in the flow's scan stage,
+after the floorplan. Placement stitches 16 chains of similar length
+(``scan_in[15:0]`` to ``scan_out[15:0]``), each in one clock domain. In
+shift mode ``scan_en`` is 1 and both clocks run at 10 ns in phase. Each clock
+gate takes ``scan_en`` on its test enable. The RTL declares the scan ports
+and ties ``scan_out`` low. No capture mode is required.
+
+Floorplan and power
+-------------------
+
+The die is a rectangle 1.4 times as wide as it is tall. Its core is sized at
+the first synthesis for 52% utilization: the standard-cell area of the scan
+netlist plus the macros' 14,012.9 um2, over the core area. The outline is
+fixed at RTL freeze.
+
+The eight macros stand along the south edge, west to east SA0 SA1 SB0 SB1,
+C0 C1, O0 O1. Each is 84 um tall (16.72 um wide for 256x128, 33.25 um for
+256x256), so two do not stack. Their pins are on one vertical edge. Each
+macro is placed R0 or MY so that its pin edge faces a channel of about 10 um
+shared with one neighbour's pins. The packer lies north-west, near the west
+pins; the lane in the centre; the drain north-east, near the east pins; the
+register file and sequencer at the north edge.
+
+Signals use M2 to M7. The stack is the kit's without M8, M9, V7 and V8. The
+grid has M1 rails, M5 straps over macros and logic, and M6 and M7 straps
+using at most 25% of each layer's tracks. The block's power pins are on M7.
+The feed is the top level's bump array at a 60 um pitch, VDD and VSS in a
+checkerboard with its origin at the die's lower-left corner. Each bump's pad
+is a 16 um square, and a bump feeds its rail at every point where one of the
+rail's M7 straps runs under its pad. The static drop is at most 3% per rail,
+with 2.0 mW for each 256x128 macro and 3.0 mW for each 256x256 macro, at the
+workload run's activity.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - judged by
+   * - ``core_clk`` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty
+     - 941 ps
+     - sign-off timing
+   * - ``ctrl_clk`` setup, 56 ps uncertainty
+     - 1,882 ps
+     - sign-off timing
+   * - hold at FF and SS, 8 ps uncertainty
+     - 0 ps slack
+     - sign-off timing
+   * - ``s_sym_`` ports
+     - 376 ps outside
+     - sign-off timing
+   * - ``s_coef_`` ports
+     - 470 ps outside
+     - sign-off timing
+   * - ``m_out_`` ports
+     - 423 ps outside
+     - sign-off timing
+   * - ``s_axi_`` ports and ``irq``
+     - 1,035 ps outside
+     - sign-off timing
+   * - other ports in ``func``
+     - half their clock's period
+     - sign-off timing
+   * - every port in ``shift``
+     - 2.0 ns outside
+     - sign-off timing
+   * - throughput
+     - 9,478 cycles a symbol
+     - sign-off goal ``bench_symbol_cycles``
+   * - static drop
+     - 3% per rail
+     - sign-off ir
+   * - metal
+     - nothing above M7
+     - sign-off routing; the project's GDS layer scan
+   * - cells
+     - about 50,000 (ceiling 100,000)
+     - the project's count; sign-off size
+   * - macros
+     - 14,012 um2
+     - sign-off goal ``macro_area_um2``
+   * - SLVT share
+     - at most 35% of cells
+     - the project's Vt script
+   * - M6 and M7 grid tracks
+     - at most 25% each
+     - the project's grid script
+   * - idle over full-load standard-cell power
+     - at most 15%
+     - the project's power script
+   * - starting utilization and aspect
+     - 52%, 1.4:1
+     - the project's floorplan script
