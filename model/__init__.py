@@ -1,0 +1,1 @@
+# Hemipode-PNC reference model
