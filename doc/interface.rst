@@ -184,9 +184,9 @@ The register file is on ``ctrl_clk``. Addresses are byte addresses; bits
    * - 0x004
      - ``CONFIG``
      - RW
-     - 0x0000_1515
+     - 0x0000_1315
      - [2:0] ``PASS_LIMIT`` (5); [4] ``EARLY_STOP`` (1); [12:8]
-       ``STEP_SHIFT`` (21); [19:16] ``REF_EXP`` (0)
+       ``STEP_SHIFT`` (19); [19:16] ``REF_EXP`` (0)
    * - 0x008
      - ``PTRS_AMP``
      - RW
@@ -253,14 +253,18 @@ The register file is on ``ctrl_clk``. Addresses are byte addresses; bits
      - [4:0] tap turnaround of the last pass in cycles; [12:8] the largest
        since reset
 
-``irq`` is high while ``ERRORS & IRQ_ENABLE`` is not zero.
+``irq`` is high while ``ERRORS & IRQ_ENABLE`` is not zero, registered on
+``ctrl_clk``. A symbol completes when the lane ends its last pass. That
+moment sets ``DONE`` and updates ``SYMBOL_COUNT``, ``LAST_TAP0`` and
+``STATUS[10:8]``. ``STATUS[15:12]`` counts the received symbols that wait in
+full buffers and have not started.
 
 Capture points
 ~~~~~~~~~~~~~~
 
 A configuration field reaches ``core_clk`` at a capture point, and a write
 applies to the first symbol that reaches that point after the write
-completes (``bvalid``).
+completes (the cycle in which ``bvalid`` rises).
 
 .. list-table::
    :header-rows: 1
@@ -280,13 +284,18 @@ apply to either symbol.
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-* A write is taken in the cycle in which ``awvalid`` and ``wvalid`` are both
-  high and no write response is waiting. ``awready`` and ``wready`` are high
-  together in that cycle only. The address and data may arrive in either
-  order, and each is held by the master until taken.
-* ``bvalid`` rises in the next cycle and stays high until ``bready``. A new
-  write is not taken while ``bvalid`` is high.
-* A read is taken when ``arvalid`` is high and no read response is waiting.
+Every AXI4-Lite output comes from a ``ctrl_clk`` register, and every
+AXI4-Lite input is captured only by ``ctrl_clk`` registers.
+
+* A write is taken one cycle after the slave first sees ``awvalid`` and
+  ``wvalid`` both high with no write response waiting. ``awready`` and
+  ``wready`` are then high together for exactly that one cycle, and the
+  master holds both valids through it, as AXI requires. The address and the
+  data may arrive in either order.
+* ``bvalid`` rises in the cycle after the write is taken and stays high
+  until ``bready``. No new write is taken while ``bvalid`` is high.
+* A read is taken one cycle after the slave first sees ``arvalid`` high
+  with no read response waiting, with ``arready`` high for that cycle.
   ``rvalid`` rises in the next cycle with the data and stays high until
   ``rready``.
 * ``wstrb`` selects the bytes written. A read-only or reserved bit ignores
@@ -296,7 +305,25 @@ AXI4-Lite behaviour
   accesses answer ``OKAY``.
 * A read and a write taken in the same cycle are both served. The read
   returns the value from before the write.
-* A W1C write that clears an ``ERRORS`` bit in the cycle in which the block
-  sets it leaves the bit set.
-* A counter that increments while it is read returns the value before the
-  increment.
+* A W1C write to ``ERRORS`` clears its bits at exactly one ``core_clk``
+  edge. A bit that the block sets at that same edge stays set.
+* A counter that increments while it is read returns the value before or
+  after the increment, never a mix of bits.
+* ``irq`` is a ``ctrl_clk`` register. It follows ``ERRORS & IRQ_ENABLE``
+  within two ``ctrl_clk`` cycles.
+
+Reset
+-----
+
+The block is in reset from the first ``core_clk`` edge at which ``rst_n`` is
+sampled low to the first edge at which it is sampled high. A beat or
+request whose handshake completes at the first of those edges is lost with
+the reset. In every later cycle of the reset every ``tready``, ``awready``,
+``wready`` and ``arready`` is low, and every ``tvalid``, ``bvalid`` and
+``rvalid`` is low, so no handshake completes at any later edge of the
+reset or at the edge that ends it. A port can take a transfer in the first
+cycle after the reset: the stream ports at the first ``core_clk`` edge after
+it, and the AXI4-Lite ports at the first ``ctrl_clk`` edge after it. ``tlast``, ``bresp``,
+``rresp`` and ``irq`` are also reset, so no control output is unknown after
+reset. A transaction that the AXI4-Lite master started before the reset is
+never answered, so the master must be reset with the block.

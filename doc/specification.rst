@@ -135,8 +135,9 @@ separately.
      - 12
      - ``sat12(rnd(z_k, 1))``; one constellation unit is 128 LSB
 
-The accumulators cannot overflow: a term of ``g_j`` or ``P`` is below
-``2^31`` in magnitude per axis, and 1,584 terms are below ``2^42``.
+The accumulators cannot overflow. A term of ``g_j`` or ``P`` is at most
+``2^31`` in magnitude per axis (33 bits), reached only when every input is
+-32,768, and 1,584 terms stay below ``2^42``.
 
 CORDIC seed
 ~~~~~~~~~~~
@@ -225,8 +226,13 @@ old output word is read so that its decision bits meet stage 7. A new output
 word is written every 8 subcarriers.
 
 The tap turnaround is the time from the read of a pass's last symbol word to
-new taps in the tap registers. It is at most 20 cycles, for the LMS update
-and for the seed alike. The sequencer starts the next pass when the taps
+new taps in the tap registers. It is counted in clock edges: the edge at
+which the macro samples the last read address is edge 0, and the edge at
+which the tap registers take the new value is edge T. T is at most 20, for
+the LMS update and for the seed alike, wherever the last PTRS subcarrier
+lies (subcarrier 1,583 included). Pass 1 runs with the identity taps, so
+the PTRS product can be formed from ``e_k r_k`` without the ICI filter
+stages. The sequencer starts the next pass when the taps
 are loaded, so a pass costs 1,584 cycles plus a gap of about 25. The lane
 counts the turnaround and the sequencer holds the last and the largest
 value in the ``TURNAROUND`` register. An assertion in ``pnc_seq`` fails the
@@ -267,7 +273,8 @@ Memories
 
 All macros are single-port. Read data is valid for the one cycle after the
 read, since the kit's model drives ``rd_out`` to X when ``ce_in`` is low.
-Every read word goes into a holding register at stage 1 (128 bits for
+Every macro is clocked by the ungated ``core_clk``. Every read word goes
+into a holding register at stage 1 (128 bits for
 symbol, coefficient and bitmap words, the 64 decision bits of an old output
 word, 256 bits in the drain). Chip enables are low when a macro is idle.
 
@@ -296,35 +303,50 @@ freed, the sticky bit ``SYM_FRAME`` is set and ``SYM_FRAME_COUNT`` counts
 it. A frame longer than 1,584 beats writes nothing past its 1,584th beat.
 
 The coefficient store holds one set, a valid flag ``V`` and the set's slot
-number ``T``. ``s_coef_tready`` is high while ``V`` is clear and the store is
-not being read. A set is a frame of exactly 1,584 beats; its first beat
+number ``T``. ``s_coef_tready`` is high while ``V`` is clear, the store is not being
+read and the packer's clock gate is open. A set is a frame of exactly 1,584 beats; its first beat
 gives ``T`` (``s_coef_tuser[3:0]``). A good set sets ``V`` at its
 ``tlast``. A bad set leaves ``V`` clear, sets ``COEF_FRAME`` and counts in
 ``COEF_FRAME_COUNT``. Reset clears ``V``.
 
 Received symbols wait in arrival order. The oldest one that has not
-started, the head H with slot ``s``, is judged by these rules, with
-``dist = (s - T) mod 16``:
+started is the head H. It has the slot number ``s``, the symbol number
+``n`` and the slot-first mark ``F``. The store keeps two more fields beside
+``V`` and ``T``: ``U``, set when the set has served a symbol, and ``N``, the
+symbol number of the last symbol it served. H starts a new slot on this set
+when ``U`` is 1 and either ``F`` is 1 or ``n <= N``. A set that has served
+nothing is never left for a new slot. With
+``dist = (s - T) mod 16``, H is judged by these rules:
 
-1. ``V`` set and ``dist`` = 0: H starts when the lane and an output buffer
-   are free.
+1. ``V`` set, ``dist`` = 0, and H does not start a new slot on this set: H
+   starts when the lane and an output buffer are free. ``U`` is set and
+   ``N`` takes ``n``.
 2. ``V`` set and ``dist`` in 9 to 15 (the set is newer than H): H is
    dropped.
-3. ``V`` clear, H not marked slot-first, and H has not released the store:
-   H is dropped. After a reset in mid-slot this drops the rest of the slot
-   without blocking its successor.
-4. ``V`` set and ``dist`` in 1 to 8 (the set is older than H): H waits.
-   When the lane has finished every older symbol, ``V`` is cleared (the
-   store is released) and ``s_coef_tready`` rises.
-5. ``V`` clear and H marked slot-first, or H has released the store: H
-   waits for a set. A set that loads is judged again by rules 1, 2 and 4,
-   so an older set is discarded (``COEF_STALE_COUNT``) and the store is
-   released once more.
+3. ``V`` clear, ``F`` = 0, and H has not released the store: H is dropped.
+   A set that is still loading does not save H. After a reset in mid-slot
+   this drops the rest of the slot without blocking its successor.
+4. ``V`` set, and either ``dist`` in 1 to 8 (the set is older than H) or
+   ``dist`` = 0 with H starting a new slot on this set (the same slot number
+   one or more multiples of 16 slots later): H waits. When the lane has
+   finished every older symbol, the store is released: ``V``, ``U`` and
+   ``N`` are cleared and ``s_coef_tready`` rises. A good set released with
+   ``U`` clear counts in ``COEF_STALE_COUNT`` and sets ``COEF_STALE``.
+5. ``V`` clear, and ``F`` = 1 or H has released the store: H waits for a
+   set. A set that loads is judged by rules 1, 2 and 4.
 6. A bad set while H waits for a set drops H.
 
 A dropped symbol sets ``SYM_DROP`` and counts in ``SYM_DROP_COUNT``. It
 produces no output. With these rules one bad symbol or set costs at most its
-own slot, and a set loaded before its slot's first symbol serves that slot.
+own slot, a set loaded before its slot's first symbol serves that slot, and
+a set left in the store over an idle gap of any length is never reused for a
+later slot.
+
+The channel estimator must offer a slot's set no later than the end of that
+slot's first symbol, so that the set has loaded before the lane needs it. A
+set offered later delays every symbol of its slot. A set that depends on
+pilots inside the same slot can stall the symbol stream, and the integration
+notes say so.
 
 Buffers and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -345,11 +367,17 @@ edges coincide with every other rising edge of ``core_clk``. Both are ports
 with their own trees, timed as related clocks. Paths between them are
 ordinary single-cycle paths of 941 ps. The skew between the two clock ports
 at the block's edge must stay within 20 ps at every corner. The SDC adds
-20 ps to the setup and hold uncertainty between the clocks, and the
-integration notes give it as a requirement.
+20 ps to the uncertainty of every path between the clocks: 48 ps setup into
+``core_clk``, 76 ps setup into ``ctrl_clk`` and 28 ps hold both ways. The
+integration notes give the skew as a requirement. AXI4-Lite inputs are
+captured only by ``ctrl_clk`` registers and ``irq`` comes from a
+``ctrl_clk`` register, since their port budgets leave too little of a
+``core_clk`` cycle.
 
 There is one reset, ``rst_n``, active low and synchronous to ``core_clk``.
-Both domains sample it. It must be held low for at least 8 ``core_clk``
+Both domains sample it. A reset of one domain alone does not occur, and the
+AXI4-Lite master must be reset with the block, since a reset aborts a
+transaction in progress. It must be held low for at least 8 ``core_clk``
 cycles. In that time every clock gate is open, since each gate's enable
 flip-flop resets to 1, and every register with a reset takes it. Datapath
 registers have no reset, and their valid bits do. The sequencer closes the
@@ -362,7 +390,9 @@ update, PTRS estimator, packer and drain. Its enable comes from a flip-flop
 in ``pnc_seq`` that is set one cycle before the unit's first active cycle.
 The packer's gate opens when ``s_sym_tvalid`` or ``s_coef_tvalid`` is seen
 while it is closed, and the matching ``tready`` rises one cycle later. It
-closes when the packer has no frame in progress and no write pending. With
+closes when the packer has no frame in progress and no write pending. The
+drain's gate opens one cycle before the drain starts a buffer and closes
+only when the buffer is empty and no beat is waiting on ``m_out_``. With
 no symbols only the sequencer, the register file and the clock trunk to the
 gates toggle. Register banks with enables get further gates from
 synthesis.
@@ -371,8 +401,11 @@ Scan
 ----
 
 Every flip-flop becomes an ASAP7 scan flip-flop in the flow's scan stage,
-after the floorplan. Placement stitches 16 chains of similar length
-(``scan_in[15:0]`` to ``scan_out[15:0]``), each in one clock domain. In
+after the floorplan. Placement stitches 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``),
+each in one clock domain. The ``ctrl_clk`` domain has far fewer
+flip-flops than one chain's share, so chain 15 holds the ``ctrl_clk``
+flip-flops alone and chains 0 to 14 share the ``core_clk`` flip-flops in
+lengths that differ by at most one. In
 shift mode ``scan_en`` is 1 and both clocks run at 10 ns in phase. Each clock
 gate takes ``scan_en`` on its test enable. The RTL declares the scan ports
 and ties ``scan_out`` low. No capture mode is required.
@@ -397,7 +430,9 @@ Signals use M2 to M7. The stack is the kit's without M8, M9, V7 and V8. The
 grid has M1 rails, M5 straps over macros and logic, and M6 and M7 straps
 using at most 25% of each layer's tracks. The block's power pins are on M7.
 The feed is the top level's bump array at a 60 um pitch, VDD and VSS in a
-checkerboard with its origin at the die's lower-left corner. Each bump's pad
+checkerboard with its origin at the die's lower-left corner: a bump centre
+lies at every point (60i, 60j) um from that corner, VDD where i + j is even
+and VSS where it is odd. Each bump's pad
 is a 16 um square, and a bump feeds its rail at every point where one of the
 rail's M7 straps runs under its pad. The static drop is at most 3% per rail,
 with 2.0 mW for each 256x128 macro and 3.0 mW for each 256x256 macro, at the

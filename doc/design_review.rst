@@ -1,0 +1,226 @@
+Hemipode-PNC design review
+==========================
+
+The plan was reviewed before any RTL was written, and again after the
+specification added slot numbers to the streams. Each review read only the
+requirements and the plan or specification, worked concrete cases through
+them and reported the faults that it could show. This table keeps every
+fault, its fix and the test or run that covers it. A bench run is named by
+its ``+test=`` value. The state column says what has been run.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - DR-1
+     - Read data of a macro turns to X one cycle after the read, so words
+       unpacked over four cycles lose three subcarriers.
+     - high
+     - Every read word goes into a holding register at stage 1.
+     - every bench run in Poppy (four-state); sign-off ``gatesim`` from random
+       starts
+     - bench passes in Poppy; ``gatesim`` not yet run
+   * - DR-2
+     - A symbol without PTRS gives P = 0, and the CORDIC turns that into a
+       seed rotated by about 100 degrees.
+     - high
+     - ``c_0`` comes from the held value of the same slot, or 1 at a slot's
+       first symbol and after reset.
+     - ``ptrs_free``
+     - passes bit-exact
+   * - DR-3
+     - The packer's gate opens after the first beat, so subcarrier 0 is lost.
+     - high
+     - ``tready`` is low while the gate is closed and rises a cycle after the
+       gate opens.
+     - ``stalls`` (6,000 idle cycles before symbols, gaps mid-symbol)
+     - passes bit-exact
+   * - DR-4
+     - ``PASS_LIMIT`` 1 ends a symbol after the PTRS pass, uncorrected.
+     - medium
+     - 0 and 1 read as 2, values above 5 as 5.
+     - ``pass_limit`` (0, 1, 2, 5, 7)
+     - passes bit-exact
+   * - DR-5
+     - One capture point cannot serve the packer and the lane a symbol apart.
+     - medium
+     - ``REF_EXP`` is captured at a symbol's first beat; the pass fields at
+       the start of pass 1.
+     - ``capture``
+     - passes bit-exact
+   * - DR-6
+     - Gated units miss the synchronous reset when their gates reset closed.
+     - high
+     - Gate-enable flip-flops reset to 1.
+     - ``reset``; sign-off ``gatesim`` from random and all-ones starts
+     - bench passes; ``gatesim`` not yet run
+   * - DR-7
+     - Symbols run before any coefficient set has loaded.
+     - high
+     - A valid flag on the store; symbols without a set are dropped.
+     - ``framing``, ``queue``
+     - passes bit-exact
+   * - DR-8
+     - Frames are counted, not delimited, so one bad length shifts every
+       later frame.
+     - high
+     - Both inputs are framed by ``tlast``; a bad frame is dropped whole.
+     - ``framing``
+     - passes bit-exact
+   * - DR-9
+     - The PTRS seed does not fit 20 cycles with 16 CORDIC iterations.
+     - high
+     - 12 iterations at two a cycle; pass 1 bypasses the ICI filter.
+     - every run reads ``TURNAROUND``; assertion in ``pnc_seq``; placed
+       timing at SS
+     - 18 cycles measured; timing in the run records
+   * - DR-10
+     - One feed point a bump gives 3.7% drop on VDD.
+     - medium
+     - Every M7 strap under a bump's pad is a feed point.
+     - sign-off ``ir`` with the bump sources
+     - see the run records
+   * - DR-11
+     - The tap-count rule undercounted a tap.
+     - medium
+     - The shared factor ``w_k`` gives two complex multiplies a tap;
+       ``N_TAPS`` is confirmed by synthesis.
+     - cell counts at ``N_TAPS`` 3 and 4 in the README
+     - counted
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R2-1
+     - A slot-first symbol dropped by framing leaves the old set valid, and
+       every later slot is paired with the wrong set.
+     - high
+     - Slot numbers on both inputs; a symbol starts only with its own slot's
+       set; a used set is released for any symbol that starts a new slot.
+     - ``queue``
+     - passes bit-exact
+   * - R2-2
+     - The demapper cannot tell which symbol was dropped.
+     - medium
+     - ``m_out_tuser`` carries the slot and symbol numbers of each output
+       symbol.
+     - every run compares ``m_out_tuser``
+     - passes
+   * - R2-3
+     - A set loaded before its slot's first symbol is released by that
+       symbol, so the slot runs on the next set.
+     - high
+     - A set that has served nothing is never released for its own slot.
+     - ``queue``, ``workload``
+     - passes bit-exact
+   * - R2-4
+     - Skew between the ``core_clk`` and ``ctrl_clk`` ports is never
+       budgeted.
+     - medium
+     - At most 20 ps of port skew, added to the uncertainty between the
+       clocks in the SDC and given to the integrator.
+     - sign-off ``sdc`` and ``slack``
+     - in the SDC
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - R3-1
+     - After an idle gap of 16 slots the 4-bit slot number matches again, and
+       a whole slot runs on the old set.
+     - high
+     - The store records that its set has served a symbol and the last
+       symbol number; such a set is released for a slot-first symbol or a
+       symbol number that does not increase.
+     - ``queue``
+     - see the run records
+   * - R3-2
+     - With PTRS on subcarrier 1,583 the seed lands after 22 cycles.
+     - high
+     - Pass 1 forms ``e_k r_k`` without the filter stages, and the CORDIC's
+       first cycle folds in the sign step.
+     - ``TURNAROUND`` in every run; a PTRS flag on subcarrier 1,583 in
+       ``ptrs_free``
+     - 18 cycles measured
+   * - R3-3
+     - A set that depends on pilots of its own slot stalls the stream.
+     - medium
+     - The set must be offered by the end of its slot's first symbol; stated
+       in the integration notes.
+     - none (an integration rule)
+     - documented
+   * - R3-4
+     - AXI4-Lite paths into ``core_clk`` registers miss the port budget.
+     - medium
+     - AXI inputs go only to ``ctrl_clk`` registers, and ``irq`` is a
+       ``ctrl_clk`` register.
+     - sign-off ``slack`` on the port paths
+     - in the RTL
+   * - R3-5
+     - A registered ``tready`` is still high at the edge that starts reset.
+     - medium
+     - The reset starts at that edge, and a beat taken there is lost with it.
+     - ``reset``
+     - passes
+   * - R3-6
+     - A same-cycle ``awready`` would depend combinationally on ``awvalid``.
+     - medium
+     - The ready signals are registered and rise a cycle after the valids.
+     - ``axi``
+     - passes
+   * - R3-7
+     - A W1C write seen at two ``core_clk`` edges clears a bit set at the
+       first.
+     - low
+     - The clear applies at exactly one ``core_clk`` edge.
+     - ``axi``
+     - passes
+   * - R3-8
+     - The kit's memory models OR new data into the old word.
+     - medium
+     - The project simulates with its own models, in which a write replaces
+       the word.
+     - every run
+     - passes
+   * - R3-9
+     - A gradient term reaches exactly ``2^31``.
+     - low
+     - Terms are 33 bits; the 44-bit sum cannot overflow.
+     - ``pass_limit`` (full-scale inputs)
+     - passes
+   * - R3-10
+     - The specification and the interface disagreed on ``s_coef_tready``.
+     - low
+     - One rule: high while the store is released, not being read, and the
+       packer's gate is open.
+     - ``framing``, ``queue``
+     - passes
