@@ -41,6 +41,7 @@ OP_WAIT_COEF_BEATS = 0x13
 OP_NOTE = 0x14
 OP_WINDOW = 0x15
 OP_WAIT_OUT_BEATS = 0x16
+OP_CHECK_TURNAROUND = 0x17
 
 # AXI write orders
 ORDER_TOGETHER = 0
@@ -49,7 +50,14 @@ ORDER_W_FIRST = 2
 ORDER_WITH_READ = 3
 
 LINE_RATE = 9478
+# The specification's estimate of a back-to-back slot, with 2% allowed over it
+ESTIMATE_CYCLES = (1584 + 14 * 8030 + 792) * 102 // (100 * 14)
 PASS_CYCLES = 1700
+# The PTRS mark of the small-P symbols
+SMALL_P_SUBCARRIER = 801
+
+# From a symbol's last beat to the middle of its pass 2
+SEED_READ_CYCLES = 2400
 STEP = m.STEP_SHIFT_DEFAULT
 
 
@@ -121,31 +129,45 @@ class Case:
 
     # Streams
     def frame(self, slot, number, first=False, length=m.N_SUB, ptrs=True, ref_exp=0,
-              zero=False, signal=None, exponent=None, ptrs_flags=None):
+              zero=False, signal=None, exponent=None, ptrs_flags=None, samples=None):
         """Beats of one symbol of the slot's channel.
 
         exponent, if given, replaces the block exponent that the samples were
         quantized with, so that the packer's shift saturates or drops bits.
         ptrs_flags, if given, replaces the PTRS marks of the signal.
+        samples, a complex array, replaces the signal with exact values at
+        block exponent 0.
         """
-        parity = slot % 2 if signal is None else signal
-        generator = self.signals[parity]
-        received = generator.symbol(self.next_index[parity], ref_exp=ref_exp)
-        self.next_index[parity] += 1
-        exponent = received.exponent if exponent is None else exponent
+        if samples is None:
+            parity = slot % 2 if signal is None else signal
+            generator = self.signals[parity]
+            received = generator.symbol(self.next_index[parity], ref_exp=ref_exp)
+            self.next_index[parity] += 1
+            values = received.v_re + 1j * received.v_im
+            flags = received.ptrs
+            exponent = received.exponent if exponent is None else exponent
+        else:
+            values = samples
+            flags = np.zeros(m.N_SUB, dtype=bool)
+            exponent = 0 if exponent is None else exponent
+        v_re = np.real(values).astype(np.int64)
+        v_im = np.imag(values).astype(np.int64)
         beats = []
         for k in range(length):
             source = k % m.N_SUB
-            data = 0 if zero else m.pack_complex(received.v_re[source], received.v_im[source])
-            flags = received.ptrs if ptrs_flags is None else ptrs_flags
-            user = int(flags[source]) if ptrs else 0
+            data = 0 if zero else m.pack_complex(v_re[source], v_im[source])
+            marks = flags if ptrs_flags is None else ptrs_flags
+            user = int(marks[source]) if ptrs else 0
             if k == 0:
                 user |= (int(first) << 1) | (exponent << 2) | (number << 6) | (slot << 10)
             beats.append((data, user, int(k == length - 1)))
         return beats
 
-    def coefficients(self, slot, length=m.N_SUB, parity=None):
-        e_re, e_im = self.signals[slot % 2 if parity is None else parity].coefficients()
+    def coefficients(self, slot, length=m.N_SUB, parity=None, values=None):
+        if values is None:
+            e_re, e_im = self.signals[slot % 2 if parity is None else parity].coefficients()
+        else:
+            e_re, e_im = values
         return [(m.pack_complex(e_re[k % m.N_SUB], e_im[k % m.N_SUB]), slot if k == 0 else 0,
                  int(k == length - 1)) for k in range(length)]
 
@@ -212,8 +234,8 @@ class Case:
         self.command(OP_RESET, 0, cycles, phase)
         self.cycles += cycles + 10
 
-    def knobs(self, sym_gap=0, coef_gap=0, out_stall=0):
-        self.command(OP_KNOBS, 0, (sym_gap << 16) | (coef_gap << 8) | out_stall)
+    def knobs(self, sym_gap=0, coef_gap=0, out_stall=0, gap_cycles=1):
+        self.command(OP_KNOBS, 0, (sym_gap << 16) | (coef_gap << 8) | out_stall, gap_cycles)
 
     def configure(self, **fields):
         self.write(m.REG_CONFIG, config_word(**fields))
@@ -289,7 +311,7 @@ def case_throughput():
         beats += case.frame(3, number, first=number == 0, signal=0)
     case.send_sym(beats, wait=False)
     case.settle()
-    case.command(OP_TPUT_END, 0, 14, LINE_RATE)
+    case.command(OP_TPUT_END, ESTIMATE_CYCLES, 14, LINE_RATE)
     return case
 
 
@@ -345,6 +367,13 @@ def case_stalls():
     case.knobs(sym_gap=5, coef_gap=5, out_stall=90)
     case.send_sym(case.frame(0, 4))
     case.settle()
+    case.note("long gaps")
+    # Gaps longer than the packer's pipeline within a frame, which must not close its gate
+    case.knobs(sym_gap=3, coef_gap=3, gap_cycles=24)
+    case.send_coef(case.coefficients(1), wait=False)
+    case.send_sym(case.frame(1, 0, first=True))
+    case.command(OP_WAIT_COEF)
+    case.settle()
     return case
 
 
@@ -376,6 +405,14 @@ def case_axi():
     case.write(m.REG_PTRS_AMP, 0x00000000, strobe=0x2)
     case.read(m.REG_PTRS_AMP)
     case.write(m.REG_IRQ_ENABLE, 0xFFFFFFFF, strobe=0x3)
+    case.read(m.REG_IRQ_ENABLE)
+    case.write(m.REG_PTRS_AMP, 0xFFFFFFFF, strobe=0x1)
+    case.read(m.REG_PTRS_AMP)
+    case.write(m.REG_IRQ_ENABLE, 0x00000000, strobe=0x2)
+    case.read(m.REG_IRQ_ENABLE)
+    case.write(m.REG_IRQ_ENABLE, 0x00000000, strobe=0x1)
+    case.read(m.REG_IRQ_ENABLE)
+    case.write(m.REG_IRQ_ENABLE, 0xFFFFFFFF, strobe=0xC)
     case.read(m.REG_IRQ_ENABLE)
     case.note("read-only")
     for offset in (m.REG_ID, m.REG_TAPS, m.REG_STATUS, m.REG_SYMBOL_COUNT, m.REG_LAST_TAP0,
@@ -477,11 +514,13 @@ def case_queue():
     case.command(OP_WAIT_COEF)
     case.check_status()
     case.note("rule 2")
+    # The older symbol is dropped while the lane runs, and its buffer is filled next
+    case.send_sym(case.frame(3, 1), wait=False)
     case.send_sym(case.frame(2, 5))
     case.settle()
     case.check_status()
     case.note("first lost")
-    case.send_sym(case.frame(3, 1))
+    case.send_sym(case.frame(3, 2))
     case.send_sym(case.frame(4, 0, first=True, length=1500))
     case.send_sym(case.frame(4, 1))
     case.send_coef(case.coefficients(4), wait=False)
@@ -507,12 +546,16 @@ def case_queue():
     case.send_sym(case.frame(7, 1))
     case.settle()
     case.note("slot again")
-    # Slot 7 sixteen slots later must not reuse the served set
-    case.send_sym(case.frame(7, 0, first=True))
+    # Slot 7 sixteen slots later (R3-1), after an idle gap in which every
+    # clock gate closes, must not reuse the served set. Its channel differs
+    # from the old slot's, so a symbol run on the old set comes out wrong.
+    case.wait_cycles(20000)
+    case.send_sym(case.frame(7, 0, first=True, signal=0))
     case.check_status()
-    case.send_coef(case.coefficients(7))
-    case.send_sym(case.frame(7, 1))
+    case.send_coef(case.coefficients(7, parity=0))
+    case.send_sym(case.frame(7, 1, signal=0))
     case.settle()
+    # The same slot number again without its slot-first mark
     case.send_sym(case.frame(7, 1))
     case.check_status()
     case.send_coef(case.coefficients(7))
@@ -528,6 +571,13 @@ def case_queue():
     case.send_sym(case.frame(10, 0, first=True))
     case.check_status()
     case.send_coef(case.coefficients(10))
+    case.settle()
+    case.note("two waiting")
+    # Both symbol buffers hold symbols that wait for the set
+    case.send_sym(case.frame(11, 0, first=True))
+    case.send_sym(case.frame(11, 1))
+    case.check_status()
+    case.send_coef(case.coefficients(11))
     case.settle()
     return case
 
@@ -546,6 +596,31 @@ def case_pass_limit():
         case.configure(pass_limit=3, step_shift=step)
         case.send_sym(case.frame(0, number))
         case.settle()
+    case.note("exact")
+    # Exact constellation points on an identity set give z = d, so every
+    # gradient is 0 and the taps must not move, even at a step of 2^-10.
+    case.configure(pass_limit=3, step_shift=10)
+    levels = np.random.default_rng(11).integers(-8, 8, size=(2, m.N_SUB))
+    exact = ((2 * levels[0] + 1) + 1j * (2 * levels[1] + 1)) * 256
+    case.send_sym(case.frame(1, 0, first=True, samples=exact))
+    unity = np.full(m.N_SUB, 4096, dtype=np.int64)
+    case.send_coef(case.coefficients(1, values=(unity, np.zeros(m.N_SUB, dtype=np.int64))))
+    case.settle()
+    case.note("small P")
+    # One PTRS mark at amplitude 1 gives a P of a few hundred, at which the
+    # CORDIC's lowest bits decide the seed. Each P was chosen so that a wrong
+    # low bit in any iteration changes the seed.
+    # Two passes, so that the output is made with the seed itself.
+    case.configure(pass_limit=2)
+    case.write(m.REG_PTRS_AMP, 1)
+    mark = np.zeros(m.N_SUB, dtype=bool)
+    mark[SMALL_P_SUBCARRIER] = True
+    for number, point in ((1, 385 + 210j), (2, 164 + 126j)):
+        samples = exact.copy()
+        samples[SMALL_P_SUBCARRIER] = point
+        case.send_sym(case.frame(1, number, samples=samples, ptrs_flags=mark))
+    case.settle()
+    case.write(m.REG_PTRS_AMP, m.PTRS_AMP_RESET)
     return case
 
 
@@ -575,6 +650,18 @@ def case_ptrs_free():
     case.send_sym(case.frame(2, 2, ptrs_flags=flags))
     case.send_sym(case.frame(2, 3, ptrs_flags=~flags))
     case.settle()
+    case.note("last ptrs")
+    # R3-2: the seed's last product comes from subcarrier 1,583. TURNAROUND
+    # is read during pass 2, when its last field holds the seed's turnaround.
+    last_too = case.signals[0].ptrs.copy()
+    last_too[m.N_SUB - 1] = True
+    last_only = np.zeros(m.N_SUB, dtype=bool)
+    last_only[m.N_SUB - 1] = True
+    for number, flags in ((4, last_too), (5, last_only)):
+        case.send_sym(case.frame(2, number, ptrs_flags=flags))
+        case.wait_cycles(SEED_READ_CYCLES)
+        case.command(OP_CHECK_TURNAROUND)
+        case.settle()
     return case
 
 

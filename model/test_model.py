@@ -81,7 +81,7 @@ def test_decision_bytes():
     ptrs = np.zeros(m.N_SUB, dtype=bool)
     ptrs[2:4] = True
     identity = [(0, 0), (m.TAP_ONE, 0), (0, 0)]
-    result = m.run_pass(r_re, r_im, e_re, e_im, identity, ptrs, 2896)
+    result = m.run_pass(r_re, r_im, e_re, e_im, identity, ptrs, 2896, n_taps=3)
     assert list(result.z_re[0:4]) == [768, -3840, 100, -100]
     assert list(result.decision[0:4]) == [(7 << 4) | 9, (15 << 4) | 0, (7 << 4) | 8, (8 << 4) | 7]
 
@@ -94,7 +94,7 @@ def test_complex_products_are_exact():
     e_re = np.full(m.N_SUB, 3000, dtype=np.int64)
     e_im = np.full(m.N_SUB, -2000, dtype=np.int64)
     taps = [(100, 50), (15000, -3000), (-80, 20)]
-    result = m.run_pass(r_re, r_im, e_re, e_im, taps, np.zeros(m.N_SUB, dtype=bool), 2896)
+    result = m.run_pass(r_re, r_im, e_re, e_im, taps, np.zeros(m.N_SUB, dtype=bool), 2896, n_taps=3)
     # Subcarrier 10 sees the centre tap, 9 the tap at -1 and 11 the tap at +1
     for k, tap in ((10, complex(15000, -3000)), (9, complex(100, 50)), (11, complex(-80, 20))):
         y = tap * complex(1234, -567)
@@ -236,8 +236,8 @@ def fast_block():
 
 def test_register_reset_values():
     block = m.PncModel()
-    expected = {m.REG_ID: 0x504E4301, m.REG_CONFIG: 0x1515, m.REG_PTRS_AMP: 0x0B50,
-                m.REG_TAPS: 3, m.REG_STATUS: 0, m.REG_ERRORS: 0, m.REG_IRQ_ENABLE: 0,
+    expected = {m.REG_ID: 0x504E4301, m.REG_CONFIG: 0x1315, m.REG_PTRS_AMP: 0x0B50,
+                m.REG_TAPS: m.N_TAPS, m.REG_STATUS: 0, m.REG_ERRORS: 0, m.REG_IRQ_ENABLE: 0,
                 m.REG_SYMBOL_COUNT: 0, m.REG_LAST_TAP0: 0, m.REG_TURNAROUND: 0}
     for offset, value in expected.items():
         assert block.read(offset) == (value, m.RESP_OKAY)

@@ -27,6 +27,7 @@ module pnc_tb;
   localparam logic [7:0] OP_NOTE = 8'h14;
   localparam logic [7:0] OP_WINDOW = 8'h15;
   localparam logic [7:0] OP_WAIT_OUT_BEATS = 8'h16;
+  localparam logic [7:0] OP_CHECK_TURNAROUND = 8'h17;
 
   localparam int ORDER_AW_FIRST = 1;
   localparam int ORDER_W_FIRST = 2;
@@ -157,6 +158,7 @@ module pnc_tb;
   int expected_symbols = 0;
   int sym_gap_percent = 0;
   int coef_gap_percent = 0;
+  int gap_cycles = 1;
   int out_stall_percent = 0;
   int unsigned random_state = 32'h2545F491;
 
@@ -209,6 +211,7 @@ module pnc_tb;
   int sym_queue_tail = 0;
   bit sym_busy = 1'b0;
   int sym_sent = 0;
+  bit sym_frame_open = 1'b0;
   bit throughput_armed = 1'b0;
   longint throughput_start = 0;
 
@@ -217,6 +220,7 @@ module pnc_tb;
       int start;
       int count;
       int epoch;
+      int waited;
       wait (sym_queue_head != sym_queue_tail);
       sym_busy = 1'b1;
       start = sym_queue_start[sym_queue_head];
@@ -226,16 +230,23 @@ module pnc_tb;
       for (int i = 0; i < count && epoch == reset_epoch; i++) begin
         while (chance(sym_gap_percent) && epoch == reset_epoch) begin
           s_sym_tvalid = 1'b0;
-          @(negedge core_clk);
+          repeat (gap_cycles) @(negedge core_clk);
         end
         if (epoch != reset_epoch)
           break;
         {s_sym_tlast, s_sym_tuser, s_sym_tdata} = sym_memory[start + i][46:0];
         s_sym_tvalid = 1'b1;
-        while (s_sym_tready !== 1'b1 && epoch == reset_epoch)
+        waited = 0;
+        while (s_sym_tready !== 1'b1 && epoch == reset_epoch) begin
           @(negedge core_clk);
+          waited++;
+        end
         if (epoch != reset_epoch)
           break;
+        // Within a frame the packer's gate stays open, so tready follows tvalid by one cycle
+        if (sym_frame_open && waited > 1)
+          fail($sformatf("s_sym_tready rose %0d cycles after tvalid within a frame", waited));
+        sym_frame_open = !s_sym_tlast;
         if (throughput_armed) begin
           throughput_armed = 1'b0;
           throughput_start = cycle + 1;
@@ -257,12 +268,14 @@ module pnc_tb;
   int coef_queue_tail = 0;
   bit coef_busy = 1'b0;
   int coef_sent = 0;
+  bit coef_frame_open = 1'b0;
 
   initial begin
     forever begin
       int start;
       int count;
       int epoch;
+      int waited;
       wait (coef_queue_head != coef_queue_tail);
       coef_busy = 1'b1;
       start = coef_queue_start[coef_queue_head];
@@ -272,16 +285,22 @@ module pnc_tb;
       for (int i = 0; i < count && epoch == reset_epoch; i++) begin
         while (chance(coef_gap_percent) && epoch == reset_epoch) begin
           s_coef_tvalid = 1'b0;
-          @(negedge core_clk);
+          repeat (gap_cycles) @(negedge core_clk);
         end
         if (epoch != reset_epoch)
           break;
         {s_coef_tlast, s_coef_tuser, s_coef_tdata} = coef_memory[start + i][36:0];
         s_coef_tvalid = 1'b1;
-        while (s_coef_tready !== 1'b1 && epoch == reset_epoch)
+        waited = 0;
+        while (s_coef_tready !== 1'b1 && epoch == reset_epoch) begin
           @(negedge core_clk);
+          waited++;
+        end
         if (epoch != reset_epoch)
           break;
+        if (coef_frame_open && waited > 1)
+          fail($sformatf("s_coef_tready rose %0d cycles after tvalid within a set", waited));
+        coef_frame_open = !s_coef_tlast;
         @(negedge core_clk);
         if (epoch != reset_epoch)
           break;
@@ -597,6 +616,8 @@ module pnc_tb;
     rst_n = 1'b0;
     sym_queue_head = sym_queue_tail;
     coef_queue_head = coef_queue_tail;
+    sym_frame_open = 1'b0;
+    coef_frame_open = 1'b0;
     s_sym_tvalid = 1'b0;
     s_coef_tvalid = 1'b0;
     s_axi_awvalid = 1'b0;
@@ -788,6 +809,7 @@ module pnc_tb;
           sym_gap_percent = int'(field2[23:16]);
           coef_gap_percent = int'(field2[15:8]);
           out_stall_percent = int'(field2[7:0]);
+          gap_cycles = field3 == 0 ? 1 : int'(field3);
         end
         OP_CHECK_IRQ: begin
           // irq follows ERRORS and IRQ_ENABLE within two ctrl_clk cycles
@@ -823,10 +845,22 @@ module pnc_tb;
           $display("FIGURE symbol_cycles %0d", symbol_cycles);
           if (symbol_cycles > longint'(field3))
             fail($sformatf("%0d cycles a symbol, above %0d", symbol_cycles, field3));
+          // The specification's estimate, which holds only while both output buffers serve the lane
+          if (field1 != 0 && symbol_cycles > longint'(field1))
+            fail($sformatf("%0d cycles a symbol, above the estimate's bound of %0d", symbol_cycles, field1));
         end
         OP_NOTE: begin
           // Eleven ASCII characters of the step's name
           $display("[cycle %0d] step: %s", cycle, {field1, field2, field3});
+        end
+        OP_CHECK_TURNAROUND: begin
+          // Read mid-symbol, so that the last field holds one pass's figure
+          axi_read(REG_TURNAROUND, data);
+          $display("[cycle %0d] turnaround: last %0d cycles, largest %0d cycles", cycle, data[4:0],
+                   data[12:8]);
+          if (data[4:0] == 0 || int'(data[4:0]) > TURNAROUND_LIMIT || int'(data[12:8]) > TURNAROUND_LIMIT)
+            fail($sformatf("tap turnaround: last %0d cycles, largest %0d, expected 1 to %0d",
+                           data[4:0], data[12:8], TURNAROUND_LIMIT));
         end
         OP_WINDOW: begin
           // Bounds of the span that power analysis reads
