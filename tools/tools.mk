@@ -1,0 +1,22 @@
+# Tool commands for the flow
+
+# Synthesis: gatesyn with the project's script
+GATESYN ?= gatesyn
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# Layout stages: laypnr runs each flow/*.tcl script and exits
+LAYPNR ?= laypnr
+RUN_STAGE = $(LAYPNR) -exit
+
+# Sign-off
+SIGNOFF ?= signoff
+
+# Python for the stack derivation, stamps and checks
+PYTHON ?= python3
+
+# Threads for one job; the machine is shared
+THREADS ?= 8
+
+# The installed ASAP7 platform
+KIT ?= /opt/orfs/flow/platforms/asap7
+LIB_DIR ?= $(KIT)/lib/NLDM
