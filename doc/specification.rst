@@ -148,8 +148,9 @@ micro-rotations, so it ends at ``exp(-j arg P)`` times its start length
 times the CORDIC gain. The start length is ``G = 9,949``, which is
 ``round(16,384 / K)`` with ``K = prod_(i=0..11) sqrt(1 + 2^-2i)``.
 
-1. If x < 0, set ``(x, y) = (-x, -y)`` and ``u = (-G, 0)``. Otherwise
-   ``u = (G, 0)``. x and y are held in 46 bits, u in 18 bits.
+1. Set ``u = (G, 0)``. x and y are held in 46 bits, u in 18 bits. x is
+   never negative, since every PTRS term adds ``A (|z_I| + |z_Q|)`` to it,
+   so P lies in the right half-plane and needs no half turn first.
 2. For i = 0 to 11: if y >= 0, ``(x, y) = (x + (y >>> i), y - (x >>> i))`` and
    ``u = (u_x + (u_y >>> i), u_y - (u_x >>> i))``. Otherwise
    ``(x, y) = (x - (y >>> i), y + (x >>> i))`` and

@@ -13,7 +13,7 @@ import numpy as np
 
 # Sizes
 N_SUB = 1584
-N_TAPS = 5
+N_TAPS = 3
 OUT_BEATS = N_SUB // 2
 TAP_ONE = 16384
 CORDIC_ITERATIONS = 12
@@ -107,11 +107,9 @@ def slice_data(z):
 
 def cordic_seed(x, y):
     """Vectoring CORDIC: exp(-j arg(x + jy)) in Q2.14, as the specification's steps."""
-    if x < 0:
-        x, y = -x, -y
-        ux, uy = -CORDIC_START, 0
-    else:
-        ux, uy = CORDIC_START, 0
+    # Every PTRS term adds A * (|z_I| + |z_Q|) to the real part
+    assert x >= 0, "the real part of P is never negative"
+    ux, uy = CORDIC_START, 0
     for i in range(CORDIC_ITERATIONS):
         if y >= 0:
             x, y, ux, uy = x + (y >> i), y - (x >> i), ux + (uy >> i), uy - (ux >> i)

@@ -115,7 +115,7 @@ def test_cordic_residual_over_many_angles():
     random = np.random.default_rng(5)
     worst_residual = 0.0
     worst_phasor = 0.0
-    for angle in np.linspace(-math.pi, math.pi, 4001):
+    for angle in np.linspace(-math.pi / 2, math.pi / 2, 4001):
         magnitude = random.uniform(1e6, 4e12)
         x = int(round(magnitude * math.cos(angle)))
         y = int(round(magnitude * math.sin(angle)))
@@ -132,13 +132,18 @@ def test_cordic_residual_over_many_angles():
 
 
 def test_cordic_axes():
-    # Expected seed angles, -arg P
-    for x, y, expected in ((10 ** 9, 0, 0.0), (-(10 ** 9), 0, math.pi), (0, 10 ** 9, -math.pi / 2),
-                           (0, -(10 ** 9), math.pi / 2), (-(10 ** 9), -(10 ** 9), 3 * math.pi / 4)):
+    # Expected seed angles, -arg P, over the right half-plane that P lies in
+    for x, y, expected in ((10 ** 9, 0, 0.0), (0, 10 ** 9, -math.pi / 2), (0, -(10 ** 9), math.pi / 2),
+                           (10 ** 9, -(10 ** 9), math.pi / 4), (10 ** 9, 10 ** 9, -math.pi / 4)):
         seed_re, seed_im, _, _ = m.cordic_seed(x, y)
         error = abs(np.angle(complex(seed_re, seed_im) * complex(math.cos(-expected), math.sin(-expected))))
         assert error < 2.0 ** -10
         assert abs(abs(complex(seed_re, seed_im)) - 16384) < 8
+
+
+def test_cordic_refuses_left_half_plane():
+    with pytest.raises(AssertionError):
+        m.cordic_seed(-(10 ** 9), 0)
 
 
 # Pass loop

@@ -2,7 +2,7 @@
 package pnc_pkg;
 
   // ICI taps
-  parameter int N_TAPS_DEFAULT = 5;
+  parameter int N_TAPS_DEFAULT = 3;
 
   // Symbol geometry
   localparam logic [10:0] LAST_SUBCARRIER = 11'd1583;

@@ -98,12 +98,10 @@ module pnc_ptrs
     end
   end
 
-  // First cycle: negate P when its real part is negative, then iteration 0
-  // Both negations fold into one three-input sum, so this cycle needs no variable shift.
-  logic               negate;
+  // First cycle: iteration 0
+  // The real part of P is never negative, since every PTRS term adds
+  // A * (|z_I| + |z_Q|), so the CORDIC starts without a half turn.
   logic               first_clockwise;
-  logic               flip_i;
-  logic               flip_q;
   logic signed [45:0] p_i;
   logic signed [45:0] p_q;
   logic signed [45:0] x_one;
@@ -111,29 +109,18 @@ module pnc_ptrs
   logic signed [17:0] ux_one;
   logic signed [17:0] uy_one;
 
-  assign negate = sum_i[43];
   assign p_i = 46'(sum_i);
   assign p_q = 46'(sum_q);
+  assign first_clockwise = !sum_q[43];
 
   always_comb begin
-    if (negate) begin
-      first_clockwise = sum_q <= 44'sd0;
-    end else begin
-      first_clockwise = sum_q >= 44'sd0;
-    end
-    flip_i = negate ^ !first_clockwise;
-    flip_q = negate ^ first_clockwise;
-    x_one = (p_i ^ {46{negate}}) + (p_q ^ {46{flip_i}}) + 46'(negate) + 46'(flip_i);
-    y_one = (p_q ^ {46{negate}}) + (p_i ^ {46{flip_q}}) + 46'(negate) + 46'(flip_q);
-    if (negate) begin
-      ux_one = -CORDIC_START;
-    end else begin
-      ux_one = CORDIC_START;
-    end
+    x_one = p_i + (p_q ^ {46{!first_clockwise}}) + 46'(!first_clockwise);
+    y_one = p_q + (p_i ^ {46{first_clockwise}}) + 46'(first_clockwise);
+    ux_one = CORDIC_START;
     if (first_clockwise) begin
-      uy_one = -ux_one;
+      uy_one = -CORDIC_START;
     end else begin
-      uy_one = ux_one;
+      uy_one = CORDIC_START;
     end
   end
 
