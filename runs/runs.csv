@@ -1,0 +1,3 @@
+run,commit,n_taps,stage,wns_core_ps,tns_core_ps,wns_ctrl_ps,hold_ps,overflow,drc,cell_area_um2,die_um
+place-01,941da7c,5,placement,-42.4,-817.8,35.9,-7.6,,,9128.5,254.8 x 182.0
+place-02,32a0998,3,placement,-13.1,-279.1,76.7,-7.6,,,7100.5,242.3 x 173.1
