@@ -82,7 +82,7 @@ First review of the plan
      - 12 iterations at two a cycle; pass 1 bypasses the ICI filter.
      - every run reads ``TURNAROUND``; assertion in ``pnc_seq``; placed
        timing at SS
-     - 18 cycles measured; timing in the run records
+     - 18 cycles measured; the CORDIC's half turn removed after place-01
    * - DR-10
      - One feed point a bump gives 3.7% drop on VDD.
      - medium
@@ -94,8 +94,8 @@ First review of the plan
      - medium
      - The shared factor ``w_k`` gives two complex multiplies a tap;
        ``N_TAPS`` is confirmed by synthesis.
-     - cell counts at ``N_TAPS`` 3 and 4 in the README
-     - counted
+     - cell counts at ``N_TAPS`` 3, 4 and 5 in the README
+     - 48,208, 56,029 and 64,054 cells; 3 chosen
 
 Second review of the plan
 -------------------------
@@ -161,8 +161,8 @@ Review of the specification
      - The store records that its set has served a symbol and the last
        symbol number; such a set is released for a slot-first symbol or a
        symbol number that does not increase.
-     - ``queue``
-     - see the run records
+     - ``queue`` (slot 7 returns after 16 slots and an idle gap)
+     - passes bit-exact; fails with the new-slot rule disabled
    * - R3-2
      - With PTRS on subcarrier 1,583 the seed lands after 22 cycles.
      - high
@@ -170,7 +170,7 @@ Review of the specification
        first cycle folds in the sign step.
      - ``TURNAROUND`` in every run; a PTRS flag on subcarrier 1,583 in
        ``ptrs_free``
-     - 18 cycles measured
+     - 18 cycles measured in every run
    * - R3-3
      - A set that depends on pilots of its own slot stalls the stream.
      - medium
