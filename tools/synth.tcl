@@ -60,8 +60,11 @@ puts "synth: reading [llength $sources] source files"
 read_rtl -top pnc {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-# Synthesize
-synthesize -effort medium
+# Synthesize, keeping the inner stages for the equivalence check
+# The stages guide the proof and leave the netlist as it is. The folder is
+# emptied first so that no stage of an earlier run stays behind.
+file delete -force $out_dir/hints
+synthesize -effort medium -stages $out_dir/hints
 report_results
 report_cell_usage
 report_checks -path_count 10 -format end
@@ -70,3 +73,7 @@ report_checks -path_count 10 -format end
 write_netlist -flat -paths $out_dir/pnc.v
 write_netlist $out_dir/pnc_hier.v
 puts "synth: wrote $out_dir/pnc.v"
+
+# Write the hints beside the stages
+write_hints $out_dir/hints
+puts "synth: wrote $out_dir/hints"
