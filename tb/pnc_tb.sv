@@ -171,6 +171,10 @@ module pnc_tb;
       $error("bench failed");
     end
     $finish;
+    // Hold the caller until the simulation ends. Without this the command
+    // loop reads past the end of its vectors, which gate simulation fills
+    // with random words.
+    wait (1'b0);
   endtask
 
   task automatic fail(input string message);
