@@ -8,6 +8,7 @@ RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.
 SDC_FUNC := flow/constraints/pnc_func.sdc
 SDC_SHIFT := flow/constraints/pnc_shift.sdc
 SIGNOFF_CONFIG ?= signoff/pnc.toml
+SIGNOFF_OUT ?= build/signoff-full
 
 # Target density of global placement
 PLACE_DENSITY ?= 0.6
@@ -29,7 +30,8 @@ export PNC_SDC := $(abspath $(SDC_FUNC))
 export PNC_THREADS := $(THREADS)
 export PNC_DENSITY := $(PLACE_DENSITY)
 
-.PHONY: stack synth floorplan scan stitch place early check-floorplan test-stack ci clean FORCE
+.PHONY: stack synth floorplan scan stitch place cts route eco finish gds power-feed pictures \
+        early check-floorplan check-clock check-gds signoff test-stack ci clean FORCE
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -37,6 +39,12 @@ floorplan: $(BUILD)/1_floorplan.def
 scan: $(BUILD)/2_scan.def
 stitch: $(BUILD)/3_stitch.def
 place: $(BUILD)/4_place.def
+cts: $(BUILD)/5_cts.def
+route: $(BUILD)/6_2_route.def
+eco: $(BUILD)/6_3_eco.def
+finish: $(BUILD)/6_final.def
+gds: $(BUILD)/6_final.gds
+power-feed: signoff/pnc_power.toml
 
 # Seven-layer stack
 $(KIT_BUILD)/stack.hash: FORCE
@@ -88,6 +96,88 @@ $(BUILD)/4_place.hash: $(BUILD)/3_stitch.odb FORCE
 $(BUILD)/4_place.odb $(BUILD)/4_place.def &: $(BUILD)/4_place.hash
 	$(RUN_STAGE) flow/place.tcl > $(BUILD)/4_place.log 2>&1 || { tail -20 $(BUILD)/4_place.log; exit 1; }
 	grep -E "^timing:|^  " $(BUILD)/4_place.log
+
+# Clock trees, SRAM clocks, setup and hold repair
+$(BUILD)/5_cts.hash: $(BUILD)/4_place.odb FORCE
+	@$(STAMP) $@ flow/cts.tcl flow/timing.tcl $(SETUP) $(BUILD)/4_place.odb $(SDC_FUNC)
+
+$(BUILD)/5_cts.odb $(BUILD)/5_cts.def &: $(BUILD)/5_cts.hash
+	$(RUN_STAGE) flow/cts.tcl > $(BUILD)/5_cts.log 2>&1 || { tail -20 $(BUILD)/5_cts.log; exit 1; }
+	grep -E "^cts:|^timing: worst|^worst|^tns" $(BUILD)/5_cts.log
+
+# Global and detailed routing
+$(BUILD)/6_2_route.hash: $(BUILD)/5_cts.odb FORCE
+	@$(STAMP) $@ flow/route.tcl $(SETUP) $(BUILD)/5_cts.odb $(SDC_FUNC)
+
+$(BUILD)/6_1_groute.def $(BUILD)/6_2_route.odb $(BUILD)/6_2_route.def &: $(BUILD)/6_2_route.hash
+	$(RUN_STAGE) flow/route.tcl > $(BUILD)/6_2_route.log 2>&1 || { tail -20 $(BUILD)/6_2_route.log; exit 1; }
+	grep -E "^route:|Number of violations|Total wire length =" $(BUILD)/6_2_route.log
+
+# Timing ECO on extracted wires
+$(BUILD)/6_3_eco.hash: $(BUILD)/6_2_route.odb FORCE
+	@$(STAMP) $@ flow/eco.tcl $(SETUP) $(BUILD)/6_2_route.odb $(SDC_FUNC)
+
+$(BUILD)/6_3_eco.odb $(BUILD)/6_3_eco.def &: $(BUILD)/6_3_eco.hash
+	$(RUN_STAGE) flow/eco.tcl > $(BUILD)/6_3_eco.log 2>&1 || { tail -20 $(BUILD)/6_3_eco.log; exit 1; }
+	grep -E "^eco:" $(BUILD)/6_3_eco.log
+
+# Fill, final checks and the final views
+$(BUILD)/6_final.hash: $(BUILD)/6_3_eco.odb FORCE
+	@$(STAMP) $@ flow/finish.tcl flow/timing.tcl $(SETUP) $(BUILD)/6_3_eco.odb $(SDC_FUNC)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef &: $(BUILD)/6_final.hash
+	$(RUN_STAGE) flow/finish.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
+	grep -E "^finish:|^timing: worst" $(BUILD)/6_final.log
+
+# Stream the GDS
+# KLayout reads the DEF with the seven-layer technology and merges the
+# kit's cell layouts; the fakeram macros have none and stay black boxes.
+CELL_LEFS := $(foreach vt,L SL R,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x256.lef
+CELL_GDS := $(foreach vt,L SL R,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py $(KIT_BUILD)/asap7_7m.lyt
+	$(PYTHON) flow/gds.py --def $(BUILD)/6_final.def --lyt $(KIT_BUILD)/asap7_7m.lyt \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	    --allow-empty 'fakeram.*' --top pnc --out $@
+
+# Feed points under the bumps, for sign-off's drop analysis
+signoff/pnc_power.toml: $(BUILD)/6_final.def flow/check/bumps.py
+	$(PYTHON) flow/check/bumps.py $(BUILD)/6_final.def --out $@ --command "make power-feed"
+
+# Congestion maps and pictures of the global routes and the final layout
+OPENROAD ?= openroad
+
+pictures: $(BUILD)/6_1_groute.def $(BUILD)/6_final.def
+	mkdir -p $(BUILD)/pictures
+	for stage in 6_1_groute 6_final; do \
+	    PNC_DEF=$(abspath $(BUILD))/$$stage.def PNC_PICTURES=$(abspath $(BUILD)/pictures) QT_QPA_PLATFORM=offscreen \
+	        $(OPENROAD) -exit flow/check/congestion.tcl > $(BUILD)/pictures/$$stage.log 2>&1 \
+	        || { tail -20 $(BUILD)/pictures/$$stage.log; exit 1; }; \
+	    grep "^congestion:" $(BUILD)/pictures/$$stage.log; \
+	done
+
+# Clock trees at each corner: insertion, skew, gate enables, slew
+check-clock: $(BUILD)/6_final.odb
+	for corner in typical slow fast; do \
+	    PNC_CLOCK_STAGE=6_final PNC_CLOCK_CORNER=$$corner $(RUN_STAGE) flow/check/clock_tree.tcl \
+	        > $(BUILD)/clock_$$corner.log 2>&1; status=$$?; \
+	    grep -E "^(clock|check):" $(BUILD)/clock_$$corner.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+# Nothing above M7 in the GDS
+# The scan must pass on the GDS and fail on a copy with one M8 box.
+check-gds: $(BUILD)/6_final.gds
+	$(PYTHON) flow/check/gds_layers.py --kit-lyt $(KIT)/KLayout/asap7.lyt $(BUILD)/6_final.gds
+	status=0; $(PYTHON) flow/check/gds_layers.py --kit-lyt $(KIT)/KLayout/asap7.lyt \
+	    --plant M8 $(BUILD)/6_final_m8.gds $(BUILD)/6_final.gds > $(BUILD)/6_final_m8.log 2>&1 || status=$$?; \
+	    tail -2 $(BUILD)/6_final_m8.log; \
+	    test $$status -eq 1 && echo "check-gds: the planted M8 box was caught"
+
+# Whole sign-off on the final layout
+signoff: $(BUILD)/6_final.gds signoff/pnc_power.toml check-clock check-gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
 
 # Sign-off's early checks on the placed DEF
 early: $(BUILD)/4_place.def

@@ -15,17 +15,34 @@ read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $kit/lef/fakeram_256x128.lef
 read_lef $kit/lef/fakeram7_256x256.lef
 
-# Read the slow corner
-# Setup closes at SS. The RVT LEF above serves the tap cell alone.
-foreach vt {LVT SLVT} {
-    foreach part [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                      OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                      SEQ_${vt}_SS_nldm_220123.lib] {
-        read_liberty $libs/asap7sc7p5t_$part
-    }
+# Read the slow corner, or the corners that a stage asks for
+# Setup closes at SS. Stages that repair hold set pnc_corners to {slow fast}
+# before sourcing this file, so that hold is repaired at FF in the same
+# session; the clock check reads one corner at a time. The RVT LEF above
+# serves the tap cell alone. The fakeram models have one view, which serves
+# every corner.
+if {![info exists ::pnc_corners]} {
+    set ::pnc_corners slow
 }
-read_liberty $libs/fakeram_256x128.lib
-read_liberty $libs/fakeram7_256x256.lib
+set corner_option {}
+if {[llength $::pnc_corners] > 1} {
+    define_corners {*}$::pnc_corners
+}
+foreach corner $::pnc_corners {
+    set pvt [dict get {slow SS typical TT fast FF} $corner]
+    if {[llength $::pnc_corners] > 1} {
+        set corner_option [list -corner $corner]
+    }
+    foreach vt {LVT SLVT} {
+        foreach part [list AO_${vt}_${pvt}_nldm_211120.lib.gz INVBUF_${vt}_${pvt}_nldm_220122.lib.gz \
+                          OA_${vt}_${pvt}_nldm_211120.lib.gz SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz \
+                          SEQ_${vt}_${pvt}_nldm_220123.lib] {
+            read_liberty {*}$corner_option $libs/asap7sc7p5t_$part
+        }
+    }
+    read_liberty {*}$corner_option $libs/fakeram_256x128.lib
+    read_liberty {*}$corner_option $libs/fakeram7_256x256.lib
+}
 
 # Bar cells the flow must not add
 # x1p and xp cells crowd the pins; DFFHQx4 has no scan twin. Repairs add and

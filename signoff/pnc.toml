@@ -1,5 +1,5 @@
 # Hemipode-PNC sign-off configuration, level pnc
-include = ["signoff/pnc.limits.toml"]
+include = ["signoff/pnc.limits.toml", "signoff/pnc_power.toml"]
 design = "design.json"
 
 # The two clocks come from one source, ctrl_clk by a synchronous divide
