@@ -31,7 +31,8 @@ export PNC_THREADS := $(THREADS)
 export PNC_DENSITY := $(PLACE_DENSITY)
 
 .PHONY: stack synth floorplan scan stitch place cts route eco finish gds power-feed pictures \
-        early check-floorplan check-clock check-gds signoff test-stack ci clean FORCE
+        early check-floorplan check-clock check-gds check-final signoff test-stack test-model \
+        function xcheck scan-flush scan-flush-final idle-power eqcheck ci clean FORCE
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -176,7 +177,7 @@ check-gds: $(BUILD)/6_final.gds
 	    test $$status -eq 1 && echo "check-gds: the planted M8 box was caught"
 
 # Whole sign-off on the final layout
-signoff: $(BUILD)/6_final.gds signoff/pnc_power.toml check-clock check-gds
+signoff: $(BUILD)/6_final.gds signoff/pnc_power.toml check-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
 
 # Sign-off's early checks on the placed DEF
@@ -192,7 +193,40 @@ check-floorplan: $(BUILD)/2_scan.odb $(BUILD)/4_place.odb
 test-stack: $(STACK)
 	STACK_DIR=$(KIT_BUILD) $(PYTHON) -m pytest -q tests/test_stack.py
 
-ci: test-stack place check-floorplan early
+# Reference model tests
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# Sign-off's function checks: lock, design.json, the bench on the RTL,
+# coverage and mutants
+FUNCTION_OUT ?= build/signoff-function
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT) -j $(THREADS)
+
+# Every control output known after the shortest reset
+xcheck:
+	bash tests/xcheck/run.sh
+
+# Flush every scan chain of the placed and of the final netlist
+scan-flush: $(BUILD)/4_place.odb
+	$(PYTHON) flow/check/scan_flush.py --db $(BUILD)/4_place.odb --work $(BUILD)/check/scan_flush
+
+scan-flush-final: $(BUILD)/6_final.v
+	$(PYTHON) flow/check/scan_flush.py --netlist $(BUILD)/6_final.v --work $(BUILD)/check/scan_flush_final
+
+# Idle over full-load standard-cell power on the final netlist and SPEF
+idle-power: $(BUILD)/6_final.v $(BUILD)/6_final.spef $(STACK)
+	$(PYTHON) flow/check/idle_power.py --netlist $(BUILD)/6_final.v --spef $(BUILD)/6_final.spef \
+	    --work $(BUILD)/check/idle_power
+
+# Equivalence of the placed netlist with the RTL
+eqcheck: $(BUILD)/4_place.odb
+	tools/eqcheck.sh $(BUILD)/eqcheck $(BUILD)/4_place.odb $(BUILD)/synth/hints $(RTL)
+
+# The project's own checks on the final layout
+check-final: check-floorplan check-clock check-gds scan-flush-final idle-power
+
+ci: test-model test-stack function xcheck place check-floorplan scan-flush early eqcheck
 
 clean:
 	rm -rf $(BUILD) $(KIT_BUILD)
