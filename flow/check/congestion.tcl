@@ -24,8 +24,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -allow_congestion -verbose -congestion_report_file ${stem}_congestion.rpt
 
 # Draw the layout, then the congestion
+# PNC_PICTURE_WIDTH sets the width in pixels; 700 keeps a committed picture small.
+set width 1400
+if {[info exists ::env(PNC_PICTURE_WIDTH)]} {
+    set width $::env(PNC_PICTURE_WIDTH)
+}
 # The heat map takes its data when the first picture is drawn, so the
 # layout picture comes first.
-save_image -width 1400 ${stem}_layout.png
-save_image -width 1400 -display_option {{Heat Maps/Routing Congestion} true} ${stem}_congestion.png
+save_image -width $width ${stem}_layout.png
+save_image -width $width -display_option {{Heat Maps/Routing Congestion} true} ${stem}_congestion.png
 puts "congestion: wrote ${stem}_layout.png and ${stem}_congestion.png"

@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("layout")
 parser.add_argument("png")
 parser.add_argument("--grid", action="store_true", help="show the M5 to M7 straps too")
+parser.add_argument("--width", type=int, default=1400, help="picture width in pixels")
 arguments = parser.parse_args()
 
 kit = os.environ.get("PNC_KIT", "/opt/orfs/flow/platforms/asap7")
@@ -41,7 +42,7 @@ if not arguments.grid:
 
 # Write the picture
 view.zoom_fit()
-view.save_image(arguments.png, 1400, 1000)
+view.save_image(arguments.png, arguments.width, arguments.width * 5 // 7)
 if not os.path.exists(arguments.png):
     sys.exit(f"picture: {arguments.png} was not written")
 print(f"picture: wrote {arguments.png} ({hidden} layers hidden)")
