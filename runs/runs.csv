@@ -1,4 +1,4 @@
 run,commit,n_taps,stage,wns_core_ps,tns_core_ps,wns_ctrl_ps,hold_ps,overflow,drc,cell_area_um2,die_um
 place-01,941da7c,5,placement,-42.4,-817.8,35.9,-7.6,,,9128.5,254.8 x 182.0
 place-02,32a0998,3,placement,-13.1,-279.1,76.7,-7.6,,,7100.5,242.3 x 173.1
-route-01,8fbb7ad,3,sign-off,24.7,0,,7.7,0,88,7795.2,242.3 x 173.1
+route-01,1505f08,3,sign-off,24.7,0,,7.7,0,88,7795.2,242.3 x 173.1
