@@ -427,6 +427,16 @@ shared with one neighbour's pins. The packer lies north-west, near the west
 pins; the lane in the centre; the drain north-east, near the east pins; the
 register file and sequencer at the north edge.
 
+The outline at RTL freeze follows from the synthesis at ``N_TAPS`` = 3. The
+scan netlist holds 6,862.0 um2 of cells (every flip-flop counted at its
+scan twin's area). With the macros' 14,012.9 um2 that sets a core of
+(6,862.0 + 14,012.9) / 0.52 = 40,158.8 um2, 237.98 x 168.75 um at 1.4:1
+once snapped to the rows and sites. A margin of 2.16 um on every side
+gives a die of 242.298 x 173.070 um (41,934.5 um2). The macro row spans
+166.82 um of macros and four 10 um pin channels, with 24.6 um of the south
+edge left east of O1. The logic region above the macros is 84 um shorter
+than the core, about 237.98 x 84.75 um.
+
 Signals use M2 to M7. The stack is the kit's without M8, M9, V7 and V8. The
 grid has M1 rails, M5 straps over macros and logic, and M6 and M7 straps
 using at most 25% of each layer's tracks. The block's power pins are on M7.
