@@ -42,3 +42,9 @@ reason = "the register map holds no field in wdata bit 15 or bits 20 to 31, so s
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the block answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+# Judge the layout on the seven-layer stack that the flow derives
+# (make stack), not on the kit's nine-layer technology LEF. The cell LEFs
+# are the kit's own.
+[platform]
+lef = ["build/kit/asap7_tech_7m.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
