@@ -88,7 +88,8 @@ First review of the plan
      - medium
      - Every M7 strap under a bump's pad is a feed point.
      - sign-off ``ir`` with the bump sources
-     - see the run records
+     - 6.64% in route-01 with straps short of the north pads; 2.36% on
+       VDD and 2.39% on VSS after the grid change
    * - DR-11
      - The tap-count rule undercounted a tap.
      - medium

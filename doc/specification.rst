@@ -439,7 +439,13 @@ than the core, about 237.98 x 84.75 um.
 
 Signals use M2 to M7. The stack is the kit's without M8, M9, V7 and V8. The
 grid has M1 rails, M5 straps over macros and logic, and M6 and M7 straps
-using at most 25% of each layer's tracks. The block's power pins are on M7.
+using at most 25% of each layer's tracks. The block's power pins are on M7. M2 rails run over the M1 rails and take
+the vias up to M5, since V1 cuts of a stack from M1 straight to M5 stand
+corner to corner with signal cuts and break the rule V1.S.3. M6 straps are
+0.288 um wide at a 5.4 um pitch (14.5% of the layer's tracks). M7 straps are
+0.544 um wide and run to the die edge in ten VDD and VSS pairs under each
+60 um bump column (20.4% of the tracks), so a whole pad covers ten straps of
+its rail and each rail has 76 feed points.
 The feed is the top level's bump array at a 60 um pitch, VDD and VSS in a
 checkerboard with its origin at the die's lower-left corner: a bump centre
 lies at every point (60i, 60j) um from that corner, VDD where i + j is even
