@@ -32,7 +32,7 @@ export PNC_DENSITY := $(PLACE_DENSITY)
 
 .PHONY: stack synth floorplan scan stitch place cts route eco finish gds power-feed pictures \
         early check-floorplan check-clock check-gds check-final signoff test-stack test-model \
-        function xcheck scan-flush scan-flush-final idle-power eqcheck ci clean FORCE
+        function xcheck scan-flush scan-flush-final idle-power eqcheck handoff ci clean FORCE
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -222,6 +222,29 @@ idle-power: $(BUILD)/6_final.v $(BUILD)/6_final.spef $(STACK)
 # Equivalence of the placed netlist with the RTL
 eqcheck: $(BUILD)/4_place.odb
 	tools/eqcheck.sh $(BUILD)/eqcheck $(BUILD)/4_place.odb $(BUILD)/synth/hints $(RTL)
+
+# Hand-off views for chip integration
+# Each timing model is written in a layout session of its own corner. The
+# views land in $(BUILD)/handoff, the sessions' logs and the SDC for the
+# models in its work folder.
+handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds
+	rm -rf $(BUILD)/handoff
+	mkdir -p $(BUILD)/handoff/work
+	PNC_HANDOFF=$(abspath $(BUILD))/handoff PNC_SDC_SHIFT=$(abspath $(SDC_SHIFT)) $(RUN_STAGE) flow/handoff.tcl \
+	    > $(BUILD)/handoff/work/handoff.log 2>&1 || { tail -20 $(BUILD)/handoff/work/handoff.log; exit 1; }
+	grep "^handoff:" $(BUILD)/handoff/work/handoff.log
+	for corner in slow typical fast; do \
+	    PNC_HANDOFF=$(abspath $(BUILD))/handoff PNC_HANDOFF_CORNER=$$corner $(RUN_STAGE) flow/handoff_timing.tcl \
+	        > $(BUILD)/handoff/work/timing_$$corner.log 2>&1; status=$$?; \
+	    grep "^handoff:" $(BUILD)/handoff/work/timing_$$corner.log; \
+	    test $$status -eq 0 || { tail -20 $(BUILD)/handoff/work/timing_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) flow/check/pin_order.py $(BUILD)/6_final.def --out $(BUILD)/handoff/pnc_pins.csv
+	for view in pnc.gds pnc.lef pnc_ss.lib pnc_tt.lib pnc_ff.lib pnc.v pnc_ss.spef pnc_ff.spef \
+	            pnc_func.sdc pnc_shift.sdc pnc_pins.csv; do \
+	    test -s $(BUILD)/handoff/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	    echo "handoff: $$view, $$(wc -c < $(BUILD)/handoff/$$view) bytes"; \
+	done
 
 # The project's own checks on the final layout
 check-final: check-floorplan check-clock check-gds scan-flush-final idle-power

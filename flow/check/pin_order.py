@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+# Pin order from the final DEF
+import argparse
+import csv
+import re
+import sys
+
+EDGE_ORDER = ("north", "east", "south", "west")
+
+PIN_START = re.compile(r"^\s*- (\S+) \+ NET (\S+)(.*)$")
+DIRECTION = re.compile(r"\+ DIRECTION (\w+)")
+USE = re.compile(r"\+ USE (\w+)")
+LAYER = re.compile(r"^\s*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*$")
+PLACEMENT = re.compile(r"^\s*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;\s*$")
+PORT = re.compile(r"^\s*\+ PORT\s*$")
+
+
+def read_pins(path):
+    """Units, die box and the PINS section's pins, each with its shapes and placement."""
+    units = None
+    die = None
+    pins = []
+    current = None
+    in_pins = False
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if not in_pins:
+                match = re.match(r"^UNITS DISTANCE MICRONS (\d+) ;", line)
+                if match:
+                    units = int(match.group(1))
+                match = re.match(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+                if match:
+                    die = tuple(int(value) for value in match.groups())
+                if line.startswith("PINS "):
+                    in_pins = True
+                continue
+            if line.startswith("END PINS"):
+                break
+            match = PIN_START.match(line)
+            if match:
+                direction = DIRECTION.search(match.group(3))
+                use = USE.search(match.group(3))
+                if direction is None or use is None:
+                    sys.exit(f"pin_order: {path}:{number}: pin {match.group(1)} lacks DIRECTION or USE")
+                current = {
+                    "name": match.group(1),
+                    "direction": direction.group(1).lower(),
+                    "use": use.group(1).lower(),
+                    "shapes": [],
+                    "placement": None,
+                }
+                pins.append(current)
+                continue
+            match = LAYER.match(line)
+            if match and current is not None:
+                layer = match.group(1)
+                box = tuple(int(value) for value in match.groups()[1:])
+                current["shapes"].append((layer, box))
+                continue
+            match = PLACEMENT.match(line)
+            if match and current is not None:
+                current["placement"] = (int(match.group(2)), int(match.group(3)), match.group(4))
+                continue
+            if PORT.match(line):
+                continue
+            sys.exit(f"pin_order: {path}:{number}: unparsed line in PINS: {line.strip()}")
+        else:
+            sys.exit(f"pin_order: {path} has no complete PINS section")
+    if units is None or die is None:
+        sys.exit(f"pin_order: {path} lacks UNITS or DIEAREA")
+    return units, die, pins
+
+
+def edge_of(box, die):
+    """The die edge that a pin shape touches."""
+    touched = []
+    if box[3] == die[3]:
+        touched.append("north")
+    if box[2] == die[2]:
+        touched.append("east")
+    if box[1] == die[1]:
+        touched.append("south")
+    if box[0] == die[0]:
+        touched.append("west")
+    return touched
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    units, die, pins = read_pins(arguments.def_file)
+    print(f"pin_order: {len(pins)} pins in {arguments.def_file}")
+
+    # Place each signal pin on its edge
+    # A pin has one shape, drawn in orientation N about its placement point.
+    rows = []
+    for pin in pins:
+        if pin["use"] in ("power", "ground"):
+            layers = sorted({layer for layer, _ in pin["shapes"]})
+            print(f"pin_order: {pin['name']} is a supply pin of {len(pin['shapes'])} shapes on "
+                  f"{', '.join(layers)}, left to the abstract")
+            continue
+        if pin["placement"] is None or len(pin["shapes"]) != 1:
+            sys.exit(f"pin_order: {pin['name']} is unplaced or has {len(pin['shapes'])} shapes")
+        x, y, orientation = pin["placement"]
+        if orientation != "N":
+            sys.exit(f"pin_order: {pin['name']} has orientation {orientation}")
+        layer, offset = pin["shapes"][0]
+        box = (x + offset[0], y + offset[1], x + offset[2], y + offset[3])
+        edges = edge_of(box, die)
+        if len(edges) != 1:
+            sys.exit(f"pin_order: {pin['name']} touches the edges {edges or 'none'}")
+        rows.append({
+            "port": pin["name"],
+            "direction": pin["direction"],
+            "edge": edges[0],
+            "layer": layer,
+            "x": (box[0] + box[2]) / 2 / units,
+            "y": (box[1] + box[3]) / 2 / units,
+        })
+
+    # Order the pins around the die
+    # North and south run west to east, east and west run south to north.
+    def position(row):
+        along = row["x"] if row["edge"] in ("north", "south") else row["y"]
+        return (EDGE_ORDER.index(row["edge"]), along, row["port"])
+
+    rows.sort(key=position)
+    with open(arguments.out, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["port", "direction", "edge", "layer", "x_um", "y_um"])
+        for row in rows:
+            writer.writerow([row["port"], row["direction"], row["edge"], row["layer"],
+                             f"{row['x']:.3f}", f"{row['y']:.3f}"])
+
+    for edge in EDGE_ORDER:
+        count = sum(1 for row in rows if row["edge"] == edge)
+        print(f"pin_order: {count} signal pins on the {edge} edge")
+    print(f"pin_order: wrote {len(rows)} signal pins to {arguments.out}")
+
+
+if __name__ == "__main__":
+    main()
