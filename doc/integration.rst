@@ -35,8 +35,8 @@ Hand-off views
 
 The two SPEF files are the same extraction, since the kit has one set of RC
 rules for every corner. The abstract blocks M1 to M7 over the whole die, so
-the top level reaches the pins from outside the block and joins the M7 power
-straps from above the block's outline only at its own grid.
+the top level routes no signal across the block and reaches its pins at the
+edges. The top's bumps feed the block's M7 power pins directly.
 
 The seven-layer technology is derived from the installed ASAP7 kit by
 ``make stack``, which removes M8, M9, V7 and V8 with every via and via rule
