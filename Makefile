@@ -247,7 +247,11 @@ handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6
 	done
 
 # The project's own checks on the final layout
-check-final: check-floorplan check-clock check-gds scan-flush-final idle-power
+# Cell, scan and Vt checks again on the final layout
+check-final-placement: $(BUILD)/6_final.odb
+	PNC_CHECK_STAGE=6_final $(RUN_STAGE) flow/check/placement.tcl
+
+check-final: check-floorplan check-final-placement check-clock check-gds scan-flush-final idle-power
 
 ci: test-model test-stack function xcheck place check-floorplan scan-flush early eqcheck
 

@@ -3,7 +3,12 @@
 source [file join [file dirname [info script]] .. setup.tcl]
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $results/4_place.odb
+# Read the placed design, or the stage that PNC_CHECK_STAGE names
+set stage 4_place
+if {[info exists ::env(PNC_CHECK_STAGE)]} {
+    set stage $::env(PNC_CHECK_STAGE)
+}
+read_db $results/$stage.odb
 set block [ord::get_db_block]
 
 # Check that every cell is placed
@@ -42,12 +47,14 @@ foreach inst [$block getInsts] {
 check macro_halos [expr {[llength $intruding] == 0}] "[llength $intruding] cells within 2 um of a macro [lrange $intruding 0 4]"
 
 # Check the SLVT share of cells
-# Taps and end caps are not counted.
+# Taps, end caps, fill and decap cells are not counted, since they carry no
+# logic and would dilute the share on the final layout.
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap] || [$master isFiller]} continue
+    if {[string match DECAP* [$master getName]]} continue
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt
