@@ -1,0 +1,137 @@
+# Hemipode-PNC
+
+Hemipode-PNC is the decision-directed phase-noise canceller of a mmWave
+handset modem. It sits between the FFT and the demapper of one 200 MHz FR2
+component carrier (1,584 subcarriers at 120 kHz) and removes the common phase
+error and the inter-carrier interference that the oscillator adds to each OFDM
+symbol. A first pass seeds the phase from the PTRS subcarriers. Later passes
+take the 256-QAM decisions as pilots and adapt a three-tap ICI filter by block
+LMS, up to five passes a symbol. The block is one flat level, `pnc`, on ASAP7
+with a seven-layer metal stack (M1 to M7). It runs `core_clk` at 1.0625 GHz
+and `ctrl_clk` at half that, and holds eight SRAM macros and 47,756 cells from
+synthesis.
+
+<img src="runs/img/route-02-layout.png" width="420" alt="routed pnc: eight macros along the south edge, logic above, M7 straps under the bump columns">
+
+**Status: not signed off.** The last whole sign-off run (route-02) passed 27
+checks and left one open: `mutants`, 25 of 30 caught against a bar of 26. No
+bench run can reach the five survivors (`signoff/pending` gives each reason),
+and the design is not changed to remove them. Every other target below is met.
+Figures come from the layout of commit 70341f5 (route-02) and the sign-off run
+recorded in `runs/signoff.csv`, unless a row names another source.
+
+## Targets and results
+
+| target | limit | result | judged by |
+|---|---|---|---|
+| `core_clk` and `ctrl_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 / 56 ps uncertainty | 0 ps slack | +25.3 ps (worst of both clocks, func); +7.4 ns in shift | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | 0 ps slack | +8.5 ps at FF, +27.5 ps at SS | sign-off `slack` |
+| port budgets (`s_sym_` 376 ps, `s_coef_` 470 ps, `m_out_` 423 ps, AXI and `irq` 1,035 ps, shift 2.0 ns) | as locked | met | sign-off `sdc`, `slack` |
+| clock skew, port registers, clock slew | 5% or 30 ps; 60 ps slew | 23.1 ps skew, 14.1 ps port skew, 35.4 ps slew | sign-off `clocks` |
+| throughput | 9,478 cycles a symbol | 8,177 | sign-off goal `bench_symbol_cycles` |
+| static drop at the workload's activity | 3% per rail | 2.35% VDD, 2.39% VSS (estimate: macro power from Liberty and the locked 2.0 / 3.0 mW) | sign-off `ir` |
+| nothing above M7 | M7 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | sign-off `routing`; `make check-gds` |
+| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock classes; LVS clean (macros as black boxes) | sign-off `drc`, `lvs` |
+| cells | about 50,000 (ceiling 100,000) | 47,756 from synthesis; 55,976 placed with tree, buffers and repair | `flow/check/cell_count.py`; sign-off `size` |
+| macro area | 14,012 um2 | 14,012.9 um2 | sign-off goal `macro_area_um2` |
+| SLVT share | at most 35% of cells | 0.5% (283 of 55,976) | `make check-final-placement` |
+| M6 and M7 grid tracks | at most 25% each | 14.5% and 20.4% | `make check-floorplan` |
+| idle over full-load standard-cell power | at most 15% | 4.18% (0.842 mW over 20.176 mW, TT, final netlist and SPEF) | `make idle-power` |
+| utilization at start, aspect | 52%, 1.4:1 | 51.98%, 1.400 | `make check-floorplan` |
+| tap turnaround | 20 cycles | 18 cycles in every bench run | bench, `TURNAROUND` register |
+| coverage | 90% of lines and branches | 100% lines, 99.8% branches | sign-off `coverage` |
+| mutants | 26 of 30; 14 of 20 in control | 25 of 30 (open); 20 of 20 | sign-off `mutants` |
+
+The timing of paths through the SRAMs rests on the macros' typical-only
+views with a 10% derate, so those figures are estimates.
+
+## Size and outline
+
+The core was sized from the synthesis at `N_TAPS` = 3. The same synthesis
+script counted 48,208 cells at three taps, 56,029 at four and 64,054 at five
+(run place-01), so three taps lie nearest to 50,000. The count at three taps
+is 47,756 after the CORDIC change of place-01.
+
+| unit | cells | flip-flops | area um2 |
+|---|---|---|---|
+| `u_lane` | 31,485 | 2,847 | 4,400.4 |
+| `u_ptrs` | 8,078 | 323 | 923.6 |
+| `u_packer` | 2,710 | 937 | 439.5 |
+| `u_tapupd` | 2,459 | 254 | 332.3 |
+| `u_drain` | 928 | 354 | 174.1 |
+| `u_seq` | 385 | 147 | 69.2 |
+| `u_regs` | 373 | 79 | 53.5 |
+| `u_status` | 344 | 86 | 49.3 |
+| top, wrappers, clock gates | 994 | 0 | 53.6 |
+| total | 47,756 | 5,027 | 6,495.5 |
+
+**RTL freeze** is declared at commit 32a0998. The outline fixed there is a die
+of 242.298 x 173.070 um (41,934.5 um2) around a core of 237.978 x 168.750 um.
+After freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message. No RTL change has been made since.
+
+## What is closed and what is open
+
+Closed:
+
+- Specification, interface, design review and integration notes (`doc/`).
+  The review table covers DR-1 to DR-11, the four cases of the second review
+  and ten faults found in the specification, each with its test or run.
+- Bit-exact model with 43 unit tests; the canceller lowers the EVM from
+  -16.3 dB to -21.8 dB on the workload run's six symbols.
+- Full-size RTL and a twelve-run self-checking bench, bit-exact against the
+  model in Verilator and in the four-state simulator, also on the
+  synthesized and final netlists from random starts.
+- Flow from a clean checkout to GDS with scan (16 chains), clock trees,
+  routing, ECO, fill and the hand-off views (`make handoff`).
+- The project's checks: stack test, floorplan and scan checks, four-state
+  reset check, scan flush of every chain, clock tree report, GDS layer scan,
+  Vt share, grid tracks, idle power, and the equivalence proof of the placed
+  netlist against the RTL.
+
+Open:
+
+- `mutants`: 25 of 30 against 26. The survivors change no port in any
+  reachable run (reasons in `signoff/pending`).
+- The fakeram macros have no layout or characterized views in the kit. DRC
+  and LVS take them as black boxes, and their timing and power are estimates.
+- The abstract and timing models have not been read into a top level here.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the model's unit tests, the stack test, `signoff run --only
+lock,design,bench,coverage,mutants`, the four-state reset check, the flow
+through global placement with its floorplan and scan checks, the scan flush,
+`signoff run --early` on the placed DEF, and the equivalence proof of the
+placed netlist against the RTL. From a clean clone it took 9.5 minutes here.
+
+`make signoff` builds the block from a clean checkout to GDS, runs the
+project's checks on the final layout (`make check-final`) and the whole
+sign-off. `make handoff` writes the hand-off views into
+`build/pnc/handoff/`. Results go under `build/`, which may be a link to a
+folder elsewhere.
+
+The project needs these tools on the build machine: the sign-off command
+`signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the
+synthesis, layout, four-state simulation and equivalence tools that
+`tools/README.rst` names with their versions, OpenROAD, Verilator, KLayout
+with its Python module, and Python 3 with pytest and NumPy. The ASAP7
+platform is read where it is installed, and `make stack` derives the
+seven-layer stack from it.
+
+## Repository
+
+| folder | holds |
+|---|---|
+| `doc/` | specification, interface, design review, integration notes |
+| `rtl/` | SystemVerilog, one unit a file |
+| `model/` | bit-exact Python model, signal generator and vector writer |
+| `tb/`, `tests/` | testbench and vectors, scan and reset benches, stack test |
+| `flow/` | constraints, stack derivation, layout stages, hand-off and the project's checks |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `signoff/` | sign-off configuration, locked limits, feed points, pending items |
+| `runs/` | the table of runs (`runs.csv`) and a record of each run that decided something |
