@@ -44,8 +44,14 @@ A whole run with ``--record`` (build/signoff-full) gave::
     SIGNOFF FAIL pnc (not signed off): 27 passed; failed: record; open: mutants
 
 The record row had been listed before any figure was recorded. The run
-wrote ``runs/signoff.csv``, the row was removed, and a further whole run
-judges the same layout with it.
+wrote ``runs/signoff.csv``, and the row was removed. A further whole run on
+the same layout (27 minutes, 8 jobs) gave::
+
+    PASS  ir           2 of 2 items passed, 1190 s
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed, 1133 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN pnc (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1

@@ -13,8 +13,9 @@ synthesis.
 
 <img src="runs/img/route-02-layout.png" width="420" alt="routed pnc: eight macros along the south edge, logic above, M7 straps under the bump columns">
 
-**Status: not signed off.** The last whole sign-off run (route-02) passed 27
-checks and left one open: `mutants`, 25 of 30 caught against a bar of 26. No
+**Status: not signed off.** The last whole sign-off run on the route-02
+layout gave SIGNOFF OPEN: 28 checks passed and one stayed open, `mutants`,
+with 25 of 30 caught against a bar of 26. No
 bench run can reach the five survivors (`signoff/pending` gives each reason),
 and the design is not changed to remove them. Every other target below is met.
 Figures come from the layout of commit 70341f5 (route-02) and the sign-off run
