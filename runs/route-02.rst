@@ -36,7 +36,7 @@ A whole run with ``--record`` (build/signoff-full) gave::
     PASS  ir           2 of 2 items passed
       drop/VDD 2.354 % (at most 3), 16.5 mV at u_c0.u_ram (101.76, 44.064)
       drop/VSS 2.3857 % (at most 3), 16.7 mV at u_sb1.u_ram (82.88, 44.064)
-    PASS  drc          3 of 3 items passed
+    PASS  drc          3 of 3 items passed, 1610 s
     PASS  slack        36 of 36 items passed
     PASS  gatesim      24 of 24 items passed
     OPEN  mutants      25 of 30 caught (at least 85 %)
@@ -47,8 +47,8 @@ The record row had been listed before any figure was recorded. The run
 wrote ``runs/signoff.csv``, and the row was removed. A further whole run on
 the same layout (27 minutes, 8 jobs) gave::
 
-    PASS  ir           2 of 2 items passed, 1190 s
-    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed, 1023 s
+    PASS  drc          3 of 3 items passed, 1610 s
     PASS  gatesim      24 of 24 items passed, 1133 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF OPEN pnc (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
