@@ -36,7 +36,7 @@ A whole run with ``--record`` (build/signoff-full) gave::
     PASS  ir           2 of 2 items passed
       drop/VDD 2.354 % (at most 3), 16.5 mV at u_c0.u_ram (101.76, 44.064)
       drop/VSS 2.3857 % (at most 3), 16.7 mV at u_sb1.u_ram (82.88, 44.064)
-    PASS  drc          3 of 3 items passed, 1610 s
+    PASS  drc          3 of 3 items passed
     PASS  slack        36 of 36 items passed
     PASS  gatesim      24 of 24 items passed
     OPEN  mutants      25 of 30 caught (at least 85 %)
