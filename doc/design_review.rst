@@ -28,7 +28,8 @@ First review of the plan
      - Every read word goes into a holding register at stage 1.
      - every bench run in Poppy (four-state); sign-off ``gatesim`` from random
        starts
-     - bench passes in Poppy; ``gatesim`` not yet run
+     - bench passes in the four-state simulator; ``gatesim`` passes 24 of 24
+       (route-02)
    * - DR-2
      - A symbol without PTRS gives P = 0, and the CORDIC turns that into a
        seed rotated by about 100 degrees.
@@ -62,7 +63,8 @@ First review of the plan
      - high
      - Gate-enable flip-flops reset to 1.
      - ``reset``; sign-off ``gatesim`` from random and all-ones starts
-     - bench passes; ``gatesim`` not yet run
+     - bench passes; ``gatesim`` passes from three random starts and all
+       ones (route-02)
    * - DR-7
      - Symbols run before any coefficient set has loaded.
      - high
@@ -140,7 +142,7 @@ Second review of the plan
      - At most 20 ps of port skew, added to the uncertainty between the
        clocks in the SDC and given to the integrator.
      - sign-off ``sdc`` and ``slack``
-     - in the SDC
+     - in the SDC; ``sdc`` and ``slack`` pass in route-02
 
 Review of the specification
 ---------------------------
@@ -185,7 +187,7 @@ Review of the specification
      - AXI inputs go only to ``ctrl_clk`` registers, and ``irq`` is a
        ``ctrl_clk`` register.
      - sign-off ``slack`` on the port paths
-     - in the RTL
+     - AXI4-Lite port paths meet in route-02
    * - R3-5
      - A registered ``tready`` is still high at the edge that starts reset.
      - medium
