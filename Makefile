@@ -32,7 +32,7 @@ export PNC_DENSITY := $(PLACE_DENSITY)
 
 .PHONY: stack synth floorplan scan stitch place cts route eco finish gds power-feed pictures \
         early check-floorplan check-clock check-gds check-final signoff test-stack test-model \
-        function xcheck scan-flush scan-flush-final idle-power eqcheck handoff ci clean FORCE
+        function xcheck scan-flush scan-flush-final idle-power equivalence handoff ci clean FORCE
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -220,8 +220,8 @@ idle-power: $(BUILD)/6_final.v $(BUILD)/6_final.spef $(STACK)
 	    --work $(BUILD)/check/idle_power
 
 # Equivalence of the placed netlist with the RTL
-eqcheck: $(BUILD)/4_place.odb
-	tools/eqcheck.sh $(BUILD)/eqcheck $(BUILD)/4_place.odb $(BUILD)/synth/hints $(RTL)
+equivalence: $(BUILD)/4_place.odb
+	$(PROVE_EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/4_place.odb $(BUILD)/synth/hints $(RTL)
 
 # Hand-off views for chip integration
 # Each timing model is written in a layout session of its own corner. The
@@ -253,7 +253,7 @@ check-final-placement: $(BUILD)/6_final.odb
 
 check-final: check-floorplan check-final-placement check-clock check-gds scan-flush-final idle-power
 
-ci: test-model test-stack function xcheck place check-floorplan scan-flush early eqcheck
+ci: test-model test-stack function xcheck place check-floorplan scan-flush early equivalence
 
 clean:
 	rm -rf $(BUILD) $(KIT_BUILD)

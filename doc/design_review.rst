@@ -26,7 +26,7 @@ First review of the plan
        unpacked over four cycles lose three subcarriers.
      - high
      - Every read word goes into a holding register at stage 1.
-     - every bench run in Poppy (four-state); sign-off ``gatesim`` from random
+     - every bench run in the four-state simulator; sign-off ``gatesim`` from random
        starts
      - bench passes in the four-state simulator; ``gatesim`` passes 24 of 24
        (route-02)

@@ -20,3 +20,6 @@ THREADS ?= 8
 # The installed ASAP7 platform
 KIT ?= /opt/orfs/flow/platforms/asap7
 LIB_DIR ?= $(KIT)/lib/NLDM
+
+# Equivalence of a placed netlist with the RTL
+PROVE_EQUIVALENCE = tools/eqcheck.sh
