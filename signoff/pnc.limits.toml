@@ -86,3 +86,10 @@ max = 9478
 [[goal]]
 figure = "macro_area_um2"
 min = 14012
+
+# Outline fixed at RTL freeze: die 242.298 x 173.070 um (1.4:1), sized for
+# 52% starting utilization of the core.
+[[goal]]
+figure = "die_area_um2"
+min = 41934
+max = 41935
