@@ -63,7 +63,7 @@ $(BUILD)/synth/synth.hash: $(STACK) FORCE
 $(BUILD)/synth/pnc.v: $(BUILD)/synth/synth.hash
 	$(SYNTHESIZE) $(BUILD)/synth $(SDC_FUNC) $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
-	grep -E "FLOW-040|FLOW-042|PROOF-001" $(BUILD)/synth/synth.log
+	$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
 	$(PYTHON) flow/check/cell_count.py $@ --lef $(KIT)/lef | tee $(BUILD)/synth/cell_count.txt
 
 # Floorplan: die, macros, taps, pins, grid
@@ -104,7 +104,7 @@ $(BUILD)/5_cts.hash: $(BUILD)/4_place.odb FORCE
 
 $(BUILD)/5_cts.odb $(BUILD)/5_cts.def &: $(BUILD)/5_cts.hash
 	$(RUN_STAGE) flow/cts.tcl > $(BUILD)/5_cts.log 2>&1 || { tail -20 $(BUILD)/5_cts.log; exit 1; }
-	grep -E "^cts:|^timing: worst|^worst|^tns" $(BUILD)/5_cts.log
+	grep -E "^cts:|^timing: worst" $(BUILD)/5_cts.log; $(STA_SUMMARY) $(BUILD)/5_cts.log
 
 # Global and detailed routing
 $(BUILD)/6_2_route.hash: $(BUILD)/5_cts.odb FORCE
@@ -112,7 +112,7 @@ $(BUILD)/6_2_route.hash: $(BUILD)/5_cts.odb FORCE
 
 $(BUILD)/6_1_groute.def $(BUILD)/6_2_route.odb $(BUILD)/6_2_route.def &: $(BUILD)/6_2_route.hash
 	$(RUN_STAGE) flow/route.tcl > $(BUILD)/6_2_route.log 2>&1 || { tail -20 $(BUILD)/6_2_route.log; exit 1; }
-	grep -E "^route:|Number of violations|Total wire length =" $(BUILD)/6_2_route.log
+	grep -E "^route:" $(BUILD)/6_2_route.log; $(ROUTE_SUMMARY) $(BUILD)/6_2_route.log
 
 # Timing ECO on extracted wires
 $(BUILD)/6_3_eco.hash: $(BUILD)/6_2_route.odb FORCE

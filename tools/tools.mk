@@ -23,3 +23,11 @@ LIB_DIR ?= $(KIT)/lib/NLDM
 
 # Equivalence of a placed netlist with the RTL
 PROVE_EQUIVALENCE = tools/eqcheck.sh
+
+# Summary lines of each tool's log, echoed after its stage
+# The synthesis notes give the cell count and estimated slack (FLOW-040),
+# the constraints read (FLOW-042) and the self-check (PROOF-001).
+SYNTH_SUMMARY = grep -E "FLOW-040|FLOW-042|PROOF-001"
+# The layout tool's timing reports and the router's violation count and wire length
+STA_SUMMARY = grep -E "^worst|^tns"
+ROUTE_SUMMARY = grep -E "Number of violations|Total wire length ="
