@@ -30,7 +30,7 @@ export PNC_SDC := $(abspath $(SDC_FUNC))
 export PNC_THREADS := $(THREADS)
 export PNC_DENSITY := $(PLACE_DENSITY)
 
-.PHONY: stack synth floorplan scan stitch place cts route eco finish gds power-feed pictures \
+.PHONY: stack synth floorplan scan stitch place cts route eco finish gds power-feed pictures placement-picture \
         early check-floorplan check-clock check-gds check-final signoff test-stack test-model \
         function xcheck scan-flush scan-flush-final idle-power equivalence handoff ci clean FORCE
 
@@ -157,6 +157,13 @@ pictures: $(BUILD)/6_1_groute.def $(BUILD)/6_final.def
 	        || { tail -20 $(BUILD)/pictures/$$stage.log; exit 1; }; \
 	    grep "^congestion:" $(BUILD)/pictures/$$stage.log; \
 	done
+
+# The README's picture: the final placement with macros, cells, pin
+# channels and ports, drawn from the final DEF without grid or routing
+placement-picture: $(BUILD)/6_final.def flow/check/placement_picture.py
+	mkdir -p $(BUILD)/pictures
+	$(PYTHON) flow/check/placement_picture.py --def $(BUILD)/6_final.def \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) --out $(BUILD)/pictures/pnc_placement.png
 
 # Clock trees at each corner: insertion, skew, gate enables, slew
 check-clock: $(BUILD)/6_final.odb
