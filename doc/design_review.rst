@@ -1,12 +1,12 @@
 Hemipode-PNC design review
 ==========================
 
-The plan was reviewed before any RTL was written, and again after the
-specification added slot numbers to the streams. Each review read only the
-requirements and the plan or specification, worked concrete cases through
-them and reported the faults that it could show. This table keeps every
-fault, its fix and the test or run that covers it. A bench run is named by
-its ``+test=`` value. The state column says what has been run.
+The plan was reviewed twice, and both reviews came before the RTL. The second
+review's cases led the specification to add slot and symbol numbers to the
+streams (R2-1 to R2-3) and the 20 ps allowance between the clock ports (R2-4);
+the specification did not have them first. This table keeps every fault, its
+fix and the test or run that covers it. A bench run is named by its ``+test=``
+value. The state column says what has been run.
 
 First review of the plan
 ------------------------
