@@ -32,7 +32,7 @@ export PNC_DENSITY := $(PLACE_DENSITY)
 
 .PHONY: stack synth floorplan scan stitch place cts route eco finish gds power-feed pictures \
         early check-floorplan check-clock check-gds check-final signoff test-stack test-model \
-        function xcheck scan-flush scan-flush-final idle-power equivalence handoff ci clean FORCE
+        function xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc ci clean FORCE
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -225,25 +225,65 @@ equivalence: $(BUILD)/4_place.odb
 
 # Hand-off views for chip integration
 # Each timing model is written in a layout session of its own corner. The
-# views land in $(BUILD)/handoff, the sessions' logs and the SDC for the
-# models in its work folder.
+# views land in $(HANDOFF), the sessions' logs and the SDC for the models in
+# its work folder. The constraints follow as a target of their own, so that
+# they can be written and checked again alone.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := pnc.gds pnc.lef pnc_ss.lib pnc_tt.lib pnc_ff.lib pnc.v pnc_ss.spef pnc_ff.spef \
+                 pnc_func.sdc pnc_shift.sdc pnc_pins.csv
+export PNC_HANDOFF := $(abspath $(HANDOFF))
+export PNC_SDC_SHIFT := $(abspath $(SDC_SHIFT))
+
 handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds
-	rm -rf $(BUILD)/handoff
-	mkdir -p $(BUILD)/handoff/work
-	PNC_HANDOFF=$(abspath $(BUILD))/handoff PNC_SDC_SHIFT=$(abspath $(SDC_SHIFT)) $(RUN_STAGE) flow/handoff.tcl \
-	    > $(BUILD)/handoff/work/handoff.log 2>&1 || { tail -20 $(BUILD)/handoff/work/handoff.log; exit 1; }
-	grep "^handoff:" $(BUILD)/handoff/work/handoff.log
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/work
+	$(RUN_STAGE) flow/handoff.tcl > $(HANDOFF)/work/handoff.log 2>&1 || { tail -20 $(HANDOFF)/work/handoff.log; exit 1; }
+	grep "^handoff:" $(HANDOFF)/work/handoff.log
 	for corner in slow typical fast; do \
-	    PNC_HANDOFF=$(abspath $(BUILD))/handoff PNC_HANDOFF_CORNER=$$corner $(RUN_STAGE) flow/handoff_timing.tcl \
-	        > $(BUILD)/handoff/work/timing_$$corner.log 2>&1; status=$$?; \
-	    grep "^handoff:" $(BUILD)/handoff/work/timing_$$corner.log; \
-	    test $$status -eq 0 || { tail -20 $(BUILD)/handoff/work/timing_$$corner.log; exit 1; }; \
+	    PNC_HANDOFF_CORNER=$$corner $(RUN_STAGE) flow/handoff_timing.tcl \
+	        > $(HANDOFF)/work/timing_$$corner.log 2>&1; status=$$?; \
+	    grep "^handoff:" $(HANDOFF)/work/timing_$$corner.log; \
+	    test $$status -eq 0 || { tail -20 $(HANDOFF)/work/timing_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) flow/check/pin_order.py $(BUILD)/6_final.def --out $(BUILD)/handoff/pnc_pins.csv
-	for view in pnc.gds pnc.lef pnc_ss.lib pnc_tt.lib pnc_ff.lib pnc.v pnc_ss.spef pnc_ff.spef \
-	            pnc_func.sdc pnc_shift.sdc pnc_pins.csv; do \
-	    test -s $(BUILD)/handoff/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
-	    echo "handoff: $$view, $$(wc -c < $(BUILD)/handoff/$$view) bytes"; \
+	$(PYTHON) flow/check/pin_order.py $(BUILD)/6_final.def --out $(HANDOFF)/pnc_pins.csv
+	$(MAKE) --no-print-directory handoff-sdc
+	for view in $(HANDOFF_VIEWS); do \
+	    test -s $(HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	    echo "handoff: $$view, $$(wc -c < $(HANDOFF)/$$view) bytes"; \
+	done
+
+# Constraints that read with the views alone
+# Each mode's SDC is written from the flow's at SS, with the reference
+# registers of the port budgets resolved there. Read back with the netlist
+# and parasitics alone, it must give every port the slack of the flow's SDC:
+# the same at SS, and within 1 ps at FF, where the flow's SDC resolves the
+# registers nearest the mean arrival at FF instead.
+SDC_MATCH_slow := 0.001
+SDC_MATCH_fast := 1.0
+
+handoff-sdc:
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        PNC_HANDOFF_MODE=$$mode PNC_HANDOFF_CORNER=$$corner $(TIME_VIEWS) flow/handoff_sdc.tcl \
+	            > $(HANDOFF)/work/sdc_$${mode}_$$corner.log 2>&1; status=$$?; \
+	        grep -E "^(handoff|check):" $(HANDOFF)/work/sdc_$${mode}_$$corner.log; \
+	        test $$status -eq 0 || { tail -20 $(HANDOFF)/work/sdc_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        log=$(HANDOFF)/work/views_$${mode}_$$corner.log; \
+	        PNC_HANDOFF_MODE=$$mode PNC_HANDOFF_CORNER=$$corner $(TIME_VIEWS) flow/check/handoff_sdc.tcl \
+	            > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	        grep "^views:" $$log; \
+	        if sed -n '/^views: reading/,/^views: read /p' $$log | grep -E "Warning|Error"; then \
+	            echo "handoff-sdc: pnc_$$mode.sdc does not read cleanly"; exit 1; \
+	        fi; \
+	        $(PYTHON) flow/check/handoff_compare.py slack --label "$$mode at $$corner" \
+	            --flow $(HANDOFF)/work/slack_$${mode}_$${corner}_flow.tsv \
+	            --views $(HANDOFF)/work/slack_$${mode}_$${corner}_views.tsv \
+	            --tolerance $$(test $$corner = slow && echo $(SDC_MATCH_slow) || echo $(SDC_MATCH_fast)) || exit 1; \
+	    done; \
 	done
 
 # The project's own checks on the final layout

@@ -104,12 +104,11 @@ foreach view {ss ff} {
 }
 puts "handoff: the extraction rules hold one RC model, so pnc_ss.spef and pnc_ff.spef are copies of 6_final.spef"
 
-# Copy the layout, the netlist and the constraints
+# Copy the layout and the netlist
+# The constraints are written apart, by flow/handoff_sdc.tcl.
 file copy -force $results/6_final.gds $handoff/pnc.gds
 file copy -force $results/6_final.v $handoff/pnc.v
-file copy -force $::env(PNC_SDC) $handoff/pnc_func.sdc
-file copy -force $::env(PNC_SDC_SHIFT) $handoff/pnc_shift.sdc
-puts "handoff: copied pnc.gds, pnc.v, pnc_func.sdc and pnc_shift.sdc"
+puts "handoff: copied pnc.gds and pnc.v"
 
 # Write the SDC for the timing models
 # write_timing_model adds the clock port's driving cell to every arc, and

@@ -11,6 +11,10 @@ RUN_STAGE = $(LAYPNR) -exit
 # Sign-off
 SIGNOFF ?= signoff
 
+# Timing on the hand-off views: OpenSTA runs each script and exits
+STA ?= sta
+TIME_VIEWS = $(STA) -no_init -no_splash -threads $(THREADS) -exit
+
 # Python for the stack derivation, stamps and checks
 PYTHON ?= python3
 
