@@ -32,7 +32,8 @@ export PNC_DENSITY := $(PLACE_DENSITY)
 
 .PHONY: stack synth floorplan scan stitch place cts route eco finish gds power-feed pictures \
         early check-floorplan check-clock check-gds check-final signoff test-stack test-model \
-        function xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc ci clean FORCE
+        function xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
+        ci clean FORCE
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -226,12 +227,14 @@ equivalence: $(BUILD)/4_place.odb
 # Hand-off views for chip integration
 # Each timing model is written in a layout session of its own corner. The
 # views land in $(HANDOFF), the sessions' logs and the SDC for the models in
-# its work folder. The constraints follow as a target of their own, so that
-# they can be written and checked again alone.
+# its work folder. The constraints and the trial top level follow as targets
+# of their own, so that each can be run again alone.
 HANDOFF := $(BUILD)/handoff
+TRIAL := $(HANDOFF)/trial
 HANDOFF_VIEWS := pnc.gds pnc.lef pnc_ss.lib pnc_tt.lib pnc_ff.lib pnc.v pnc_ss.spef pnc_ff.spef \
                  pnc_func.sdc pnc_shift.sdc pnc_pins.csv
 export PNC_HANDOFF := $(abspath $(HANDOFF))
+export PNC_TRIAL := $(abspath $(TRIAL))
 export PNC_SDC_SHIFT := $(abspath $(SDC_SHIFT))
 
 handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds
@@ -247,6 +250,7 @@ handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6
 	done
 	$(PYTHON) flow/check/pin_order.py $(BUILD)/6_final.def --out $(HANDOFF)/pnc_pins.csv
 	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory handoff-trial
 	for view in $(HANDOFF_VIEWS); do \
 	    test -s $(HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	    echo "handoff: $$view, $$(wc -c < $(HANDOFF)/$$view) bytes"; \
@@ -284,6 +288,36 @@ handoff-sdc:
 	            --views $(HANDOFF)/work/slack_$${mode}_$${corner}_views.tsv \
 	            --tolerance $$(test $$corner = slow && echo $(SDC_MATCH_slow) || echo $(SDC_MATCH_fast)) || exit 1; \
 	    done; \
+	done
+
+# Trial top level on the abstract and the timing models
+# The abstract must match the final DEF. One pnc with a register on each
+# port is placed, its clock trees built and its port nets routed from the
+# views alone, and the models are timed in it at SS and FF. Each model's
+# setup, hold and clock-to-output must equal the block's own timing at the
+# trial's slews and loads within MODEL_MATCH.
+MODEL_MATCH := 3.0
+
+handoff-trial:
+	$(PYTHON) flow/check/abstract.py $(HANDOFF)/pnc.lef $(BUILD)/6_final.def
+	rm -rf $(TRIAL)
+	mkdir -p $(TRIAL)
+	$(PYTHON) flow/trial_netlist.py $(HANDOFF)/pnc.v --out $(TRIAL)/pnc_trial.v
+	PNC_TRIAL_LEF=$(PNC_HANDOFF)/pnc.lef $(RUN_STAGE) flow/trial.tcl > $(TRIAL)/trial.log 2>&1; status=$$?; \
+	    grep -E "^(trial|check):" $(TRIAL)/trial.log; \
+	    test $$status -eq 0 || { tail -20 $(TRIAL)/trial.log; exit 1; }
+	for corner in slow fast; do \
+	    view=$$(test $$corner = slow && echo ss || echo ff); \
+	    PNC_HANDOFF_CORNER=$$corner PNC_TRIAL_MODEL=$(PNC_HANDOFF)/pnc_$$view.lib PNC_TRIAL_OUT=$(PNC_TRIAL) \
+	        $(TIME_VIEWS) flow/check/trial_timing.tcl > $(TRIAL)/timing_$$corner.log 2>&1; status=$$?; \
+	    grep -E "^(trial|check):" $(TRIAL)/timing_$$corner.log; \
+	    test $$status -eq 0 || { tail -20 $(TRIAL)/timing_$$corner.log; exit 1; }; \
+	    PNC_HANDOFF_CORNER=$$corner $(RUN_STAGE) flow/handoff_ports.tcl > $(TRIAL)/ports_$$corner.log 2>&1 \
+	        || { tail -20 $(TRIAL)/ports_$$corner.log; exit 1; }; \
+	    grep "^handoff:" $(TRIAL)/ports_$$corner.log; \
+	    $(PYTHON) flow/check/handoff_compare.py model --label $$view --tolerance $(MODEL_MATCH) \
+	        --block $(TRIAL)/block_$$view.tsv --model $(TRIAL)/model_$$view.tsv \
+	        --table $(TRIAL)/model_check_$$view.rst || exit 1; \
 	done
 
 # The project's own checks on the final layout
