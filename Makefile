@@ -33,7 +33,7 @@ export PNC_DENSITY := $(PLACE_DENSITY)
 .PHONY: stack synth floorplan scan stitch place cts route eco finish gds power-feed pictures \
         early check-floorplan check-clock check-gds check-final signoff test-stack test-model \
         function xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
-        ci clean FORCE
+        handoff-faults ci clean FORCE
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -227,10 +227,11 @@ equivalence: $(BUILD)/4_place.odb
 # Hand-off views for chip integration
 # Each timing model is written in a layout session of its own corner. The
 # views land in $(HANDOFF), the sessions' logs and the SDC for the models in
-# its work folder. The constraints and the trial top level follow as targets
-# of their own, so that each can be run again alone.
+# its work folder. The constraints, the trial top level and the fault runs
+# follow as targets of their own, so that each can be run again alone.
 HANDOFF := $(BUILD)/handoff
 TRIAL := $(HANDOFF)/trial
+FAULTS := $(HANDOFF)/faults
 HANDOFF_VIEWS := pnc.gds pnc.lef pnc_ss.lib pnc_tt.lib pnc_ff.lib pnc.v pnc_ss.spef pnc_ff.spef \
                  pnc_func.sdc pnc_shift.sdc pnc_pins.csv
 export PNC_HANDOFF := $(abspath $(HANDOFF))
@@ -251,6 +252,7 @@ handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6
 	$(PYTHON) flow/check/pin_order.py $(BUILD)/6_final.def --out $(HANDOFF)/pnc_pins.csv
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory handoff-trial
+	$(MAKE) --no-print-directory handoff-faults
 	for view in $(HANDOFF_VIEWS); do \
 	    test -s $(HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	    echo "handoff: $$view, $$(wc -c < $(HANDOFF)/$$view) bytes"; \
@@ -319,6 +321,39 @@ handoff-trial:
 	        --block $(TRIAL)/block_$$view.tsv --model $(TRIAL)/model_$$view.tsv \
 	        --table $(TRIAL)/model_check_$$view.rst || exit 1; \
 	done
+
+# The trial's checks on broken views
+# A copy of the abstract without one pin must fail the comparison with the
+# DEF and the trial's pin check; a copy of the SS model without that pin's
+# setup arc must fail the model check. Each run must fail for that reason.
+FAULT_PIN := s_sym_tdata[0]
+
+handoff-faults:
+	rm -rf $(FAULTS)
+	mkdir -p $(FAULTS)/trial
+	$(PYTHON) flow/check/break_view.py $(HANDOFF)/pnc.lef --pin '$(FAULT_PIN)' --out $(FAULTS)/pnc.lef
+	status=0; $(PYTHON) flow/check/abstract.py $(FAULTS)/pnc.lef $(BUILD)/6_final.def \
+	    > $(FAULTS)/abstract.log 2>&1 || status=$$?; \
+	    grep "FAIL" $(FAULTS)/abstract.log; \
+	    test $$status -eq 1 && grep -qF "lacks the pins $(FAULT_PIN)" $(FAULTS)/abstract.log \
+	    && echo "handoff-faults: the abstract check failed on the LEF without $(FAULT_PIN)"
+	cp $(TRIAL)/pnc_trial.v $(FAULTS)/trial/
+	status=0; PNC_TRIAL=$(abspath $(FAULTS))/trial PNC_TRIAL_LEF=$(abspath $(FAULTS))/pnc.lef \
+	    $(RUN_STAGE) flow/trial.tcl > $(FAULTS)/trial.log 2>&1 || status=$$?; \
+	    grep "FAIL" $(FAULTS)/trial.log; \
+	    test $$status -ne 0 && grep -qF "FAIL trial pins: only in one of abstract and model: $(FAULT_PIN)" \
+	    $(FAULTS)/trial.log && echo "handoff-faults: the trial failed on the LEF without $(FAULT_PIN)"
+	$(PYTHON) flow/check/break_view.py $(HANDOFF)/pnc_ss.lib --pin '$(FAULT_PIN)' --timing-type setup_rising \
+	    --out $(FAULTS)/pnc_ss.lib
+	PNC_HANDOFF_CORNER=slow PNC_TRIAL_MODEL=$(abspath $(FAULTS))/pnc_ss.lib PNC_TRIAL_OUT=$(abspath $(FAULTS)) \
+	    $(TIME_VIEWS) flow/check/trial_timing.tcl > $(FAULTS)/timing_slow.log 2>&1 \
+	    || { tail -20 $(FAULTS)/timing_slow.log; exit 1; }
+	status=0; $(PYTHON) flow/check/handoff_compare.py model --label "ss, model without one arc" \
+	    --tolerance $(MODEL_MATCH) --block $(TRIAL)/block_ss.tsv --model $(FAULTS)/model_ss.tsv \
+	    --table $(FAULTS)/model_check_ss.rst > $(FAULTS)/model.log 2>&1 || status=$$?; \
+	    grep "FAIL" $(FAULTS)/model.log; \
+	    test $$status -eq 1 && grep -qF "$(FAULT_PIN) setup core_clk rise: the block has a path, the model no arc" \
+	    $(FAULTS)/model.log && echo "handoff-faults: the model check failed on the SS model without one arc"
 
 # The project's own checks on the final layout
 # Cell, scan and Vt checks again on the final layout
