@@ -32,7 +32,8 @@ export PNC_DENSITY := $(PLACE_DENSITY)
 
 .PHONY: stack synth floorplan scan stitch place cts route eco finish gds power-feed pictures placement-picture \
         early check-floorplan check-clock check-gds check-final signoff test-stack test-model \
-        function xcheck scan-flush scan-flush-final idle-power equivalence handoff ci clean FORCE
+        function xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
+        handoff-faults ci clean FORCE
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -232,26 +233,134 @@ equivalence: $(BUILD)/4_place.odb
 
 # Hand-off views for chip integration
 # Each timing model is written in a layout session of its own corner. The
-# views land in $(BUILD)/handoff, the sessions' logs and the SDC for the
-# models in its work folder.
+# views land in $(HANDOFF), the sessions' logs and the SDC for the models in
+# its work folder. The constraints, the trial top level and the fault runs
+# follow as targets of their own, so that each can be run again alone.
+HANDOFF := $(BUILD)/handoff
+TRIAL := $(HANDOFF)/trial
+FAULTS := $(HANDOFF)/faults
+HANDOFF_VIEWS := pnc.gds pnc.lef pnc_ss.lib pnc_tt.lib pnc_ff.lib pnc.v pnc_ss.spef pnc_ff.spef \
+                 pnc_func.sdc pnc_shift.sdc pnc_pins.csv
+export PNC_HANDOFF := $(abspath $(HANDOFF))
+export PNC_TRIAL := $(abspath $(TRIAL))
+export PNC_SDC_SHIFT := $(abspath $(SDC_SHIFT))
+
 handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds
-	rm -rf $(BUILD)/handoff
-	mkdir -p $(BUILD)/handoff/work
-	PNC_HANDOFF=$(abspath $(BUILD))/handoff PNC_SDC_SHIFT=$(abspath $(SDC_SHIFT)) $(RUN_STAGE) flow/handoff.tcl \
-	    > $(BUILD)/handoff/work/handoff.log 2>&1 || { tail -20 $(BUILD)/handoff/work/handoff.log; exit 1; }
-	grep "^handoff:" $(BUILD)/handoff/work/handoff.log
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/work
+	$(RUN_STAGE) flow/handoff.tcl > $(HANDOFF)/work/handoff.log 2>&1 || { tail -20 $(HANDOFF)/work/handoff.log; exit 1; }
+	grep "^handoff:" $(HANDOFF)/work/handoff.log
 	for corner in slow typical fast; do \
-	    PNC_HANDOFF=$(abspath $(BUILD))/handoff PNC_HANDOFF_CORNER=$$corner $(RUN_STAGE) flow/handoff_timing.tcl \
-	        > $(BUILD)/handoff/work/timing_$$corner.log 2>&1; status=$$?; \
-	    grep "^handoff:" $(BUILD)/handoff/work/timing_$$corner.log; \
-	    test $$status -eq 0 || { tail -20 $(BUILD)/handoff/work/timing_$$corner.log; exit 1; }; \
+	    PNC_HANDOFF_CORNER=$$corner $(RUN_STAGE) flow/handoff_timing.tcl \
+	        > $(HANDOFF)/work/timing_$$corner.log 2>&1; status=$$?; \
+	    grep "^handoff:" $(HANDOFF)/work/timing_$$corner.log; \
+	    test $$status -eq 0 || { tail -20 $(HANDOFF)/work/timing_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) flow/check/pin_order.py $(BUILD)/6_final.def --out $(BUILD)/handoff/pnc_pins.csv
-	for view in pnc.gds pnc.lef pnc_ss.lib pnc_tt.lib pnc_ff.lib pnc.v pnc_ss.spef pnc_ff.spef \
-	            pnc_func.sdc pnc_shift.sdc pnc_pins.csv; do \
-	    test -s $(BUILD)/handoff/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
-	    echo "handoff: $$view, $$(wc -c < $(BUILD)/handoff/$$view) bytes"; \
+	$(PYTHON) flow/check/pin_order.py $(BUILD)/6_final.def --out $(HANDOFF)/pnc_pins.csv
+	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory handoff-trial
+	$(MAKE) --no-print-directory handoff-faults
+	for view in $(HANDOFF_VIEWS); do \
+	    test -s $(HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	    echo "handoff: $$view, $$(wc -c < $(HANDOFF)/$$view) bytes"; \
 	done
+
+# Constraints that read with the views alone
+# Each mode's SDC is written from the flow's at SS, with the reference
+# registers of the port budgets resolved there. Read back with the netlist
+# and parasitics alone, it must give every port the slack of the flow's SDC:
+# the same at SS, and within 1 ps at FF, where the flow's SDC resolves the
+# registers nearest the mean arrival at FF instead.
+SDC_MATCH_slow := 0.001
+SDC_MATCH_fast := 1.0
+
+handoff-sdc:
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        PNC_HANDOFF_MODE=$$mode PNC_HANDOFF_CORNER=$$corner $(TIME_VIEWS) flow/handoff_sdc.tcl \
+	            > $(HANDOFF)/work/sdc_$${mode}_$$corner.log 2>&1; status=$$?; \
+	        grep -E "^(handoff|check):" $(HANDOFF)/work/sdc_$${mode}_$$corner.log; \
+	        test $$status -eq 0 || { tail -20 $(HANDOFF)/work/sdc_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	done
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        log=$(HANDOFF)/work/views_$${mode}_$$corner.log; \
+	        PNC_HANDOFF_MODE=$$mode PNC_HANDOFF_CORNER=$$corner $(TIME_VIEWS) flow/check/handoff_sdc.tcl \
+	            > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	        grep "^views:" $$log; \
+	        if sed -n '/^views: reading/,/^views: read /p' $$log | grep -E "Warning|Error"; then \
+	            echo "handoff-sdc: pnc_$$mode.sdc does not read cleanly"; exit 1; \
+	        fi; \
+	        $(PYTHON) flow/check/handoff_compare.py slack --label "$$mode at $$corner" \
+	            --flow $(HANDOFF)/work/slack_$${mode}_$${corner}_flow.tsv \
+	            --views $(HANDOFF)/work/slack_$${mode}_$${corner}_views.tsv \
+	            --tolerance $$(test $$corner = slow && echo $(SDC_MATCH_slow) || echo $(SDC_MATCH_fast)) || exit 1; \
+	    done; \
+	done
+
+# Trial top level on the abstract and the timing models
+# The abstract must match the final DEF. One pnc with a register on each
+# port is placed, its clock trees built and its port nets routed from the
+# views alone, and the models are timed in it at SS and FF. Each model's
+# setup, hold and clock-to-output must equal the block's own timing at the
+# trial's slews and loads within MODEL_MATCH.
+MODEL_MATCH := 3.0
+
+handoff-trial:
+	$(PYTHON) flow/check/abstract.py $(HANDOFF)/pnc.lef $(BUILD)/6_final.def
+	rm -rf $(TRIAL)
+	mkdir -p $(TRIAL)
+	$(PYTHON) flow/trial_netlist.py $(HANDOFF)/pnc.v --out $(TRIAL)/pnc_trial.v
+	PNC_TRIAL_LEF=$(PNC_HANDOFF)/pnc.lef $(RUN_STAGE) flow/trial.tcl > $(TRIAL)/trial.log 2>&1; status=$$?; \
+	    grep -E "^(trial|check):" $(TRIAL)/trial.log; \
+	    test $$status -eq 0 || { tail -20 $(TRIAL)/trial.log; exit 1; }
+	for corner in slow fast; do \
+	    view=$$(test $$corner = slow && echo ss || echo ff); \
+	    PNC_HANDOFF_CORNER=$$corner PNC_TRIAL_MODEL=$(PNC_HANDOFF)/pnc_$$view.lib PNC_TRIAL_OUT=$(PNC_TRIAL) \
+	        $(TIME_VIEWS) flow/check/trial_timing.tcl > $(TRIAL)/timing_$$corner.log 2>&1; status=$$?; \
+	    grep -E "^(trial|check):" $(TRIAL)/timing_$$corner.log; \
+	    test $$status -eq 0 || { tail -20 $(TRIAL)/timing_$$corner.log; exit 1; }; \
+	    PNC_HANDOFF_CORNER=$$corner $(RUN_STAGE) flow/handoff_ports.tcl > $(TRIAL)/ports_$$corner.log 2>&1 \
+	        || { tail -20 $(TRIAL)/ports_$$corner.log; exit 1; }; \
+	    grep "^handoff:" $(TRIAL)/ports_$$corner.log; \
+	    $(PYTHON) flow/check/handoff_compare.py model --label $$view --tolerance $(MODEL_MATCH) \
+	        --block $(TRIAL)/block_$$view.tsv --model $(TRIAL)/model_$$view.tsv \
+	        --table $(TRIAL)/model_check_$$view.rst || exit 1; \
+	done
+
+# The trial's checks on broken views
+# A copy of the abstract without one pin must fail the comparison with the
+# DEF and the trial's pin check; a copy of the SS model without that pin's
+# setup arc must fail the model check. Each run must fail for that reason.
+FAULT_PIN := s_sym_tdata[0]
+
+handoff-faults:
+	rm -rf $(FAULTS)
+	mkdir -p $(FAULTS)/trial
+	$(PYTHON) flow/check/break_view.py $(HANDOFF)/pnc.lef --pin '$(FAULT_PIN)' --out $(FAULTS)/pnc.lef
+	status=0; $(PYTHON) flow/check/abstract.py $(FAULTS)/pnc.lef $(BUILD)/6_final.def \
+	    > $(FAULTS)/abstract.log 2>&1 || status=$$?; \
+	    grep "FAIL" $(FAULTS)/abstract.log; \
+	    test $$status -eq 1 && grep -qF "lacks the pins $(FAULT_PIN)" $(FAULTS)/abstract.log \
+	    && echo "handoff-faults: the abstract check failed on the LEF without $(FAULT_PIN)"
+	cp $(TRIAL)/pnc_trial.v $(FAULTS)/trial/
+	status=0; PNC_TRIAL=$(abspath $(FAULTS))/trial PNC_TRIAL_LEF=$(abspath $(FAULTS))/pnc.lef \
+	    $(RUN_STAGE) flow/trial.tcl > $(FAULTS)/trial.log 2>&1 || status=$$?; \
+	    grep "FAIL" $(FAULTS)/trial.log; \
+	    test $$status -ne 0 && grep -qF "FAIL trial pins: only in one of abstract and model: $(FAULT_PIN)" \
+	    $(FAULTS)/trial.log && echo "handoff-faults: the trial failed on the LEF without $(FAULT_PIN)"
+	$(PYTHON) flow/check/break_view.py $(HANDOFF)/pnc_ss.lib --pin '$(FAULT_PIN)' --timing-type setup_rising \
+	    --out $(FAULTS)/pnc_ss.lib
+	PNC_HANDOFF_CORNER=slow PNC_TRIAL_MODEL=$(abspath $(FAULTS))/pnc_ss.lib PNC_TRIAL_OUT=$(abspath $(FAULTS)) \
+	    $(TIME_VIEWS) flow/check/trial_timing.tcl > $(FAULTS)/timing_slow.log 2>&1 \
+	    || { tail -20 $(FAULTS)/timing_slow.log; exit 1; }
+	status=0; $(PYTHON) flow/check/handoff_compare.py model --label "ss, model without one arc" \
+	    --tolerance $(MODEL_MATCH) --block $(TRIAL)/block_ss.tsv --model $(FAULTS)/model_ss.tsv \
+	    --table $(FAULTS)/model_check_ss.rst > $(FAULTS)/model.log 2>&1 || status=$$?; \
+	    grep "FAIL" $(FAULTS)/model.log; \
+	    test $$status -eq 1 && grep -qF "$(FAULT_PIN) setup core_clk rise: the block has a path, the model no arc" \
+	    $(FAULTS)/model.log && echo "handoff-faults: the model check failed on the SS model without one arc"
 
 # The project's own checks on the final layout
 # Cell, scan and Vt checks again on the final layout
