@@ -2,70 +2,183 @@ Hemipode-PNC integration notes
 ==============================
 
 These notes are for the modem integrator who places ``pnc`` four times, one
-instance per component carrier. The block's ports, registers and timing rules
-are in the interface document (Hemipode-PNC interface). Its algorithm and
-physical plan are in the specification (Hemipode-PNC specification).
+instance per component carrier, on a top level with the same seven-layer
+stack. The block's ports, registers and timing rules are in the interface
+document (Hemipode-PNC interface). Its algorithm and physical plan are in the
+specification (Hemipode-PNC specification).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/pnc/handoff/``:
+``build/pnc/handoff/``, then reads them into a trial top level (see "Trial
+top level" below). It fails when a view is missing or a step reports a
+violation.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - corner
    * - routed layout
      - ``pnc.gds``, with no shape above M7
+     - none
    * - abstract
-     - ``pnc.lef``
+     - ``pnc.lef``: size, signal pins, M7 power pins, obstructions on M1 to
+       M7 over the whole die
+     - none
    * - timing models
-     - ``pnc_ss.lib``, ``pnc_ff.lib``, ``pnc_tt.lib``, each written in a
-       session of its own corner
+     - ``pnc_ss.lib``, ``pnc_tt.lib``, ``pnc_ff.lib``
+     - SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C; each written in a
+       layout session that loads only its own corner's libraries
    * - netlist
-     - ``pnc.v``
+     - ``pnc.v``, the routed netlist, tap and fill cells included
+     - none
    * - parasitics
      - ``pnc_ss.spef``, ``pnc_ff.spef``
+     - one extraction: the kit has one set of RC rules for every corner
    * - constraints
-     - ``pnc_func.sdc``, ``pnc_shift.sdc``
+     - ``pnc_func.sdc``, ``pnc_shift.sdc``, which read with the views alone
+     - port budgets count from the clock arrival given under "Constraints"
    * - pin order
      - ``pnc_pins.csv`` (port, direction, edge, layer, x, y)
+     - none
 
-The two SPEF files are the same extraction, since the kit has one set of RC
-rules for every corner. The abstract blocks M1 to M7 over the whole die, so
-the top level routes no signal across the block and reaches its pins at the
-edges. The top's bumps feed the block's M7 power pins directly.
+Each timing model is written from the functional SDC without its
+``set_driving_cell`` line. The model would otherwise count the clock port's
+driving cell into every arc, and the top level would read hold about 25 ps
+better than flat timing gives.
 
-The seven-layer technology is derived from the installed ASAP7 kit by
-``make stack``, which removes M8, M9, V7 and V8 with every via and via rule
-that uses them. Use the same scripts (``flow/kit/``) at the top level so that
-both levels read one stack.
+What rests on estimates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The eight SRAMs are the kit's fakeram macros. They have a typical view
+  only, so every corner times them with the typical tables and a 10% derate
+  (twice the cells' 5%). Paths through the SRAMs are estimates at SS and FF.
+- The fakeram macros have no layout. The GDS holds them as empty cells, and
+  DRC and LVS take them as black boxes.
+- The macro power in the drop analysis is the specification's figure: 2.0 mW
+  for each 256x128 macro and 3.0 mW for each 256x256 macro.
+
+Abstract
+--------
+
+``pnc.lef`` is 242.298 x 173.070 um, the DEF's die. Its signal pins are the
+DEF's pins, with the same names, layers and rectangles. Its power pins
+``VDD`` and ``VSS`` are the M7 straps. It has no layer above M7. It blocks
+M1 to M7 over the whole die, so no top-level net crosses the block: the top
+reaches the pins at the block's edges only. ``pnc_pins.csv`` gives the edge
+of each pin; the interface document gives each port's edge by group.
+
+Seven-layer stack
+-----------------
+
+``make stack`` derives the seven-layer technology from the installed ASAP7
+kit: it removes M8, M9, V7 and V8 with every via and via rule that uses
+them, and writes the technology LEF, the track file, the RC settings, the
+extraction rules and the KLayout technology into ``build/kit/``. Use the same
+scripts (``flow/kit/``) at the top level, so that both levels read one stack.
+``make test-stack`` fails on a LEF with any layer above M7.
 
 Clocks and reset
 ----------------
 
-``ctrl_clk`` must be ``core_clk`` divided by two, with its rising edges on
-every other rising edge of ``core_clk``. The skew between the ``core_clk``
-and ``ctrl_clk`` ports must stay within 20 ps at every corner, since the
-block's constraints allow exactly that much between the clocks. Check it in
-the top's flat timing.
+- ``ctrl_clk`` is ``core_clk`` divided by two. Its rising edges fall on every
+  other rising edge of ``core_clk``. ``core_clk`` runs at 1.0625 GHz (941 ps)
+  and ``ctrl_clk`` at 531.25 MHz (1,882 ps).
+- The skew between the ``core_clk`` and ``ctrl_clk`` ports is at most 20 ps
+  at every corner. The block's constraints add exactly 20 ps to the
+  uncertainty of every path between the two clocks (76 ps and 48 ps setup,
+  28 ps hold), so a larger skew is not covered. Check it in the top's flat
+  timing at SS, TT and FF.
+- The block's clock trees insert, from the port to the registers' mean
+  arrival, 214 ps (``core_clk``) and 226 ps (``ctrl_clk``) at SS, 157 ps and
+  167 ps at TT, and 125 ps and 132 ps at FF (``make check-clock`` on the
+  final layout). The timing models carry these insertions in their arcs.
+- ``rst_n`` is synchronous to ``core_clk``, active low, and is held low for
+  at least 8 ``core_clk`` cycles. A port may take a transfer in the first
+  cycle after the reset.
+- The AXI4-Lite master is reset with the block, because a reset abandons a
+  transaction in progress.
 
-``rst_n`` is synchronous to ``core_clk`` and must be held low for at least 8
-``core_clk`` cycles. The AXI4-Lite master must be reset with the block,
-because a reset abandons a transaction in progress.
+Constraints
+-----------
+
+The hand-off constraints ``pnc_func.sdc`` and ``pnc_shift.sdc`` need no file
+of the project's flow or of the sign-off install. They hold the clocks, the
+uncertainty with the 20 ps clock-port allowance, the 5% cell and net derates,
+the 10% SRAM derates, the port drivers and loads and the port budgets.
+
+The port budgets count from the mean clock arrival at the block's port
+registers. The flow computes that reference from the built clock tree. The
+hand-off SDC holds it as the tool resolved it at SS, from the final netlist
+and its parasitics: each port delay names, as its ``-reference_pin``, the
+port register whose clock arrives nearest the mean at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - reference for ``core_clk``
+     - reference for ``ctrl_clk``
+   * - func
+     - ``u_packer.coef_in_data[21]$_DFF_P_/CLK``, 213.5 ps at SS
+     - ``u_regs.s_axi_rdata[23]$_SDFFE_PP0P_/CLK``, 226.1 ps at SS
+   * - shift
+     - ``u_seq.fill_buffer$_SDFFE_PP0P_/CLK``, 222.8 ps at SS
+     - ``u_regs.s_axi_rdata[23]$_SDFFE_PP0P_/CLK``, 226.1 ps at SS
+
+At SS every port's slack with the hand-off SDC equals its slack with the
+flow's SDC. At FF the flow picks the register nearest the mean at FF, so the
+two differ by up to 0.8 ps at a port; the worst slack is the same (run
+handoff-01).
+
+The timing models are written with the block's derates in their setup and
+hold times but not in their delays. The top's own 5% derate therefore
+applies to the block's clock-to-output, as it did inside the block.
+
+The models' hold times at the inputs are 48 to 176 ps at SS and 38 to
+104 ps at FF after the clock at the block's pin, because the block's tree
+inserts about 211 ps (``core_clk``) and 227 ps (``ctrl_clk``) at SS. The top
+clocks its port registers about that much later than the block's clock pins.
+The trial top level's tree builder made that balance from the models alone.
+
+The two SPEF files are the flow's own extraction. Sign-off extracts its own
+parasitics, and gave +25.3 ps of setup at SS on this layout where the flow's
+extraction gives +16.5 ps; top-level timing with the hand-off SPEF is the
+more pessimistic of the two.
+
+Trial top level
+---------------
+
+``make handoff`` ends with a trial top level that reads the views as an
+integrator does (run handoff-01):
+
+- ``pnc.lef`` against the final DEF: the same size, the same 308 pin names
+  and 534 pin rectangles on the same layers, no layer above M7, and ``VDD``
+  and ``VSS`` on M7.
+- One ``pnc`` as a macro in a 276.912 x 207.9 um die, a kit register on each
+  of its 304 signal ports, clocked from top-level ``core_clk`` and
+  ``ctrl_clk`` pins. The port nets route on M2 to M7 with no router
+  violation and no open.
+- OpenSTA times the trial with ``pnc_ss.lib`` at SS and ``pnc_ff.lib`` at FF
+  and the hand-off SDC's clocks. Every setup, hold and clock-to-output figure
+  of the models lies within 1.6 ps of the block's own timing at the same
+  slews and loads.
+- ``make handoff-faults`` removes one pin from a copy of the LEF and one arc
+  from a copy of the SS model, and passes only if the checks fail on them.
 
 Streams
 -------
 
-The FFT must mark the first symbol of a slot in ``s_sym_tuser[1]`` and give
-every symbol its slot and symbol numbers. The channel estimator must tag each
-coefficient set with its slot number and offer it no later than the end of
+The FFT marks the first symbol of a slot in ``s_sym_tuser[1]`` and gives every
+symbol its slot and symbol numbers. The channel estimator tags each
+coefficient set with its slot number and offers it no later than the end of
 that slot's first symbol. A set that is offered later delays the whole slot.
 An estimator that needs pilots from inside the slot before it can offer the
-set will stall the symbol stream, because the block holds at most two
-received symbols.
+set stalls the symbol stream, because the block holds at most two received
+symbols.
 
 The demapper receives the slot and symbol numbers of each output symbol on
 ``m_out_tuser``, so it can see which symbols were dropped.
@@ -73,9 +186,20 @@ The demapper receives the slot and symbol numbers of each output symbol on
 Power
 -----
 
-The block's power pins are on M7. The top level's bump array has a 60 um
-pitch, VDD and VSS in a checkerboard, with a bump centre at the block's
-lower-left corner. Each bump feeds every M7 strap of its rail that runs under
-its 16 um pad. The block's static drop limit of 3% per rail assumes that
-feed. At the top level the block's drop adds to the drop of the top's own
-grid, so the two must be budgeted together.
+The block's power pins are its M7 straps. The top level's bump array has a
+60 um pitch, VDD and VSS in a checkerboard, with a bump centre at the block's
+lower-left corner: a bump centre lies at every point (60i, 60j) um from that
+corner, VDD where i + j is even and VSS where it is odd. Each bump's pad is a
+16 um square.
+
+Under each bump column the block has ten VDD and VSS strap pairs, 0.544 um
+wide, running the die's full height. A pad covers ten straps of its rail, so
+each pad feeds its rail at ten points, and each rail has 76 feed points over
+the die. Place each instance with its lower-left corner on a bump centre of the
+top's array, so that the bump columns lie over the strap groups.
+
+The block's static drop is at most 3% per rail at the workload's activity,
+measured from these feed points (2.35% VDD and 2.39% VSS in the last whole
+sign-off). That figure counts from the bumps, so it holds only where the
+top's own drop from the supply to the bumps is budgeted on top of it: the
+two drops add, and the sum is what the cells see.
