@@ -7,8 +7,8 @@ survivors are 6, 9, 10, 15 and 25. Each was worked through against the
 ports and registers that the specification and the interface document
 define. None of them changes a port or a register under any input sequence
 that those documents allow, so no bench check can catch them. The
-sign-off's own proofs stopped at their CPU limits without a verdict on all
-five, and ``patience`` did not raise those limits.
+sign-off's own proofs stopped at their CPU limits without settling any of
+the five, and ``patience`` did not raise those limits.
 
 6: output rounding into the 12-bit clamp
 ----------------------------------------
@@ -103,8 +103,11 @@ Sign-off proof and patience
 ---------------------------
 
 For each survivor the sign-off runs an equivalence proof limited to 20 s
-of CPU and a set-aside analysis limited to 13 s, and both stopped without
-a verdict on all five. The configuration's top-level ``patience`` key was
+of CPU and a set-aside analysis limited to 13 s. The equivalence proof
+stopped at its limit on 6, 10, 15 and 25. On 9 it ended at once as not
+equivalent, since the clock gate's test pin, which the proof sees as an
+output, does change. The set-aside analysis stopped at its limit on all
+five. The configuration's top-level ``patience`` key was
 tried at 10 and at 100. The proof command lines kept ``prlimit --cpu=20``
 and ``--cpu=13`` and the verdict stayed at 25 of 30, so ``patience`` does
 not reach these proofs and is not set.
