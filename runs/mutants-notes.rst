@@ -139,20 +139,20 @@ not reach these proofs and is not set.
 Final run
 ---------
 
-The last run, on commit e9a1fc9 with no ``patience``, was::
+The last run, on commit 22b5073 with no ``patience``, was::
 
-    signoff run signoff/pnc.toml --only bench,coverage,mutants --out build/signoff-mut-final -j 4
+    signoff run signoff/pnc.toml --only bench,coverage,mutants --out build/signoff-mut-final2 -j 4
 
 It gave::
 
-    PASS  bench        16 of 16 items passed, 34 s
-    PASS  coverage     3 of 3 items passed, 48 s
-    OPEN  mutants      1 of 2 items passed, 282 s
+    PASS  bench        16 of 16 items passed, 45 s
+    PASS  coverage     3 of 3 items passed, 46 s
+    OPEN  mutants      1 of 2 items passed, 292 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
 That is 25 of 30 caught and 20 of 20 in control (mutant 100 of the control
 draw was proved equivalent and replaced). Survivors 6, 9, 10, 15 and 25
-are unchanged, and the run took 4 min 45 s.
+are unchanged, and the run took 4 min 54 s.
 
 The five survivors stand, and the ``pnc:mutants`` row stays in
 ``signoff/pending`` with these reasons.
