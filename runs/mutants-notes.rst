@@ -41,9 +41,9 @@ only in pass 1 and resets both. Outside pass 1, therefore, the sums, the
 CORDIC state, ``seed``, ``seed_valid`` and ``seed_zero`` keep their values
 on every extra edge. The sequencer runs on the ungated clock and sees the
 same ``seed_valid`` pulse, so every enable that it drives is unchanged. The
-mutant costs power and shows at no port or register. The
-sign-off sets such a mutant aside when it shows only through a clock gate's
-test pin, but that analysis did not finish.
+mutant costs power and shows at no port or register. The sign-off sets
+such a mutant aside when it shows only through a clock gate's test pin, but
+that analysis did not finish.
 
 10: reset of the drain's read enable
 ------------------------------------
@@ -60,8 +60,8 @@ interface document's shortest reset is 8 ``core_clk`` cycles. The mutant
 can therefore hold ``out_ce`` high for one cycle inside the reset. That is
 a read of output buffer O0 (``drain_output`` and the lane's select are
 reset, so write enable is low). The drain takes read data only through
-``landing``, which reset holds at 0, and the lane reads its old words
-itself in pass 2 and later. The four 8-cycle resets of the ``reset`` run,
+``landing``, which reset holds at 0, and the lane takes an old word only
+from its own read, in pass 2 and later. The four 8-cycle resets of the ``reset`` run,
 one of them while the drain streams, pass on this mutant as they must. The
 sign-off sets aside a mutant that changes only a RAM's pins while idle, or
 reads that no output uses, but that analysis did not finish.
