@@ -32,7 +32,7 @@ export PNC_DENSITY := $(PLACE_DENSITY)
 
 .PHONY: stack synth floorplan scan stitch place cts route eco finish gds power-feed pictures placement-picture \
         early check-floorplan check-clock check-gds check-final signoff test-stack test-model \
-        function xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
+        function mutant-proofs xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
         handoff-faults ci clean FORCE
 
 stack: $(STACK)
@@ -211,6 +211,11 @@ FUNCTION_OUT ?= build/signoff-function
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT) -j $(THREADS)
 
+# Proofs that mutants 6 and 25 change no output, each beside a comparison
+# where its proof must fail
+mutant-proofs:
+	bash tests/mutants/prove.sh $(BUILD)/mutants
+
 # Every control output known after the shortest reset
 xcheck:
 	bash tests/xcheck/run.sh
@@ -369,7 +374,7 @@ check-final-placement: $(BUILD)/6_final.odb
 
 check-final: check-floorplan check-final-placement check-clock check-gds scan-flush-final idle-power
 
-ci: test-model test-stack function xcheck place check-floorplan scan-flush early equivalence
+ci: test-model test-stack function mutant-proofs xcheck place check-floorplan scan-flush early equivalence
 
 clean:
 	rm -rf $(BUILD) $(KIT_BUILD)

@@ -154,5 +154,33 @@ That is 25 of 30 caught and 20 of 20 in control (mutant 100 of the control
 draw was proved equivalent and replaced). Survivors 6, 9, 10, 15 and 25
 are unchanged, and the run took 4 min 54 s.
 
+A repeat with ``patience = 10`` written into a scratch copy of the
+configuration (``signoff run ... --only mutants -j 6``) again wrote
+``prlimit --cpu=20`` on 17 proofs and ``--cpu=13`` on 2, and again gave 25
+of 30 with the same five survivors.
+
+Own proofs
+----------
+
+The sign-off's help says that ``patience`` multiplies every tool's time-out,
+and the mutant proofs keep theirs. The ``pnc:mutants`` row therefore starts
+with ``tool:``, and the project's own proofs stand in where a proof can be
+written small. ``make mutant-proofs`` (``tests/mutants/``) reads the
+package's ``sat12`` and ``sat16`` and writes each mutated comparison beside
+them. Yosys's SAT solver proves, over every value of the register that
+feeds the comparison, that the clamp's result is unchanged::
+
+    mutants: survivor6: proof pass, as expected
+    mutants: survivor6_free: proof fail, as expected
+    mutants: survivor25: proof pass, as expected
+    mutants: survivor25 -G BIT=15: proof fail, as expected
+
+Each proof has a counterpart that must fail. ``survivor6_free`` takes
+``output_q`` as a free 17-bit value instead of the lane's rounding of
+``z7_q``; the solver finds ``output_q`` = -18,426, in the range the notes
+above give. ``survivor25`` with ``BIT=15`` inverts a bit that decides the
+comparison. Survivors 9, 10 and 15 are sequential, and rest on the
+arguments above and on the bench runs that pass on them.
+
 The five survivors stand, and the ``pnc:mutants`` row stays in
 ``signoff/pending`` with these reasons.
