@@ -11,15 +11,23 @@ with a seven-layer metal stack (M1 to M7). It runs `core_clk` at 1.0625 GHz
 and `ctrl_clk` at half that, and holds eight SRAM macros and 47,756 cells from
 synthesis.
 
-<img src="runs/img/route-02-layout.png" width="420" alt="routed pnc: eight macros along the south edge, logic above, M7 straps under the bump columns">
+<img src="runs/img/signoff-01-placement.png" width="560" alt="placement of pnc: eight SRAM macros along the south edge with hatched pin channels between each pair, the logic above them, and the ports on the west, north and east edges">
 
-**Status: not signed off.** The last whole sign-off run on the route-02
-layout gave SIGNOFF OPEN: 28 checks passed and one stayed open, `mutants`,
-with 25 of 30 caught against a bar of 26. No
-bench run can reach the five survivors (`signoff/pending` gives each reason),
-and the design is not changed to remove them. Every other target below is met.
-Figures come from the layout of commit 70341f5 (route-02) and the sign-off run
-recorded in `runs/signoff.csv`, unless a row names another source.
+The picture shows the final placement without the power grid and routing:
+macros in green, logic cells in grey, flip-flops in blue, the pin channels
+between macro pairs hatched, and each port as a mark outside its edge. It is
+drawn by `make placement-picture`. The routed layout's picture is in the run
+record signoff-01.
+
+**Status: release 1.0, not signed off.** The whole sign-off from a clean
+checkout gives SIGNOFF OPEN: 28 checks pass and one row stays open,
+`pnc:mutants`, at 25 of 30 caught against a bar of 26. Its reason starts
+with `tool:`: the sign-off's mutant proofs stop at fixed CPU limits that the
+`patience` key does not raise, and the project's own proofs and analysis
+show that no survivor changes a port (see "Release 1.0"). Every other
+target below is met. The figures come from the layout of commit ec9c0ba
+and the sign-off runs recorded in `runs/signoff-01.rst` and
+`runs/release-1.0.rst`, unless a row names another source.
 
 ## Targets and results
 
@@ -39,12 +47,50 @@ recorded in `runs/signoff.csv`, unless a row names another source.
 | M6 and M7 grid tracks | at most 25% each | 14.5% and 20.4% | `make check-floorplan` |
 | idle over full-load standard-cell power | at most 15% | 4.18% (0.842 mW over 20.176 mW, TT, final netlist and SPEF) | `make idle-power` |
 | utilization at start, aspect | 52%, 1.4:1 | 51.98%, 1.400 | `make check-floorplan` |
+| die area (frozen outline) | 41,934 to 41,935 um2 | 41,934.5 um2 (242.298 x 173.070 um) | sign-off goal `die_area_um2` |
 | tap turnaround | 20 cycles | 18 cycles in every bench run | bench, `TURNAROUND` register |
 | coverage | 90% of lines and branches | 100% lines, 99.8% branches | sign-off `coverage` |
-| mutants | 26 of 30; 14 of 20 in control | 25 of 30 (open); 20 of 20 | sign-off `mutants` |
+| mutants | 26 of 30; 14 of 20 in control | 25 of 30 (open, `tool:` row); 20 of 20 | sign-off `mutants`; `make mutant-proofs` |
 
-The timing of paths through the SRAMs rests on the macros' typical-only
-views with a 10% derate, so those figures are estimates.
+### What the sign-off sampled or estimated
+
+- DRC: the deck ran on 90 of the die's 450 windows, as the command samples
+  them. The other 360 windows were not checked by the deck in this run.
+- SRAM timing: the fakeram macros have typical views only. Every corner
+  times them with the typical tables and a 10% derate, so paths through the
+  SRAMs are estimates at SS and FF.
+- SRAM power and drop: the macro power is the specification's 2.0 mW per
+  256x128 macro and 3.0 mW per 256x256 macro, so `power` and `ir` are
+  estimates.
+- DRC and LVS take the fakeram macros as black boxes with their LEF pins;
+  the kit has no layout for them. LVS traces metal and vias to the cells'
+  pins and extracts no device (ASAP7 has no LVS deck).
+- `rtl`: 1,147 of 16,567 compare points rest on 20,000 random cycles
+  rather than a proof.
+- Power: activity comes from the workload run without cell delays, so
+  glitch power is left out.
+
+## Release 1.0
+
+Release 1.0 is the layout of commit ec9c0ba, built by `make signoff` and
+`make handoff` from a clean checkout (`VERSION` holds 1.0). It is **not
+signed off**: the whole sign-off gives SIGNOFF OPEN, and `--release` gives
+SIGNOFF FAIL (28 passed; failed: mutants), since at the release bars
+no pending row holds.
+
+Open rows in `signoff/pending`:
+
+- `pnc:mutants`: 25 of 30 caught against 26. `tool:` the mutant proofs keep
+  their 20 s and 13 s CPU limits with `patience` set, so they stop
+  undecided on this design. `make mutant-proofs` proves by SAT that
+  survivors 6 and 25 leave the clamps unchanged for every register value;
+  survivors 9, 10 and 15 change no port or register under any allowed input
+  (`runs/mutants-notes.rst`). The design and the draw were not changed.
+
+Every other check passed: timing in both modes at SS, TT and FF,
+port budgets, clocks, electrical, IR drop, DRC (sampled), LVS, routing,
+gate-level simulation, equivalence, coverage, goals and the record. The
+hand-off views pass the trial top level (`runs/handoff-01.rst`).
 
 ## Size and outline
 
@@ -84,7 +130,14 @@ Closed:
   model in Verilator and in the four-state simulator, also on the
   synthesized and final netlists from random starts.
 - Flow from a clean checkout to GDS with scan (16 chains), clock trees,
-  routing, ECO, fill and the hand-off views (`make handoff`).
+  routing, ECO and fill, and the whole sign-off, by `make signoff`.
+- Hand-off views (`make handoff`): GDS, LEF abstract, SS/TT/FF timing
+  models, netlist, SPEF, stand-alone func and shift SDC and pin order. A
+  trial top level reads them: the LEF equals the DEF's pins, the port nets
+  route clean on M1 to M7, and the models' setup, hold and clock-to-output
+  lie within 1.6 ps of the block's timing at SS and FF. The checks are seen
+  to fail on a LEF without one pin and a model without one arc
+  (`runs/handoff-01.rst`).
 - The project's checks: stack test, floorplan and scan checks, four-state
   reset check, scan flush of every chain, clock tree report, GDS layer scan,
   Vt share, grid tracks, idle power, and the equivalence proof of the placed
@@ -92,11 +145,12 @@ Closed:
 
 Open:
 
-- `mutants`: 25 of 30 against 26. The survivors change no port in any
-  reachable run (reasons in `signoff/pending`).
+- `mutants`: 25 of 30 against 26, in a `tool:` row of `signoff/pending`
+  (see "Release 1.0").
 - The fakeram macros have no layout or characterized views in the kit. DRC
   and LVS take them as black boxes, and their timing and power are estimates.
-- The abstract and timing models have not been read into a top level here.
+- The trial top level has no power grid and was not streamed to GDS or run
+  through DRC; `pnc_tt.lib` and the shift mode are not timed in it.
 
 ## Building and testing
 
@@ -105,22 +159,24 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's unit tests, the stack test, `signoff run --only
-lock,design,bench,coverage,mutants`, the four-state reset check, the flow
+lock,design,bench,coverage,mutants`, the proofs of mutants 6 and 25, the
+four-state reset check, the flow
 through global placement with its floorplan and scan checks, the scan flush,
 `signoff run --early` on the placed DEF, and the equivalence proof of the
-placed netlist against the RTL. From a clean clone it took 9.5 minutes here.
+placed netlist against the RTL. From a clean clone at ec9c0ba, with an empty `HOME` and
+`THREADS=4`, it passed in 9 min 19 s.
 
 `make signoff` builds the block from a clean checkout to GDS, runs the
 project's checks on the final layout (`make check-final`) and the whole
-sign-off. `make handoff` writes the hand-off views into
-`build/pnc/handoff/`. Results go under `build/`, which may be a link to a
+sign-off (about 35 minutes on 8 threads). `make handoff` writes the hand-off
+views into `build/pnc/handoff/` and runs the trial top level on them. Results go under `build/`, which may be a link to a
 folder elsewhere.
 
 The project needs these tools on the build machine: the sign-off command
 `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the
 synthesis, layout, four-state simulation and equivalence tools that
 `tools/README.rst` names with their versions, OpenROAD, Verilator, KLayout
-with its Python module, and Python 3 with pytest and NumPy. The ASAP7
+with its Python module, OpenSTA, Yosys, and Python 3 with pytest and NumPy. The ASAP7
 platform is read where it is installed, and `make stack` derives the
 seven-layer stack from it.
 
@@ -131,8 +187,9 @@ seven-layer stack from it.
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one unit a file |
 | `model/` | bit-exact Python model, signal generator and vector writer |
-| `tb/`, `tests/` | testbench and vectors, scan and reset benches, stack test |
+| `tb/`, `tests/` | testbench and vectors, scan and reset benches, stack test, mutant proofs |
 | `flow/` | constraints, stack derivation, layout stages, hand-off and the project's checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending items |
-| `runs/` | the table of runs (`runs.csv`) and a record of each run that decided something |
+| `runs/` | the table of runs (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something |
+| `VERSION` | the release, 1.0 |
