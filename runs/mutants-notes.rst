@@ -163,7 +163,7 @@ Own proofs
 ----------
 
 The sign-off's help says that ``patience`` multiplies every tool's time-out,
-and the mutant proofs keep theirs. The ``pnc:mutants`` row therefore starts
+and the mutant proofs keep theirs. The ``pnc:mutants:all`` row therefore starts
 with ``tool:``, and the project's own proofs stand in where a proof can be
 written small. ``make mutant-proofs`` (``tests/mutants/``) reads the
 package's ``sat12`` and ``sat16`` and writes each mutated comparison beside
@@ -182,5 +182,5 @@ above give. ``survivor25`` with ``BIT=15`` inverts a bit that decides the
 comparison. Survivors 9, 10 and 15 are sequential, and rest on the
 arguments above and on the bench runs that pass on them.
 
-The five survivors stand, and the ``pnc:mutants`` row stays in
+The five survivors stand, and the ``pnc:mutants:all`` row stays in
 ``signoff/pending`` with these reasons.

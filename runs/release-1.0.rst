@@ -37,7 +37,7 @@ At the release bars nothing may be open, so the pending row no longer
 holds: ``mutants`` fails, and every other check passes as in the whole run
 (21 min 36 s, exit 1).
 
-1.0 is **not signed off**. The one open row is ``pnc:mutants`` (25 of 30
+1.0 is **not signed off**. The one open row is ``pnc:mutants:all`` (25 of 30
 caught against 26), whose reason starts with ``tool:``; the run record
 signoff-01 gives its cause and the project's own proofs.
 

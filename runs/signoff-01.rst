@@ -113,7 +113,7 @@ Three attempts were made, each on a different cause:
 The sign-off's own proofs stop undecided on all five. The help says that
 ``patience`` multiplies every tool's time-out; with ``patience`` at 10 and at
 100 the proofs kept ``prlimit --cpu=20`` and ``--cpu=13`` and the figure
-stayed 25 of 30. The ``pnc:mutants`` row in ``signoff/pending`` therefore
+stayed 25 of 30. The ``pnc:mutants:all`` row in ``signoff/pending`` therefore
 starts with ``tool:`` and names the own proofs. The design and the draw were
 not changed.
 
@@ -209,3 +209,11 @@ Noticed
   sets no clock-path transition limit.
 - One branch is not covered: the else arm at ``rtl/pnc_seq.sv:389`` (99.8%
   of branches).
+- A CI run at d2479de met a fault of the sign-off's mutant check itself:
+  ``error run: the bench did not start: prlimit: failed to execute
+  .../mutants/bench0/test=workload.sh: Text file busy``. The row then named
+  the whole check (``pnc:mutants``), so it held that error as open and CI
+  passed. The row now names the item ``all`` alone (``pnc:mutants:all``),
+  so an error in any other item fails. A run with the narrowed row
+  (``--only bench,mutants``) gave OPEN with 25 of 30, as before. The whole
+  runs above were made with the broader row; their items were the same.

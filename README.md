@@ -21,7 +21,7 @@ record signoff-01.
 
 **Status: release 1.0, not signed off.** The whole sign-off from a clean
 checkout gives SIGNOFF OPEN: 28 checks pass and one row stays open,
-`pnc:mutants`, at 25 of 30 caught against a bar of 26. Its reason starts
+`pnc:mutants:all`, at 25 of 30 caught against a bar of 26. Its reason starts
 with `tool:`: the sign-off's mutant proofs stop at fixed CPU limits that the
 `patience` key does not raise, and the project's own proofs and analysis
 show that no survivor changes a port (see "Release 1.0"). Every other
@@ -78,9 +78,10 @@ signed off**: the whole sign-off gives SIGNOFF OPEN, and `--release` gives
 SIGNOFF FAIL (28 passed; failed: mutants), since at the release bars
 no pending row holds.
 
-Open rows in `signoff/pending`:
+Open rows in `signoff/pending` (the whole runs named the row `pnc:mutants`; it
+now names the item `all` alone, so that an error in another item fails):
 
-- `pnc:mutants`: 25 of 30 caught against 26. `tool:` the mutant proofs keep
+- `pnc:mutants:all`: 25 of 30 caught against 26. `tool:` the mutant proofs keep
   their 20 s and 13 s CPU limits with `patience` set, so they stop
   undecided on this design. `make mutant-proofs` proves by SAT that
   survivors 6 and 25 leave the clamps unchanged for every register value;
