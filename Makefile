@@ -30,8 +30,8 @@ export PNC_SDC := $(abspath $(SDC_FUNC))
 export PNC_THREADS := $(THREADS)
 export PNC_DENSITY := $(PLACE_DENSITY)
 
-.PHONY: stack synth floorplan scan stitch place cts route eco finish gds power-feed pictures placement-picture \
-        early check-floorplan check-clock check-gds check-final signoff test-stack test-model \
+.PHONY: stack synth floorplan scan spares stitch place cts route eco finish gds power-feed pictures placement-picture \
+        early check-floorplan check-clock check-gds check-spares check-final signoff test-stack test-model \
         function mutant-proofs xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
         handoff-faults ci clean FORCE
 
@@ -39,6 +39,7 @@ stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
 floorplan: $(BUILD)/1_floorplan.def
 scan: $(BUILD)/2_scan.def
+spares: $(BUILD)/2_1_spares.def
 stitch: $(BUILD)/3_stitch.def
 place: $(BUILD)/4_place.def
 cts: $(BUILD)/5_cts.def
@@ -83,9 +84,25 @@ $(BUILD)/2_scan.odb $(BUILD)/2_scan.def &: $(BUILD)/2_scan.hash
 	$(RUN_STAGE) flow/scan.tcl > $(BUILD)/2_scan.log 2>&1 || { tail -20 $(BUILD)/2_scan.log; exit 1; }
 	grep "scan:" $(BUILD)/2_scan.log
 
+# Spare cells on their pattern, fixed before the first placement
+# flow/spare_plan.py places each group from the specification's plan; the
+# stage creates the cells, ties their inputs and fixes them.
+SPARE_LEFS := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+              $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x256.lef
+export PNC_SPARE_PLAN := $(abspath $(BUILD))/2_1_spares_plan.tcl
+
+$(BUILD)/2_1_spares.hash: $(BUILD)/2_scan.odb FORCE
+	@$(STAMP) $@ flow/spares.tcl flow/spare_plan.py flow/def_file.py $(SETUP) $(BUILD)/2_scan.odb $(BUILD)/2_scan.def
+
+$(BUILD)/2_1_spares.odb $(BUILD)/2_1_spares.def &: $(BUILD)/2_1_spares.hash
+	$(PYTHON) flow/spare_plan.py place --def $(BUILD)/2_scan.def $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
+	    --out $(PNC_SPARE_PLAN)
+	$(RUN_STAGE) flow/spares.tcl > $(BUILD)/2_1_spares.log 2>&1 || { tail -20 $(BUILD)/2_1_spares.log; exit 1; }
+	grep "spares:" $(BUILD)/2_1_spares.log
+
 # First placement and scan stitching
-$(BUILD)/3_stitch.hash: $(BUILD)/2_scan.odb FORCE
-	@$(STAMP) $@ flow/stitch.tcl $(SETUP) $(BUILD)/2_scan.odb $(SDC_FUNC) --value density=$(PLACE_DENSITY)
+$(BUILD)/3_stitch.hash: $(BUILD)/2_1_spares.odb FORCE
+	@$(STAMP) $@ flow/stitch.tcl $(SETUP) $(BUILD)/2_1_spares.odb $(SDC_FUNC) --value density=$(PLACE_DENSITY)
 
 $(BUILD)/3_stitch.odb $(BUILD)/3_stitch.def &: $(BUILD)/3_stitch.hash
 	$(RUN_STAGE) flow/stitch.tcl > $(BUILD)/3_stitch.log 2>&1 || { tail -20 $(BUILD)/3_stitch.log; exit 1; }
@@ -183,6 +200,32 @@ check-gds: $(BUILD)/6_final.gds
 	    --plant M8 $(BUILD)/6_final_m8.gds $(BUILD)/6_final.gds > $(BUILD)/6_final_m8.log 2>&1 || status=$$?; \
 	    tail -2 $(BUILD)/6_final_m8.log; \
 	    test $$status -eq 1 && echo "check-gds: the planted M8 box was caught"
+
+# Spare cells in the final layout
+# The check lists every spare and must pass on the final DEF and netlist.
+# It must fail on three copies, each with one fault in one spare: missing
+# from the netlist, its output driving a net, and moved out of its group.
+SPARE_CHECK = $(PYTHON) flow/check/spare_check.py
+SPARE_VIEWS = --def $(1)/6_final.def --netlist $(1)/6_final.v
+SPARE_FAULT_CELL := spare_g10_nand0
+SPARE_FAULT_missing := $(SPARE_FAULT_CELL) is missing from the netlist
+SPARE_FAULT_driven := $(SPARE_FAULT_CELL) Y drives net
+SPARE_FAULT_moved := lies outside group g10
+
+check-spares: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/2_1_spares.def
+	$(SPARE_CHECK) check $(call SPARE_VIEWS,$(BUILD)) --start-def $(BUILD)/2_1_spares.def \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) --report $(BUILD)/check/spares.txt
+	for fault in missing driven moved; do \
+	    work=$(BUILD)/check/spare_fault_$$fault; \
+	    $(SPARE_CHECK) plant $$fault $(call SPARE_VIEWS,$(BUILD)) --spare $(SPARE_FAULT_CELL) --out $$work || exit 1; \
+	    status=0; $(SPARE_CHECK) check $(call SPARE_VIEWS,$$work) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	        --report $$work/spares.txt > $$work/check.log 2>&1 || status=$$?; \
+	    grep -E "FAIL" $$work/check.log | head -2; \
+	    case $$fault in missing) says="$(SPARE_FAULT_missing)";; driven) says="$(SPARE_FAULT_driven)";; \
+	        moved) says="$(SPARE_FAULT_moved)";; esac; \
+	    test $$status -eq 1 && grep -qF "$$says" $$work/check.log \
+	        && echo "check-spares: the check failed on the planted fault '$$fault'" || exit 1; \
+	done
 
 # Whole sign-off on the final layout
 signoff: $(BUILD)/6_final.gds signoff/pnc_power.toml check-final
@@ -372,7 +415,7 @@ handoff-faults:
 check-final-placement: $(BUILD)/6_final.odb
 	PNC_CHECK_STAGE=6_final $(RUN_STAGE) flow/check/placement.tcl
 
-check-final: check-floorplan check-final-placement check-clock check-gds scan-flush-final idle-power
+check-final: check-floorplan check-final-placement check-clock check-gds check-spares scan-flush-final idle-power
 
 ci: test-model test-stack function mutant-proofs xcheck place check-floorplan scan-flush early equivalence
 

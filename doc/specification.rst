@@ -455,6 +455,135 @@ rail's M7 straps runs under its pad. The static drop is at most 3% per rail,
 with 2.0 mW for each 256x128 macro and 3.0 mW for each 256x256 macro, at the
 workload run's activity.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 adds spare cells to the base layers. A fix or a small feature
+after the base layers are made then needs only metal and via masks. The RTL
+and its function are those of release 1.0. The plan below was written
+before the first run with spares; ``flow/spare_plan.py`` is its one
+source, and the figures in this section come from it.
+
+A group holds 34 spares and 4 tie cells, all LVT cells that the flow
+already uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``SDFHx1``
+     - 6
+     - a register: the block's own flip-flop cell
+   * - ``AND2x2``
+     - 6
+     - the synchronous reset term ahead of a register's D
+   * - ``AO22x1``
+     - 4
+     - a 2:1 mux, with an ``INVx1`` on its select: capture enable, read-back
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 4 each
+     - terms of an enable, a decode or a state transition
+   * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
+     - 2 each
+     - set and clear terms, compares
+   * - ``BUFx2``
+     - 2
+     - drive, or delay on a hold path
+   * - ``TIELOx1``
+     - 4
+     - one in each row of the group, holding that row's inputs low
+
+The block's registers reset synchronously, and the kit's scan flip-flops
+have no reset pin. Synthesis builds a register with reset as a flip-flop
+with an AND2 on D, so each spare flip-flop has its AND2. The kit has no
+mux cell. Synthesis builds a 2:1 mux from AO22 and an inverter, and so does
+an ECO.
+
+A group is sized for half of the largest change planned, 12 flip-flops and
+50 gates: two groups hold 12 flip-flops and 60 gates. A status or error bit
+with its enable takes 1 flip-flop, 1 AND2, 1 AO22 and a NOR2 or OAI21 for
+its set and clear. A 4-bit register field with its capture takes 4
+flip-flops, 4 AND2, 4 AO22, an inverter and two NAND2 or NOR2 for the
+address decode. A term in an enable or a state transition takes 1 to 4
+NAND2, NOR2, AOI21, OAI21 or XOR2 cells.
+
+There are 25 groups: 1,000 cells (150 flip-flops, 750 gates and 100 tie
+cells) and 131.2 um2. That is 1.91% of the scan netlist's 6,862.0 um2, on
+which the outline was sized. The outline does not change: the die stays
+242.298 x 173.070 um.
+
+The groups stand on a regular pattern:
+
+- a lattice of 7 columns and 3 rows over the logic region above the macro
+  row (237.98 x 82.62 um), at a pitch of 34.0 um by 27.5 um;
+- 3 groups in a column down the strip east of O1 (22.57 x 86.13 um), at a
+  pitch of 28.7 um, since the drain lies there;
+- 1 group at the register file, at (118, 112) um. The ``ctrl_clk``
+  flip-flops are there alone, and they lay around that point in release
+  1.0.
+
+Every point of the logic region lies within 21.9 um of a group's centre,
+and within 44.7 um of two groups. A change of 12 flip-flops and 50 gates
+anywhere in the sequencer, register file, status unit, drain, packer
+control or the lane's control thus finds its cells within 45 um, under a
+fifth of the die's width. Three more groups would take 2.1% of the cell
+area. With one group fewer in the strip, 65.5 um would lie between its
+ends and their second group.
+
+Each group is a box 4 rows tall (1.08 um) and 7.07 um wide. Its cells fill
+about 70% of the box, spread with equal gaps, so that the router reaches
+every pin, and a tap cell may fall inside the box.
+
+The spares are made by the flow's ``spares`` stage, after the scan swap
+and before the first placement. They are placed on the pattern and fixed
+there. Both placements, the wire-length placement that orders the scan
+chains and the timing-driven one, then place the logic around them.
+Inserted after a placement, they would push placed logic aside. Inserted
+before the scan swap, they would take ``scan_en`` on their SE pins.
+
+Every input of a spare, the flip-flops' D, SI, SE and CLK included, is on
+the tie net of its row. Every output is unconnected. The spare flip-flops'
+clock pins are tied, not on a clock tree:
+
+- idle power: 150 flip-flops on the free ``core_clk`` tree would toggle
+  in every cycle with no symbols;
+- skew: the tree builder would balance 150 more sinks, and the spares
+  would load leaves near the logic's registers;
+- an ECO must then route each used flip-flop's clock to a leaf. It
+  connects CLK to the leaf net of the register's own clock: the free
+  ``core_clk`` tree for control that must see every edge, the gated tree
+  of the lane, PTRS estimator, packer or drain for a register of that unit,
+  and the ``ctrl_clk`` tree for the register file. A register bank's own
+  gate from synthesis is never used. ``make check-spares`` lists each
+  group's nearest leaf of each kind and its distance.
+
+The spare flip-flops are scan flip-flops off the chains. SE and SI are
+tied low, so each acts as a D flip-flop. A register added by an ECO can
+join a chain by metal alone (SI from a chain's flip-flop, SE on the
+``scan_en`` tree, QN onward), and has the timing of the block's own
+registers. Off the chains, the chains' lengths and the scan flush do not
+depend on spares, and using a spare breaks no chain.
+
+The flow keeps every spare unchanged and where it was placed:
+
+- placement status FIRM (FIXED in the DEF): the global placements, every
+  legalization, the clock tree stage, the ECO stage and fill leave fixed
+  cells where they are;
+- dont_touch on every spare and tie net, set once their pins are
+  connected: repair, resizing, buffer removal, cloning and the ECO's
+  repairs leave them as they are;
+- the tied clock pins are on no clock net, so the tree builder does not
+  see the spare flip-flops;
+- scan stitching, the chain check and the scan flush leave out the prefix.
+
+Every spare instance and net starts with ``spare_``: ``spare_gNN_ROLEk``
+for a spare (``spare_g07_ff3``), ``spare_gNN_tieR`` for a row's tie cell
+and ``spare_gNN_tieR_lo`` for its net. The names are the same in the
+netlist and the DEF. ``make check-spares``, part of ``make check-final``,
+judges the final layout against the plan.
+
 Targets
 -------
 

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $results/2_scan.odb
+read_db $results/2_1_spares.odb
 read_sdc $::env(PNC_SDC)
 set_layers
 set db [ord::get_db]
@@ -51,9 +51,12 @@ proc clock_root {inst} {
 set clock_roots [dict create]
 
 # Sort the scan flops by clock domain
+# Spare flip-flops stay off the chains: their inputs are tied until an ECO
+# uses them (see the specification's "Floorplan and power").
 set domains [dict create core_clk {} ctrl_clk {}]
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set root [clock_root $inst]
     if {![dict exists $domains $root]} {
         error "stitch: [$inst getName] is clocked from '$root', neither core_clk nor ctrl_clk"

@@ -127,11 +127,18 @@ proc source_of {net} {
 }
 
 # Link each scan flop to what drives its SI
+# Spare flip-flops are off the chains by plan; the spare check holds them
+# to that, so they are left out here.
 set next [dict create]
 set flops 0
+set spare_flops 0
 set faults {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     incr flops
     set from [source_of [[$inst findITerm SI] getNet]]
     if {$from eq ""} {
@@ -184,7 +191,7 @@ dict for {domain counts} $lengths {
     lappend summary "[llength $counts] on $domain of $shortest to $longest flops"
 }
 check scan_chains [expr {[llength $faults] == 0}] \
-    "[join $summary {, }]; $chained of $flops scan flops chained [join [lrange $faults 0 3] {; }]"
+    "[join $summary {, }]; $chained of $flops scan flops chained, $spare_flops spares off the chains [join [lrange $faults 0 3] {; }]"
 
 # Check the scan enable tree
 # The port drives a buffer tree, and no net of the tree takes over 64 loads.

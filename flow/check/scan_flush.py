@@ -266,6 +266,7 @@ def read_netlist(path, macros, cells):
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+SPARE_PREFIX = "spare_"
 
 
 def trace_chain(netlist, index):
@@ -350,8 +351,13 @@ def main():
         print(f"scan_flush: {error}")
         print("SCAN FLUSH FAIL")
         return 1
-    scan_flops = {inst.name for inst in netlist.instances if SCAN_FLOP.match(inst.cell)}
-    print(f"scan_flush: {len(netlist.instances)} instances, {len(scan_flops)} scan flops", flush=True)
+    # Spare flip-flops are off the chains by plan; the spare check holds
+    # them to that, so they are left out here.
+    scan_flops = {inst.name for inst in netlist.instances
+                  if SCAN_FLOP.match(inst.cell) and not inst.name.startswith(SPARE_PREFIX)}
+    spares = sum(1 for inst in netlist.instances if SCAN_FLOP.match(inst.cell) and inst.name.startswith(SPARE_PREFIX))
+    print(f"scan_flush: {len(netlist.instances)} instances, {len(scan_flops)} scan flops, "
+          f"{spares} spare flip-flops off the chains", flush=True)
 
     # Trace the chains
     failures = 0
