@@ -130,16 +130,121 @@ estimate_parasitics -placement
 
 # Build the trees
 # Leaves aim at 50 ps of slew at SS, which keeps every clock pin under the
-# 60 ps that sign-off allows at TT. Skew is bounded, or the builder spends it
-# on timing and pulls port registers off the mean arrival. The trunks get no
-# non-default rule: its DEF entry names only M1 to M7, which sign-off's
-# reader, on the kit's nine-layer LEF, refuses.
+# 60 ps that sign-off allows at TT. The aim binds at register pins, not at
+# the clock gates that synthesis inferred nor on the nets between the
+# builder's own cells: in release 1.1's first trees a leaf buffer drove
+# clock gates 60 um away (81 ps at SS). Sink clusters are therefore held to
+# 40 um across, and no wire of the tree runs over 50 um between its cells,
+# so that the builder places the repeaters and balances them. Skew is
+# bounded, or the builder spends it on timing and pulls port registers off
+# the mean arrival. The trunks get no non-default rule: its DEF entry names
+# only M1 to M7, which sign-off's reader, on the kit's nine-layer LEF,
+# refuses.
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_slew 50 \
     -max_skew 40 \
+    -sink_clustering_max_diameter 40 \
+    -distance_between_buffers 50 \
     -apply_ndr none
+
+# Find the far clock pins whose edge is slower than an aim, at SS
+# A pin counts when it lies over 20 um from its net's driver, so that only
+# wire-bound edges are taken, not a driver's load. Returns
+# {net driver_x driver_y {pin x y} ...} for each net with such pins.
+proc slow_clock_pins {aim} {
+    set block [ord::get_db_block]
+    set reach [expr {20.0 * [$block getDbUnitsPerMicron]}]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [$driver getAvgXY] ok dx dy
+        } elseif {[llength [$net getBTerms]]} {
+            set box [[lindex [$net getBTerms] 0] getBBox]
+            set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+            set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            continue
+        }
+        set slow {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] ok x y
+            if {abs($x - $dx) + abs($y - $dy) <= $reach} continue
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[get_property [get_pins $name] slew_max] > $aim} {
+                lappend slow [list $name $x $y]
+            }
+        }
+        if {[llength $slow]} {
+            lappend found [list $net $dx $dy $slow]
+        }
+    }
+    return $found
+}
+
+# Repair slow far edges that the builder left on the clock nets
+# Far slow pins of a net are grouped by place, 40 um across at most, and
+# each group gets a buffer halfway between the net's driver and the group.
+# Rounds repeat until no far pin is slower than the aim. A repeater adds
+# its delay to one branch after the builder has balanced the tree, so the
+# aim sits above the tree's own: this is a guard, and the log counts every
+# repeater that it adds.
+proc repair_clock_slew {aim label} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set span [expr {40.0 * $dbu}]
+    set added 0
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set faults [slow_clock_pins $aim]
+        if {[llength $faults] == 0} break
+        foreach fault $faults {
+            lassign $fault net dx dy slow
+            set groups {}
+            foreach pin [lsort -real -index 1 $slow] {
+                set placed 0
+                for {set i 0} {$i < [llength $groups]} {incr i} {
+                    set first [lindex $groups $i 0]
+                    if {abs([lindex $pin 1] - [lindex $first 1]) <= $span
+                        && abs([lindex $pin 2] - [lindex $first 2]) <= $span} {
+                        lset groups $i [concat [lindex $groups $i] [list $pin]]
+                        set placed 1
+                        break
+                    }
+                }
+                if {!$placed} {
+                    lappend groups [list $pin]
+                }
+            }
+            foreach group $groups {
+                set xs [lmap pin $group {lindex $pin 1}]
+                set ys [lmap pin $group {lindex $pin 2}]
+                set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}]
+                set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]
+                set cell [expr {[llength $group] <= 4 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+                insert_buffer -load_pins [get_pins [lmap pin $group {lindex $pin 0}]] \
+                    -buffer_cell $cell -buffer_name clock_repeater -net_name clock_repeater \
+                    -location [list [expr {($dx + $cx) / 2.0 / $dbu}] [expr {($dy + $cy) / 2.0 / $dbu}]]
+                incr added
+            }
+        }
+        # The new nets are clock nets, so that the next round judges them
+        foreach net [$block getNets] {
+            if {[string match clock_repeater* [$net getName]]} {
+                $net setSigType CLOCK
+            }
+        }
+        detailed_placement
+    }
+    estimate_parasitics -placement
+    set left [slow_clock_pins $aim]
+    puts "cts: $label: $added clock repeaters in $round rounds, [llength $left] nets with far pins over $aim ps at SS"
+}
+repair_clock_slew 65.0 "register trees"
 report_cts
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -178,74 +283,144 @@ proc free_tree_nets {root} {
     return $found
 }
 
-# Pick the free tree net whose arrival is nearest a time
-proc nearest_net {time} {
-    set best ""
+# List free tree nets near a point, with their arrivals
+# Only nets whose driver lies within the radius are offered, so that the
+# wire from the feed to the SRAM tree's root stays short. The SRAM tree's
+# own nets and its feed chain are not offered.
+proc feed_candidates {x y radius} {
+    set found {}
     foreach net [free_tree_nets core_clk] {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [[$driver getInst] getName] eq "sram_clock_root"} continue
-        set arrival [get_property [get_pins [$driver getName]] arrival_max_rise]
-        if {$best eq "" || abs($arrival - $time) < abs([lindex $best 1] - $time)} {
-            set best [list $net $arrival]
-        }
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[$inst getName] eq "sram_clock_root" || [string match sram_clock_delay* [$inst getName]]} continue
+        lassign [$inst getLocation] dx dy
+        if {hypot($dx - $x, $dy - $y) > $radius} continue
+        lappend found [list $net [get_property [get_pins [$driver getName]] arrival_max_rise] $inst]
     }
-    return $best
+    return $found
+}
+
+# Mean arrival at the SRAM clock pins
+proc sram_arrival {} {
+    global sram_pins
+    set sum 0.0
+    foreach pin $sram_pins {
+        set sum [expr {$sum + [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]}]
+    }
+    expr {$sum / [llength $sram_pins]}
 }
 
 # Hang the SRAM clock pins on the free core_clk tree
 # The macros must see every core_clk edge, since the packer writes them
 # while the lane's gate is closed, so no gated net serves. They get a tree of
-# their own under one root buffer, which is then fed from the free tree net
-# whose arrival, with the macro tree's measured delay, meets the registers'
-# mean arrival.
+# their own under one root buffer, which stands above the middle of the
+# macro row, where the tree's trunk starts. A root moved to a distant feed
+# drives a long wire into its own tree (128 ps of slew in release 1.1's
+# first trees).
 set target [mean_latency core_clk]
 set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] sram_clock_root]
 set sram_net [odb::dbNet_create $block sram_clock]
 $sram_net setSigType CLOCK
 [$root findITerm Y] connect $sram_net
+set xs {}
+set macro_top 0
 foreach pin $sram_pins {
     $pin connect $sram_net
+    lappend xs [lindex [$pin getAvgXY] 1]
+    set macro_top [expr {max($macro_top, [[[$pin getInst] getBBox] yMax])}]
 }
-proc feed_sram_root {time} {
+set root_x [expr {int(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
+set root_y [expr {$macro_top + int(2.5 * $dbu)}]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+detailed_placement
+lassign [$root getLocation] root_x root_y
+
+# Feed the root from the latest free net near it that is early enough
+# The SRAM tree's own delay is first guessed at 120 ps, then measured. The
+# feed is the free tree net within 60 um of the root (90 um if none) whose
+# arrival lies nearest below the registers' mean less that delay; a chain
+# of buffers then makes up the rest, as for ctrl_clk below.
+proc pick_feed {needed} {
+    global root_x root_y dbu root
+    foreach reach {60.0 90.0 150.0} {
+        set candidates [feed_candidates $root_x $root_y [expr {int($reach * $dbu)}]]
+        set early [lsort -real -decreasing -index 1 [lmap c $candidates {
+            expr {[lindex $c 1] <= $needed ? $c : [continue]}
+        }]]
+        if {[llength $early]} {
+            return [lindex $early 0]
+        }
+    }
+    error "cts: no free core_clk net arrives by [format %.1f $needed] ps near the SRAM tree's root"
+}
+proc feed_sram_root {net} {
     global root
-    lassign [nearest_net $time] net arrival
     set input [$root findITerm A]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
     $input connect $net
-    $root setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
-    $root setPlacementStatus PLACED
-    detailed_placement
     estimate_parasitics -placement
-    return [list $net $arrival]
 }
+feed_sram_root [lindex [pick_feed [expr {$target - 120.0}]] 0]
 
-# Build the SRAM tree and feed its root
-# A first guess of 120 ps for the SRAM tree's own delay places its root.
-# Once the tree is built, its measured delay picks the feed.
-feed_sram_root [expr {$target - 120.0}]
+# Build the SRAM tree
+# No wire of it runs over 50 um between its cells, so that the builder
+# places and balances the repeaters along the macro row.
 clock_tree_synthesis -clk_nets sram_clock \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_slew 50 \
     -max_skew 40 \
+    -distance_between_buffers 50 \
     -apply_ndr none
-
-# Measure the SRAM tree's delay and feed its root again
 estimate_parasitics -placement
-set sum 0.0
-foreach pin $sram_pins {
-    set sum [expr {$sum + [get_property [get_pins "[[$pin getInst] getName]/clk"] arrival_max_rise]}]
+set delay [expr {[sram_arrival] - [get_property [get_pins sram_clock_root/A] arrival_max_rise]}]
+lassign [pick_feed [expr {$target - $delay}]] feed_net feed_arrival feed_driver
+feed_sram_root $feed_net
+
+# Make up the rest with buffers between the feed and the root
+# Each buffer goes in right ahead of the root, and the chain is spread in a
+# line from the feed's driver to the root before the macros' mean is
+# measured again, so that the wires count. The chain stops once the mean
+# lies within 6 ps below the registers' mean, or beyond it.
+proc spread_chain {cells x0 y0 x1 y1} {
+    # cells run from the start of the line to its end
+    set count [llength $cells]
+    for {set i 0} {$i < $count} {incr i} {
+        set share [expr {($i + 1.0) / ($count + 1.0)}]
+        [lindex $cells $i] setLocation [expr {int($x0 + ($x1 - $x0) * $share)}] [expr {int($y0 + ($y1 - $y0) * $share)}]
+    }
+    detailed_placement
+    estimate_parasitics -placement
 }
-set delay [expr {$sum / [llength $sram_pins] - [get_property [get_pins sram_clock_root/A] arrival_max_rise]}]
-lassign [feed_sram_root [expr {$target - $delay}]] net arrival
-puts [format "cts: SRAM tree fed from %s at %.1f ps, its own delay %.1f ps" [$net getName] $arrival $delay]
+lassign [$feed_driver getLocation] feed_x feed_y
+set chain_cells {}
+while {[sram_arrival] < $target - 6.0 && [llength $chain_cells] < 12} {
+    insert_buffer -load_pins [get_pins sram_clock_root/A] -buffer_cell BUFx4_ASAP7_75t_L \
+        -buffer_name sram_clock_delay -net_name sram_clock_delay \
+        -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+    lappend chain_cells [[[[$root findITerm A] getNet] getFirstOutput] getInst]
+    foreach net [$block getNets] {
+        if {[string match sram_clock_delay* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    # The newest buffer is the last before the root
+    spread_chain $chain_cells $feed_x $feed_y $root_x $root_y
+}
+set count [llength $chain_cells]
+puts [format "cts: SRAM tree root at (%.2f, %.2f) um, fed from %s at %.1f ps through %d buffers, its own delay %.1f ps" \
+          [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [$feed_net getName] $feed_arrival \
+          $count $delay]
 foreach sram_pin $sram_pins {
     set name "[[$sram_pin getInst] getName]/clk"
     set pin [get_pins $name]
     puts [format "cts: %s at %.1f ps, slew %.1f ps, registers' mean %.1f ps" $name \
               [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise] $target]
 }
+repair_clock_slew 65.0 "SRAM tree"
 
 # Delay the ctrl_clk tree to the core_clk tree's insertion
 # Both ports come from one source, and paths between the domains are
@@ -263,10 +438,60 @@ while {[mean_latency ctrl_clk] < [mean_latency core_clk] - 12.0 && $chain < 16} 
     estimate_parasitics -placement
     incr chain
 }
+
+# Spread the delay buffers from the port to the tree's first cell
+# Each was inserted beside the port; in a line from the port to the tree
+# they leave no long wire, which at the tree's first cell gave 72 ps at SS.
+set chain_cells {}
+set net [[$block findBTerm ctrl_clk] getNet]
+while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match ctrl_clk_delay* [[$iterm getInst] getName]]} {
+            set next [$iterm getInst]
+        }
+    }
+    if {$next eq ""} break
+    lappend chain_cells $next
+    set net [[$next findITerm Y] getNet]
+}
+set end [lindex [$net getITerms] 0]
+foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set end $iterm
+    }
+}
+lassign [$end getAvgXY] ok end_x end_y
+set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set start_y [$port_box yMin]
+set count [llength $chain_cells]
+for {set i 0} {$i < $count} {incr i} {
+    set share [expr {($i + 1.0) / ($count + 1.0)}]
+    [lindex $chain_cells $i] setLocation [expr {int($start_x + ($end_x - $start_x) * $share)}] \
+        [expr {int($start_y + ($end_y - $start_y) * $share)}]
+}
+detailed_placement
+estimate_parasitics -placement
+repair_clock_slew 65.0 "ctrl_clk delay"
 puts [format "cts: %d buffers ahead of the ctrl_clk tree, mean arrival %.1f ps against core_clk's %.1f ps" \
           $chain [mean_latency ctrl_clk] [mean_latency core_clk]]
 global_connect
 report_clock_latency
+
+# Report the slowest edge at a clock pin, at SS on placement estimates
+set worst {0.0 none}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew > [lindex $worst 0]} {
+            set worst [list $slew $name]
+        }
+    }
+}
+puts [format "cts: worst clock pin slew %.1f ps at SS, at %s" {*}$worst]
 save_stage 5_1_tree
 
 # Time with the built tree
