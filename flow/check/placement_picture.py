@@ -5,6 +5,7 @@ ports too small to read at the die's scale. This script reads the DEF and
 the cells' LEF sizes, and draws with KLayout's layout view:
 
 - standard cells in grey, flip-flops in blue; fill, tap and decap cells left out;
+- spare cells (instance prefix spare_) in magenta, each group framed;
 - macros in green, each with its instance name;
 - the placement blockages of the pin channels, hatched;
 - every signal port as a marker outside the die edge, coloured by its
@@ -41,6 +42,7 @@ GROUPS = [
 # Physical-only cells, which carry no logic
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+SPARE_PREFIX = "spare_"
 
 
 def read_lef_sizes(paths):
@@ -143,6 +145,7 @@ def main():
         "macro": layout.layer(4, 0),
         "channel": layout.layer(5, 0),
         "label": layout.layer(6, 0),
+        "spare": layout.layer(7, 0),
     }
     for prefix, label, colour in GROUPS:
         layers[prefix] = layout.layer(10 + len(layers), 0)
@@ -151,7 +154,8 @@ def main():
     top.shapes(layers["die"]).insert(db.DBox(x0, y0, x1, y1))
 
     # Cells, by the size of their master and their orientation
-    counts = {"cell": 0, "flop": 0, "macro": 0}
+    counts = {"cell": 0, "flop": 0, "macro": 0, "spare": 0}
+    spare_groups = {}
     for name, master, x, y, orient in components:
         if PHYSICAL.match(master):
             continue
@@ -164,6 +168,10 @@ def main():
         if master.startswith("fakeram"):
             kind = "macro"
             top.shapes(layers["label"]).insert(db.DText(name.split(".")[0], db.DTrans(db.DTrans.R90, box.center().x, box.center().y)))
+        elif name.startswith(SPARE_PREFIX):
+            kind = "spare"
+            group = name[len(SPARE_PREFIX):].split("_")[0]
+            spare_groups[group] = spare_groups.get(group, box) + box
         elif SEQUENTIAL.match(master):
             kind = "flop"
         else:
@@ -173,6 +181,12 @@ def main():
 
     for rect in blockages:
         top.shapes(layers["channel"]).insert(db.DBox(*rect))
+
+    # Frame each spare group 1 um wide, so that a group shows at the die's scale
+    for box in spare_groups.values():
+        outer = box.enlarged(db.DVector(1.5, 1.5))
+        inner = box.enlarged(db.DVector(0.5, 0.5))
+        top.shapes(layers["spare"]).insert(db.Region(outer.to_itype(layout.dbu)) - db.Region(inner.to_itype(layout.dbu)))
 
     # Ports: a marker outside the edge, 6 um deep and 0.8 um wide, so that a
     # port shows at the die's scale
@@ -198,7 +212,8 @@ def main():
 
     # A legend under the die: each colour with its name and count
     entries = [("macro", "SRAM macro", counts["macro"]), ("cell", "standard cell", counts["cell"]),
-               ("flop", "flip-flop or latch", counts["flop"]), ("channel", "pin channel (no cells)", len(blockages))]
+               ("flop", "flip-flop or latch", counts["flop"]), ("channel", "pin channel (no cells)", len(blockages)),
+               ("spare", f"spare cell, {len(spare_groups)} groups", counts["spare"])]
     for prefix, label, colour in GROUPS:
         if label:
             ports = sum(len(points) for (l, side), points in sides.items() if l == label)
@@ -238,6 +253,7 @@ def main():
     style(layers["cell"], 0xA0A0A0, dither=0)
     style(layers["flop"], 0x3050B0, dither=0)
     style(layers["macro"], 0x6CBF5A, dither=0, frame=0x2E6B22)
+    style(layers["spare"], 0xE0109C, dither=0)
     for prefix, label, colour in GROUPS:
         style(layers[prefix], colour, dither=0)
     style(layers["label"], 0x000000)
@@ -248,7 +264,8 @@ def main():
     height = int(args.width * frame.height() / frame.width())
     view.save_image(args.out, args.width, height)
     print(f"placement_picture: {counts['macro']} macros, {counts['cell']} cells, {counts['flop']} "
-          f"flip-flops and latches, {len(blockages)} channel blockages, {len(pins)} ports; wrote {args.out}")
+          f"flip-flops and latches, {counts['spare']} spare cells in {len(spare_groups)} groups, "
+          f"{len(blockages)} channel blockages, {len(pins)} ports; wrote {args.out}")
 
 
 if __name__ == "__main__":
