@@ -49,7 +49,8 @@ class Design:
 
 
 COMPONENT = re.compile(
-    r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)?(?: \+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+))?\s*;?\s*$")
+    r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)?(?: \+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+))?"
+    r"(?: \+ REGION \S+)?\s*;?\s*$")
 ROW = re.compile(r"^ROW (\S+) (\S+) (-?\d+) (-?\d+) (\w+) DO (\d+) BY 1 STEP (\d+) 0 ;")
 NET_START = re.compile(r"^\s*- (\S+)(.*)$")
 CONNECTION = re.compile(r"\( (\S+) (\S+) \)")

@@ -275,10 +275,12 @@ def command_plant(arguments):
         netlist_text, count = pattern.subn("", netlist_text, count=1)
     elif arguments.fault == "driven":
         # Put the spare's output on the first logic net, in both views
-        match = re.search(r"^    - (\S+) \( (?!PIN)(?!" + re.escape(PREFIX) + r")", def_text, re.M)
+        nets_start = re.search(r"^NETS \d+ ;", def_text, re.M).end()
+        match = re.compile(r"^    - (\S+) \( (?!PIN)(?!" + re.escape(PREFIX) + r")", re.M).search(def_text, nets_start)
         net = match.group(1)
-        def_text, count = re.subn(r"^(    - " + re.escape(net) + r" )", r"\1( " + name + " Y ) ", def_text,
-                                  count=1, flags=re.M)
+        head, tail = def_text[:match.start()], def_text[match.start():]
+        tail, count = re.subn(r"^(    - " + re.escape(net) + r" )", r"\1( " + name + " Y ) ", tail, count=1, flags=re.M)
+        def_text = head + tail
         # The netlist leaves an open output out; the planted one goes first
         escaped = net if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", net) else "\\" + net + " "
         pattern = re.compile(r"(^ *\S+ " + re.escape(name) + r" \()", re.M)
