@@ -317,10 +317,12 @@ handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6
 # Each mode's SDC is written from the flow's at SS, with the reference
 # registers of the port budgets resolved there. Read back with the netlist
 # and parasitics alone, it must give every port the slack of the flow's SDC:
-# the same at SS, and within 1 ps at FF, where the flow's SDC resolves the
-# registers nearest the mean arrival at FF instead.
+# the same at SS (within 0.001 ps of rounding). At FF the flow's SDC
+# resolves the registers nearest the mean arrival at FF instead, so a port's
+# slack may differ by as much as the two registers' arrivals differ at FF,
+# which the FF session measures and writes as the tolerance.
 SDC_MATCH_slow := 0.001
-SDC_MATCH_fast := 1.0
+SDC_MATCH_fast = $$(cat $(HANDOFF)/work/sdc_tolerance_$${mode}_fast.txt)
 
 handoff-sdc:
 	for mode in func shift; do \

@@ -20,6 +20,45 @@ write_slacks $handoff/work/slack_${mode}_${corner}_flow.tsv
 puts [format "handoff: %s at %s with the flow's SDC, worst setup %.1f ps, worst hold %.1f ps" $mode $pvt \
           [worst_slack -max] [worst_slack -min]]
 
+# Measure how far the SS reference pins lie from the FF ones, at FF
+# The flow's SDC resolves the registers nearest the mean arrival at the
+# loaded corner; the hand-off SDC keeps those of SS for every corner. At FF
+# each port's slack may therefore differ from the flow's by as much as the
+# two reference pins' arrivals differ there, and by no more: that bound,
+# plus 0.002 ps for the rounding of the two slacks to 0.001 ps, is the
+# tolerance of the comparison at FF.
+if {$corner eq "fast"} {
+    proc reference_pins {text} {
+        set found {}
+        foreach {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+            set clock [get_name [lindex [get_property [get_pins $pin] clocks] 0]]
+            dict set found $clock $pin
+        }
+        return $found
+    }
+    set fast_sdc $handoff/work/pnc_${mode}_fast_written.sdc
+    write_sdc -no_timestamp -digits 4 $fast_sdc
+    set stream [open $fast_sdc]
+    set fast_pins [reference_pins [read $stream]]
+    close $stream
+    set stream [open $handoff/work/pnc_${mode}_written.sdc]
+    set slow_pins [reference_pins [read $stream]]
+    close $stream
+    set bound 0.0
+    dict for {clock pin} $slow_pins {
+        set fast_pin [get_pins [dict get $fast_pins $clock]]
+        set late [expr {[get_property [get_pins $pin] arrival_max_rise] - [get_property $fast_pin arrival_max_rise]}]
+        set early [expr {[get_property [get_pins $pin] arrival_min_rise] - [get_property $fast_pin arrival_min_rise]}]
+        set bound [expr {max($bound, abs($late), abs($early))}]
+        puts [format "handoff: %s at FF, %s's SS reference lies %+.3f ps (late) and %+.3f ps (early) from its FF reference %s" \
+                  $mode $clock $late $early [get_full_name $fast_pin]]
+    }
+    set stream [open $handoff/work/sdc_tolerance_${mode}_fast.txt w]
+    puts $stream [format %.3f [expr {$bound + 0.002}]]
+    close $stream
+    puts [format "handoff: %s at FF, tolerance of the slack comparison %.3f ps" $mode [expr {$bound + 0.002}]]
+}
+
 # Write the constraints as the timer holds them, at SS alone
 # The reference pins are the registers nearest the mean arrival at SS. At
 # FF the session only records the flow's slack for the check.
