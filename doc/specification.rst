@@ -427,6 +427,14 @@ shared with one neighbour's pins. The packer lies north-west, near the west
 pins; the lane in the centre; the drain north-east, near the east pins; the
 register file and sequencer at the north edge.
 
+The registers that drive the ``s_axi_`` outputs and ``irq`` stand in a
+placement region over their pins: 12 um either side of the pins' span and
+16 um deep from the north edge. Their port budgets are loose, so without it
+placement leaves them where the register file's logic pulls them. Release
+1.1's first layout put them 55 to 70 um from their pins, which added 100 ps
+to their clock-to-output and left the timing model up to 6 ps off the
+block on the long output wires.
+
 The outline at RTL freeze follows from the synthesis at ``N_TAPS`` = 3. The
 scan netlist holds 6,862.0 um2 of cells (every flip-flop counted at its
 scan twin's area). With the macros' 14,012.9 um2 that sets a core of

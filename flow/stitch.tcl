@@ -9,6 +9,48 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Keep the AXI4-Lite output registers at their pins
+# Their port budgets are loose (1,035 ps outside), so placement leaves them
+# where the register file's logic pulls them. In release 1.1's first layout
+# they lay 55 to 70 um from their pins on the north edge: clock-to-output
+# grew by 100 ps, and the timing model missed the block by up to 6 ps on
+# the long output wires. A region over the pins holds the registers that
+# drive the s_axi_ outputs and irq; other cells may share it.
+set axi_registers {}
+set pin_xs {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "OUTPUT" || !([string match s_axi_* $name] || $name eq "irq")} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+            if {$inst ni $axi_registers} {
+                lappend axi_registers $inst
+            }
+            break
+        }
+        if {![regexp {^(BUF|INV)} $master]} break
+        set net [[$inst findITerm A] getNet]
+    }
+}
+set core [$block getCoreArea]
+set reach [expr {int(12.0 * $dbu)}]
+set region [odb::dbRegion_create $block axi_output_registers]
+odb::dbBox_create $region [expr {[tcl::mathfunc::min {*}$pin_xs] - $reach}] [expr {[$core yMax] - int(16.0 * $dbu)}] \
+    [expr {[tcl::mathfunc::max {*}$pin_xs] + $reach}] [$core yMax]
+$region setRegionType INCLUSIVE
+foreach inst $axi_registers {
+    $region addInst $inst
+}
+puts [format "stitch: %d AXI output registers held within %.1f um of their %d pins at the north edge" \
+          [llength $axi_registers] 12.0 [llength $pin_xs]]
+
 # Place the cells for wire length only
 # Chains follow these places; the final placement is timing-driven.
 global_placement -density $::env(PNC_DENSITY)
