@@ -337,23 +337,20 @@ $root setPlacementStatus PLACED
 detailed_placement
 lassign [$root getLocation] root_x root_y
 
-# Feed the root from the latest free net near it that is early enough
-# The SRAM tree's own delay is first guessed at 120 ps, then measured. The
-# feed is the free tree net within 60 um of the root (90 um if none) whose
-# arrival lies nearest below the registers' mean less that delay; a chain
-# of buffers then makes up the rest, as for ctrl_clk below.
-proc pick_feed {needed} {
-    global root_x root_y dbu root
+# Feed the root, and make up the time with a chain of buffers
+# The feed is a free tree net near the root; a chain of buffers between it
+# and the root, spread in a line from the feed's driver to the root, adds
+# delay in steps of about 30 ps. Nets within 60 um of the root are offered
+# first, then within 90 and 150 um.
+proc feed_nets {} {
+    global root_x root_y dbu
     foreach reach {60.0 90.0 150.0} {
         set candidates [feed_candidates $root_x $root_y [expr {int($reach * $dbu)}]]
-        set early [lsort -real -decreasing -index 1 [lmap c $candidates {
-            expr {[lindex $c 1] <= $needed ? $c : [continue]}
-        }]]
-        if {[llength $early]} {
-            return [lindex $early 0]
+        if {[llength $candidates]} {
+            return $candidates
         }
     }
-    error "cts: no free core_clk net arrives by [format %.1f $needed] ps near the SRAM tree's root"
+    error "cts: no free core_clk net near the SRAM tree's root"
 }
 proc feed_sram_root {net} {
     global root
@@ -364,27 +361,6 @@ proc feed_sram_root {net} {
     $input connect $net
     estimate_parasitics -placement
 }
-feed_sram_root [lindex [pick_feed [expr {$target - 120.0}]] 0]
-
-# Build the SRAM tree
-# No wire of it runs over 50 um between its cells, so that the builder
-# places and balances the repeaters along the macro row.
-clock_tree_synthesis -clk_nets sram_clock \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_slew 50 \
-    -max_skew 40 \
-    -distance_between_buffers 50 \
-    -apply_ndr none
-estimate_parasitics -placement
-set delay [expr {[sram_arrival] - [get_property [get_pins sram_clock_root/A] arrival_max_rise]}]
-lassign [pick_feed [expr {$target - $delay}]] feed_net feed_arrival feed_driver
-feed_sram_root $feed_net
-
-# Make up the rest with buffers between the feed and the root
-# Each buffer goes in right ahead of the root, and the chain is spread in a
-# line from the feed's driver to the root before the macros' mean is
-# measured again, so that the wires count. The chain stops once the mean
-# lies within 6 ps below the registers' mean, or beyond it.
 proc spread_chain {cells x0 y0 x1 y1} {
     # cells run from the start of the line to its end
     set count [llength $cells]
@@ -395,22 +371,77 @@ proc spread_chain {cells x0 y0 x1 y1} {
     detailed_placement
     estimate_parasitics -placement
 }
-lassign [$feed_driver getLocation] feed_x feed_y
-set chain_cells {}
-while {[sram_arrival] < $target - 6.0 && [llength $chain_cells] < 12} {
+proc add_chain_buffer {feed_x feed_y} {
+    global root root_x root_y dbu block chain_cells
     insert_buffer -load_pins [get_pins sram_clock_root/A] -buffer_cell BUFx4_ASAP7_75t_L \
         -buffer_name sram_clock_delay -net_name sram_clock_delay \
         -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+    # The newest buffer is the last before the root
     lappend chain_cells [[[[$root findITerm A] getNet] getFirstOutput] getInst]
     foreach net [$block getNets] {
         if {[string match sram_clock_delay* [$net getName]]} {
             $net setSigType CLOCK
         }
     }
-    # The newest buffer is the last before the root
     spread_chain $chain_cells $feed_x $feed_y $root_x $root_y
 }
-set count [llength $chain_cells]
+proc clear_chain {} {
+    global root chain_cells
+    foreach cell [lreverse $chain_cells] {
+        set input [[$cell findITerm A] getNet]
+        set output [[$cell findITerm Y] getNet]
+        [$root findITerm A] disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+        [$root findITerm A] connect $input
+    }
+    set chain_cells {}
+}
+set chain_cells {}
+
+# Build the SRAM tree
+# A first guess of 120 ps for the tree's own delay picks the first feed. No
+# wire of the tree runs over 50 um between its cells, so that the builder
+# places and balances the repeaters along the macro row.
+set first [lsort -real -index 0 [lmap c [feed_nets] {list [expr {abs([lindex $c 1] - $target + 120.0)}] {*}$c}]]
+feed_sram_root [lindex $first 0 1]
+clock_tree_synthesis -clk_nets sram_clock \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_slew 50 \
+    -max_skew 40 \
+    -distance_between_buffers 50 \
+    -apply_ndr none
+estimate_parasitics -placement
+set delay [expr {[sram_arrival] - [get_property [get_pins sram_clock_root/A] arrival_max_rise]}]
+
+# Try the four feeds whose arrivals lie nearest the time needed
+# Each gets chain buffers while the macros' mean lies below the registers';
+# the feed and chain length that bring the macros nearest the registers'
+# mean are kept.
+set needed [expr {$target - $delay}]
+set tries [lrange [lsort -real -index 0 [lmap c [feed_nets] {list [expr {abs([lindex $c 1] - $needed)}] {*}$c}]] 0 3]
+set best {}
+foreach try $tries {
+    lassign $try gap net arrival driver
+    clear_chain
+    feed_sram_root $net
+    lassign [$driver getLocation] feed_x feed_y
+    while {1} {
+        set error [expr {[sram_arrival] - $target}]
+        if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+            set best [list $error $net $arrival $driver [llength $chain_cells]]
+        }
+        if {$error >= 0 || [llength $chain_cells] >= 12} break
+        add_chain_buffer $feed_x $feed_y
+    }
+}
+lassign $best error feed_net feed_arrival feed_driver count
+clear_chain
+feed_sram_root $feed_net
+lassign [$feed_driver getLocation] feed_x feed_y
+for {set i 0} {$i < $count} {incr i} {
+    add_chain_buffer $feed_x $feed_y
+}
 puts [format "cts: SRAM tree root at (%.2f, %.2f) um, fed from %s at %.1f ps through %d buffers, its own delay %.1f ps" \
           [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [$feed_net getName] $feed_arrival \
           $count $delay]
@@ -439,39 +470,7 @@ while {[mean_latency ctrl_clk] < [mean_latency core_clk] - 12.0 && $chain < 16} 
     incr chain
 }
 
-# Spread the delay buffers from the port to the tree's first cell
-# Each was inserted beside the port; in a line from the port to the tree
-# they leave no long wire, which at the tree's first cell gave 72 ps at SS.
-set chain_cells {}
-set net [[$block findBTerm ctrl_clk] getNet]
-while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match ctrl_clk_delay* [[$iterm getInst] getName]]} {
-            set next [$iterm getInst]
-        }
-    }
-    if {$next eq ""} break
-    lappend chain_cells $next
-    set net [[$next findITerm Y] getNet]
-}
-set end [lindex [$net getITerms] 0]
-foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-        set end $iterm
-    }
-}
-lassign [$end getAvgXY] ok end_x end_y
-set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set start_y [$port_box yMin]
-set count [llength $chain_cells]
-for {set i 0} {$i < $count} {incr i} {
-    set share [expr {($i + 1.0) / ($count + 1.0)}]
-    [lindex $chain_cells $i] setLocation [expr {int($start_x + ($end_x - $start_x) * $share)}] \
-        [expr {int($start_y + ($end_y - $start_y) * $share)}]
-}
-detailed_placement
-estimate_parasitics -placement
+
 repair_clock_slew 65.0 "ctrl_clk delay"
 puts [format "cts: %d buffers ahead of the ctrl_clk tree, mean arrival %.1f ps against core_clk's %.1f ps" \
           $chain [mean_latency ctrl_clk] [mean_latency core_clk]]

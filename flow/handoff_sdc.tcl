@@ -25,8 +25,8 @@ puts [format "handoff: %s at %s with the flow's SDC, worst setup %.1f ps, worst 
 # loaded corner; the hand-off SDC keeps those of SS for every corner. At FF
 # each port's slack may therefore differ from the flow's by as much as the
 # two reference pins' arrivals differ there, and by no more: that bound,
-# plus 0.002 ps for the rounding of the two slacks to 0.001 ps, is the
-# tolerance of the comparison at FF.
+# plus 0.003 ps for the rounding of the two slacks and of the bound itself
+# to 0.001 ps, is the tolerance of the comparison at FF.
 if {$corner eq "fast"} {
     proc reference_pins {text} {
         set found {}
@@ -54,9 +54,9 @@ if {$corner eq "fast"} {
                   $mode $clock $late $early [get_full_name $fast_pin]]
     }
     set stream [open $handoff/work/sdc_tolerance_${mode}_fast.txt w]
-    puts $stream [format %.3f [expr {$bound + 0.002}]]
+    puts $stream [format %.3f [expr {$bound + 0.003}]]
     close $stream
-    puts [format "handoff: %s at FF, tolerance of the slack comparison %.3f ps" $mode [expr {$bound + 0.002}]]
+    puts [format "handoff: %s at FF, tolerance of the slack comparison %.3f ps" $mode [expr {$bound + 0.003}]]
 }
 
 # Write the constraints as the timer holds them, at SS alone

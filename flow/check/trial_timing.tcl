@@ -78,10 +78,14 @@ foreach pin [get_pins u_pnc/*] {
     # Read the clock-to-output at each output of pnc
     # The model's arc runs from the block's clock pin, so the arrival there
     # is taken off. The late arc gives the longest, the early arc the shortest.
+    # The load outside the block is the net's capacitance less the model
+    # pin's own: that pin capacitance stands for the block's wire to its
+    # port, which the block's parasitics already hold.
     incr outputs
     set net [get_nets -of_objects $pin]
-    lappend conditions [format "set_load %.3f \[get_ports {%s}\]" \
-                            [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}] $name]
+    set outside [expr {[$net capacitance [sta::cmd_scene] max] * 1e15 \
+                           - [get_property [$pin liberty_port] capacitance]}]
+    lappend conditions [format "set_load %.3f \[get_ports {%s}\]" $outside $name]
     set ends [find_timing_paths -through $pin -path_delay max]
     if {[llength $ends] == 0} continue
     set clock [get_name [get_property [lindex $ends 0] startpoint_clock]]
