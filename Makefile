@@ -202,9 +202,10 @@ check-gds: $(BUILD)/6_final.gds
 	    test $$status -eq 1 && echo "check-gds: the planted M8 box was caught"
 
 # Spare cells in the final layout
-# The check lists every spare and must pass on the final DEF and netlist.
-# It must fail on three copies, each with one fault in one spare: missing
-# from the netlist, its output driving a net, and moved out of its group.
+# The check lists every spare and must pass on the final DEF and netlist,
+# with every spare where the spare stage put it. It must fail on three
+# copies, each with one fault in one spare: missing from the netlist, its
+# output driving a net, and moved out of its group.
 SPARE_CHECK = $(PYTHON) flow/check/spare_check.py
 SPARE_VIEWS = --def $(1)/6_final.def --netlist $(1)/6_final.v
 SPARE_FAULT_CELL := spare_g10_nand0
@@ -218,8 +219,8 @@ check-spares: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/2_1_spares.def
 	for fault in missing driven moved; do \
 	    work=$(BUILD)/check/spare_fault_$$fault; \
 	    $(SPARE_CHECK) plant $$fault $(call SPARE_VIEWS,$(BUILD)) --spare $(SPARE_FAULT_CELL) --out $$work || exit 1; \
-	    status=0; $(SPARE_CHECK) check $(call SPARE_VIEWS,$$work) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
-	        --report $$work/spares.txt > $$work/check.log 2>&1 || status=$$?; \
+	    status=0; $(SPARE_CHECK) check $(call SPARE_VIEWS,$$work) --start-def $(BUILD)/2_1_spares.def \
+	        $(foreach lef,$(CELL_LEFS),--lef $(lef)) --report $$work/spares.txt > $$work/check.log 2>&1 || status=$$?; \
 	    grep -E "FAIL" $$work/check.log | head -2; \
 	    case $$fault in missing) says="$(SPARE_FAULT_missing)";; driven) says="$(SPARE_FAULT_driven)";; \
 	        moved) says="$(SPARE_FAULT_moved)";; esac; \

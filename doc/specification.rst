@@ -583,14 +583,17 @@ The flow keeps every spare unchanged and where it was placed:
   connected: repair, resizing, buffer removal, cloning and the ECO's
   repairs leave them as they are;
 - the tied clock pins are on no clock net, so the tree builder does not
-  see the spare flip-flops;
+  see the spare flip-flops. The sign-off command's notes on closing report
+  that a dont_touch spare flip-flop stops OpenROAD's tree builder
+  (ODB-0370); laypnr's built the trees with all 150 dont_touch and tied;
 - scan stitching, the chain check and the scan flush leave out the prefix.
 
 Every spare instance and net starts with ``spare_``: ``spare_gNN_ROLEk``
 for a spare (``spare_g07_ff3``), ``spare_gNN_tieR`` for a row's tie cell
 and ``spare_gNN_tieR_lo`` for its net. The names are the same in the
 netlist and the DEF. ``make check-spares``, part of ``make check-final``,
-judges the final layout against the plan.
+judges the final layout against the plan, and against the places, cells
+and orientations that the spare stage gave.
 
 Targets
 -------

@@ -144,6 +144,20 @@ def command_check(arguments):
                           f"group {group}")
         listing.append(f"{name:24s} {component.master:22s} {component.x / units:9.3f} {component.y / units:9.3f} "
                        f"{component.orient:3s} {group}")
+    # Each spare where the spare stage put it, with its cell and orientation
+    if arguments.start_def:
+        start = read_def(arguments.start_def, nets=False).components
+        moved = [name for name in plan if name in design.components and name in start
+                 and (start[name].x, start[name].y, start[name].orient, start[name].master)
+                 != (design.components[name].x, design.components[name].y, design.components[name].orient,
+                     design.components[name].master)]
+        absent = [name for name in plan if name not in start]
+        if absent:
+            faults.append(f"{len(absent)} planned spares missing from the spare stage's DEF, first {absent[0]}")
+        if moved:
+            faults.append(f"{len(moved)} spares changed since the spare stage, first {moved[0]}")
+        else:
+            print("spare_check: every spare has the place, orientation and cell that the spare stage gave it")
     unplanned = sorted(n for n in design.components if n.startswith(PREFIX) and n not in plan)
     if unplanned:
         faults.append(f"{len(unplanned)} spares in the DEF that the plan lacks, first {unplanned[0]}")
