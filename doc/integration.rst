@@ -169,6 +169,58 @@ integrator does (run handoff-01):
 - ``make handoff-faults`` removes one pin from a copy of the LEF and one arc
   from a copy of the SS model, and passes only if the checks fail on them.
 
+Spare cells
+-----------
+
+From release 1.1 the base layers carry spare cells, so that a fix or a small
+feature after the base layers needs only metal and via masks. The plan and
+its reasons are in the specification, section "Floorplan and power", part
+"Spare cells".
+
+- Count: 25 groups of 34 spares and 4 tie cells, 1,000 cells in all (150
+  flip-flops, 750 gates, 100 tie cells), 131.2 um2.
+- A group: 6 ``SDFHx1``, 6 ``AND2x2``, 4 ``AO22x1``, 4 each of
+  ``NAND2x1``, ``NOR2x1`` and ``INVx1``, 2 each of ``AOI21x1``,
+  ``OAI21x1``, ``XOR2x1`` and ``BUFx2``, and 4 ``TIELOx1``, in a box 4 rows
+  tall and 7.07 um wide. All are LVT.
+- Pattern: 7 columns by 3 rows over the logic region above the macros, 3
+  groups in the strip east of O1, and one group at the register file.
+  Every point of the logic region lies within 21.9 um of a group and within
+  44.7 um of two.
+- Names: every spare instance and net starts with ``spare_``.
+  ``spare_gNN_ROLEk`` is a spare (``spare_g07_ff3``), ``spare_gNN_tieR`` a
+  row's tie cell and ``spare_gNN_tieR_lo`` its net. The names are the same
+  in ``pnc.v``, the SPEF files and the flow's final DEF.
+- Tie state: every input, the flip-flops' D, SI, SE and CLK included, is on
+  its row's tie net, held low. Every output is unconnected. The spare
+  flip-flops are scan flip-flops on no scan chain.
+- Placement: every spare is fixed where the plan put it, and the flow kept
+  it unchanged through repair, clock tree synthesis, the ECO stage and fill.
+
+An ECO that uses a spare flip-flop:
+
+1. disconnects CLK, D (and SI and SE where needed) from the tie net;
+2. connects CLK to a leaf net of the register's own clock: the free
+   ``core_clk`` tree for control that must see every edge, the gated tree
+   of the lane, PTRS estimator, packer or drain for a register of that unit,
+   and the ``ctrl_clk`` tree for the register file. A register bank's own
+   clock gate from synthesis is never used, since it stops whenever that
+   bank's enable is low;
+3. puts the register on a scan chain by metal alone where test coverage is
+   wanted: SI from a chain's flip-flop, SE on the ``scan_en`` tree, QN to
+   the next flip-flop's SI;
+4. times the new paths at SS and FF and checks hold, since the spare's
+   clock arrives with the leaf's latency.
+
+``make check-spares`` lists every spare with its cell, place and group in
+``build/pnc/check/spares.txt``, and each group's nearest leaf of each kind
+with its distance in ``build/pnc/check/spares_clock_leaves.txt``. In the
+release 1.1 layout the nearest leaf lies at most 85.2 um from a group's
+centre on the lane's tree (4.6 um at the median), 96.0 um on the free
+``core_clk`` tree (33.8 um) and 154.4 um on the ``ctrl_clk`` tree
+(31.9 um); the register file's group lies 8.8 um from a ``ctrl_clk`` leaf.
+A long clock route can take a spare ``BUFx2`` on its way.
+
 Streams
 -------
 
