@@ -203,27 +203,29 @@ check-gds: $(BUILD)/6_final.gds
 
 # Spare cells in the final layout
 # The check lists every spare and must pass on the final DEF and netlist,
-# with every spare where the spare stage put it. It must fail on three
-# copies, each with one fault in one spare: missing from the netlist, its
-# output driving a net, and moved out of its group.
+# with every spare where the spare stage put it. It must fail on four
+# copies, each with one fault: a spare missing from the netlist, a spare's
+# output driving a net, a spare moved out of its group, and the status
+# unit moved away from every group.
 SPARE_CHECK = $(PYTHON) flow/check/spare_check.py
 SPARE_VIEWS = --def $(1)/6_final.def --netlist $(1)/6_final.v
 SPARE_FAULT_CELL := spare_g10_nand0
 SPARE_FAULT_missing := $(SPARE_FAULT_CELL) is missing from the netlist
 SPARE_FAULT_driven := $(SPARE_FAULT_CELL) Y drives net
 SPARE_FAULT_moved := lies outside group g10
+SPARE_FAULT_far := no group has register-file and status cells
 
 check-spares: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/2_1_spares.def
 	$(SPARE_CHECK) check $(call SPARE_VIEWS,$(BUILD)) --start-def $(BUILD)/2_1_spares.def \
 	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) --report $(BUILD)/check/spares.txt
-	for fault in missing driven moved; do \
+	for fault in missing driven moved far; do \
 	    work=$(BUILD)/check/spare_fault_$$fault; \
 	    $(SPARE_CHECK) plant $$fault $(call SPARE_VIEWS,$(BUILD)) --spare $(SPARE_FAULT_CELL) --out $$work || exit 1; \
 	    status=0; $(SPARE_CHECK) check $(call SPARE_VIEWS,$$work) --start-def $(BUILD)/2_1_spares.def \
 	        $(foreach lef,$(CELL_LEFS),--lef $(lef)) --report $$work/spares.txt > $$work/check.log 2>&1 || status=$$?; \
 	    grep -E "FAIL" $$work/check.log | head -2; \
 	    case $$fault in missing) says="$(SPARE_FAULT_missing)";; driven) says="$(SPARE_FAULT_driven)";; \
-	        moved) says="$(SPARE_FAULT_moved)";; esac; \
+	        moved) says="$(SPARE_FAULT_moved)";; far) says="$(SPARE_FAULT_far)";; esac; \
 	    test $$status -eq 1 && grep -qF "$$says" $$work/check.log \
 	        && echo "check-spares: the check failed on the planted fault '$$fault'" || exit 1; \
 	done

@@ -532,6 +532,12 @@ The groups stand on a regular pattern:
   flip-flops are there alone, and they lay around that point in release
   1.0.
 
+The region for the AXI4-Lite output registers (above) came after this
+plan, from the first run with spares. It draws the register file and the
+status unit north-east, so in release 1.1 the lattice group at
+(155, 157) um stands next to both. ``make check-spares`` fails unless some
+group has cells of both units within 15 um of its centre.
+
 Every point of the logic region lies within 21.9 um of a group's centre,
 and within 44.7 um of two groups. A change of 12 flip-flops and 50 gates
 anywhere in the sequencer, register file, status unit, drain, packer

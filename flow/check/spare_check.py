@@ -9,8 +9,9 @@
 # the utilization with and without the spares.
 #
 # 'plant' writes a copy of the views with one fault, on which 'check' must
-# fail: a spare missing from the netlist, a spare output driving a net, or
-# a spare moved out of its group.
+# fail: a spare missing from the netlist, a spare output driving a net, a
+# spare moved out of its group, or the status unit moved away from every
+# group.
 import argparse
 import math
 import re
@@ -33,6 +34,8 @@ CLOCKS = ("core_clk", "ctrl_clk")
 # reset and clock gating"); an ECO register of a unit takes its unit's tree.
 UNIT_GATES = {"u_gate_lane.u_icg": "lane", "u_gate_ptrs.u_icg": "ptrs",
               "u_gate_packer.u_icg": "packer", "u_gate_drain.u_icg": "drain"}
+CONTROL_UNITS = ("u_regs", "u_status")
+NEAR_UNITS_UM = 15.0
 LEAF_KINDS = ["core_clk free"] + [f"core_clk {unit}" for unit in UNIT_GATES.values()] + ["ctrl_clk free"]
 
 
@@ -246,6 +249,25 @@ def command_check(arguments):
     print(f"spare_check: nearest leaves of each group in {leaf_report}; farthest nearest leaf: "
           + ", ".join(f"{kind} {value:.1f} um" for kind, value in worst.items()))
 
+    # The groups next to the register file and the status unit
+    # The ctrl_clk logic lies in the register file alone, so at least one
+    # group must have cells of both units within NEAR_UNITS_UM of its centre.
+    near = {}
+    for group, (x0, y0, x1, y1) in boxes.items():
+        cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+        counts = {unit: 0 for unit in CONTROL_UNITS}
+        for component in design.components.values():
+            unit = component.name.split(".")[0]
+            if unit in counts and component.x is not None and \
+                    math.hypot(component.x - cx, component.y - cy) <= NEAR_UNITS_UM * units:
+                counts[unit] += 1
+        near[group] = counts
+    both = sorted((g for g, c in near.items() if all(c.values())), key=lambda g: -sum(near[g].values()))
+    print(f"spare_check: groups with register-file and status cells within {NEAR_UNITS_UM:.0f} um: "
+          + (", ".join(f"{g} ({near[g]['u_regs']} and {near[g]['u_status']})" for g in both) or "none"))
+    if not both:
+        faults.append(f"no group has register-file and status cells within {NEAR_UNITS_UM:.0f} um")
+
     # Utilization with and without the spares
     spare = lambda c: c.name.startswith(PREFIX)  # noqa: E731
     logic = lambda c: not PHYSICAL.match(c.master)  # noqa: E731
@@ -301,6 +323,12 @@ def command_plant(arguments):
         netlist_text, count_netlist = pattern.subn(lambda m: m.group(1) + f".Y({escaped}),\n    ", netlist_text,
                                                    count=1)
         count = min(count, count_netlist)
+    elif arguments.fault == "far":
+        # Move every status-unit cell 300 um east, off the die
+        pattern = re.compile(r"(^    - u_status\.\S+ \S+ (?:\+ SOURCE \w+ )?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \))",
+                             re.M)
+        def_text, count = pattern.subn(lambda m: f"{m.group(1)}{int(m.group(2)) + 300000}{m.group(3)}", def_text)
+        count = min(count, 1)
     else:
         # Move the spare 20 um west of its place
         pattern = re.compile(r"(^    - " + re.escape(name) + r" \S+ \+ FIXED \( )(-?\d+)( -?\d+ \))", re.M)
@@ -326,7 +354,7 @@ def main():
     check.add_argument("--start-def")
     check.add_argument("--report", required=True)
     plant = commands.add_parser("plant")
-    plant.add_argument("fault", choices=["missing", "driven", "moved"])
+    plant.add_argument("fault", choices=["missing", "driven", "moved", "far"])
     plant.add_argument("--def", dest="def_file", required=True)
     plant.add_argument("--netlist", required=True)
     plant.add_argument("--spare", required=True)
