@@ -93,9 +93,10 @@ Clocks and reset
   28 ps hold), so a larger skew is not covered. Check it in the top's flat
   timing at SS, TT and FF.
 - The block's clock trees insert, from the port to the registers' mean
-  arrival, 214 ps (``core_clk``) and 226 ps (``ctrl_clk``) at SS, 157 ps and
-  167 ps at TT, and 125 ps and 132 ps at FF (``make check-clock`` on the
-  final layout). The timing models carry these insertions in their arcs.
+  arrival, 234 ps (``core_clk``) and 235 ps (``ctrl_clk``) at SS, 173 ps and
+  175 ps at TT, and 138 ps and 140 ps at FF (``make check-clock`` on the
+  release 1.1 layout). The timing models carry these insertions in their
+  arcs.
 - ``rst_n`` is synchronous to ``core_clk``, active low, and is held low for
   at least 8 ``core_clk`` cycles. A port may take a transfer in the first
   cycle after the reset.
@@ -123,37 +124,38 @@ port register whose clock arrives nearest the mean at SS.
      - reference for ``core_clk``
      - reference for ``ctrl_clk``
    * - func
-     - ``u_packer.coef_in_data[21]$_DFF_P_/CLK``, 213.5 ps at SS
-     - ``u_regs.s_axi_rdata[23]$_SDFFE_PP0P_/CLK``, 226.1 ps at SS
+     - ``u_lane.bitmap_hold[52]$_DFFE_PP_/CLK``, 234.0 ps at SS
+     - ``u_regs.ref_exp[0]$_SDFFE_PP0P_/CLK``, 234.8 ps at SS
    * - shift
-     - ``u_seq.fill_buffer$_SDFFE_PP0P_/CLK``, 222.8 ps at SS
-     - ``u_regs.s_axi_rdata[23]$_SDFFE_PP0P_/CLK``, 226.1 ps at SS
+     - ``u_status.sym_frame_count[15]$_SDFFE_PP0P_/CLK``, 238.7 ps at SS
+     - ``u_regs.ref_exp[0]$_SDFFE_PP0P_/CLK``, 234.8 ps at SS
 
 At SS every port's slack with the hand-off SDC equals its slack with the
 flow's SDC. At FF the flow picks the register nearest the mean at FF, so the
-two differ by up to 0.8 ps at a port; the worst slack is the same (run
-handoff-01).
+two differ at a port by up to the distance between the two registers'
+arrivals at FF, which ``make handoff`` measures: 1.25 ps in func and
+0.36 ps in shift (run release-1.1).
 
 The timing models are written with the block's derates in their setup and
 hold times but not in their delays. The top's own 5% derate therefore
 applies to the block's clock-to-output, as it did inside the block.
 
-The models' hold times at the inputs are 48 to 176 ps at SS and 38 to
-104 ps at FF after the clock at the block's pin, because the block's tree
-inserts about 211 ps (``core_clk``) and 227 ps (``ctrl_clk``) at SS. The top
+The models' hold times at the inputs are 57 to 175 ps at SS and 48 to
+109 ps at FF after the clock at the block's pin, because the block's tree
+inserts about 234 ps (``core_clk``) and 235 ps (``ctrl_clk``) at SS. The top
 clocks its port registers about that much later than the block's clock pins.
 The trial top level's tree builder made that balance from the models alone.
 
 The two SPEF files are the flow's own extraction. Sign-off extracts its own
-parasitics, and gave +25.3 ps of setup at SS on this layout where the flow's
-extraction gives +16.5 ps; top-level timing with the hand-off SPEF is the
-more pessimistic of the two.
+parasitics, and gave +37.7 ps of setup at SS on the release 1.1 layout
+where the flow's extraction gives +29.5 ps; top-level timing with the
+hand-off SPEF is the more pessimistic of the two.
 
 Trial top level
 ---------------
 
 ``make handoff`` ends with a trial top level that reads the views as an
-integrator does (run handoff-01):
+integrator does (run release-1.1):
 
 - ``pnc.lef`` against the final DEF: the same size, the same 308 pin names
   and 534 pin rectangles on the same layers, no layer above M7, and ``VDD``
@@ -164,8 +166,10 @@ integrator does (run handoff-01):
   violation and no open.
 - OpenSTA times the trial with ``pnc_ss.lib`` at SS and ``pnc_ff.lib`` at FF
   and the hand-off SDC's clocks. Every setup, hold and clock-to-output figure
-  of the models lies within 1.6 ps of the block's own timing at the same
-  slews and loads.
+  of the models lies within 1.30 ps (SS) and 1.12 ps (FF) of the block's
+  own timing at the same slews and loads. The load outside an output is the
+  trial net's capacitance less the model pin's own, which stands for the
+  block's wire to its port.
 - ``make handoff-faults`` removes one pin from a copy of the LEF and one arc
   from a copy of the SS model, and passes only if the checks fail on them.
 
@@ -215,10 +219,11 @@ An ECO that uses a spare flip-flop:
 ``make check-spares`` lists every spare with its cell, place and group in
 ``build/pnc/check/spares.txt``, and each group's nearest leaf of each kind
 with its distance in ``build/pnc/check/spares_clock_leaves.txt``. In the
-release 1.1 layout the nearest leaf lies at most 85.2 um from a group's
-centre on the lane's tree (4.6 um at the median), 96.0 um on the free
-``core_clk`` tree (33.8 um) and 154.4 um on the ``ctrl_clk`` tree
-(31.9 um); the register file's group lies 8.8 um from a ``ctrl_clk`` leaf.
+release 1.1 layout the nearest leaf lies at most 80.6 um from a group's
+centre on the lane's tree (6.1 um at the median), 111.0 um on the free
+``core_clk`` tree (41.1 um) and 157.9 um on the ``ctrl_clk`` tree
+(29.2 um). Group g18, at (155, 157) um, has 149 register-file and 304
+status-unit cells within 15 um and lies 14.7 um from a ``ctrl_clk`` leaf.
 A long clock route can take a spare ``BUFx2`` on its way.
 
 Streams
@@ -251,7 +256,7 @@ the die. Place each instance with its lower-left corner on a bump centre of the
 top's array, so that the bump columns lie over the strap groups.
 
 The block's static drop is at most 3% per rail at the workload's activity,
-measured from these feed points (2.35% VDD and 2.39% VSS in the last whole
+measured from these feed points (2.36% VDD and 2.40% VSS in the last whole
 sign-off). That figure counts from the bumps, so it holds only where the
 top's own drop from the supply to the bumps is budgeted on top of it: the
 two drops add, and the sum is what the cells see.

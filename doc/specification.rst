@@ -664,3 +664,6 @@ Targets
    * - starting utilization and aspect
      - 52%, 1.4:1
      - the project's floorplan script
+   * - spare cells (from release 1.1)
+     - the 25 planned groups, fixed, tied and open, off the scan chains
+     - the project's spare check
