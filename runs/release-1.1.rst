@@ -28,9 +28,18 @@ Verdict
 
 The clean clone lay outside the project's parent folder, so ``lock`` had
 no locked limits to compare and was not applicable. The ``--record`` run
-below, from a clone beside them, ran it.
+below, from a clone beside them, ran it and passed.
 
-``--record``: see "Recorded figures" below.
+``--record`` (26 min 3 s)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN pnc (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check that ran in both runs gave the same figures. The recorded run
+rewrote five lines of ``runs/signoff.csv`` with release 1.1's figures:
+cell area 7,869.72 um2, hold slack 7.895 ps, power 61.6567 mW, setup slack
+37.745 ps and wire length 399,206 um.
 
 1.1 is **not signed off**. The one open row is ``pnc:mutants:all`` (25 of 30
 caught against 26, 20 of 20 in control), as in 1.0: the same five

@@ -2,15 +2,15 @@ name,figure,value
 pnc,bench_symbol_cycles,8177
 pnc,bench_window_end_ns,55897
 pnc,bench_window_start_ns,1514
-pnc,cell_area_um2,7788.32
+pnc,cell_area_um2,7869.72
 pnc,core_area_um2,40158.8
 pnc,die_area_um2,41934.5
 pnc,excepted_endpoints,0
 pnc,exceptions,1
-pnc,hold_slack_ns,0.008544
+pnc,hold_slack_ns,0.007895
 pnc,period_ns,0.941
-pnc,power_mw,61.7469
-pnc,setup_slack_ns,0.025272
+pnc,power_mw,61.6567
+pnc,setup_slack_ns,0.037745
 pnc,synth_cells,47756
 pnc,timed_endpoints,29403
-pnc,wire_length_um,399346
+pnc,wire_length_um,399206
