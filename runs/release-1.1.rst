@@ -269,6 +269,13 @@ final DEF:
 
 .. image:: img/release-1.1-congestion.png
 
+CI
+--
+
+``.ci/run`` from a clean clone at 73b5e21 (this record's first commit),
+with an empty ``HOME`` and ``THREADS=4``, beside the ``--record`` run,
+passed in 9 min 36 s.
+
 What rests on estimates
 -----------------------
 
