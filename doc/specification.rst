@@ -468,9 +468,10 @@ Spare cells
 
 Release 1.1 adds spare cells to the base layers. A fix or a small feature
 after the base layers are made then needs only metal and via masks. The RTL
-and its function are those of release 1.0. The plan below was written
-before the first run with spares; ``flow/spare_plan.py`` is its one
-source, and the figures in this section come from it.
+and its function are those of release 1.0. ``flow/spare_plan.py`` is the
+plan's one source, and the figures in this section come from it. The first
+run with spares carried 2 AO22 a group; this plan, written before the second
+run, raised them to 4 so that a group holds a 4-bit field's capture.
 
 A group holds 34 spares and 4 tie cells, all LVT cells that the flow
 already uses:
