@@ -9,9 +9,10 @@ commit, with ``build/`` linked to an empty folder, the release run was::
     make handoff THREADS=6     # 7 min 39 s, started once check-final had passed, beside the sign-off
 
 and then, on the same layout, from a clean clone of the same commit whose
-``build/`` links to the same folder::
+``build/`` links to the same folder, each with its own ``--out``::
 
     signoff run signoff/pnc.toml --record --out build/signoff-record -j 8
+    signoff run signoff/pnc.toml --release --out build/signoff-release -j 8
 
 The final DEF is byte for byte the one that the working tree built from the
 same scripts before the release commit (md5 666ce812...), so the flow
@@ -40,6 +41,15 @@ Every check that ran in both runs gave the same figures. The recorded run
 rewrote five lines of ``runs/signoff.csv`` with release 1.1's figures:
 cell area 7,869.72 um2, hold slack 7.895 ps, power 61.6567 mW, setup slack
 37.745 ps and wire length 399,206 um.
+
+``--release``, from the same clone as ``--record`` (27 min 7 s, exit 1)::
+
+    FAIL  mutants      1 of 2 items passed, 1614 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent); ... [open: tool: ...]
+    SIGNOFF FAIL pnc (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At the release bars nothing may be open, so the pending row no longer
+holds and ``mutants`` fails; every other check passes, ``lock`` included.
 
 1.1 is **not signed off**. The one open row is ``pnc:mutants:all`` (25 of 30
 caught against 26, 20 of 20 in control), as in 1.0: the same five

@@ -106,8 +106,9 @@ Open: `pnc:mutants:all` (25 of 30 against 26), as in 1.0, with the same five
 survivors. `make mutant-proofs` proves by SAT that survivors 6 and 25 leave
 the clamps unchanged for every register value; survivors 9, 10 and 15 change
 no port or register under any allowed input (`runs/mutants-notes.rst`). The
-design and the draw were not changed. At the release bars no pending row
-holds, so 1.1 is not signed off.
+design and the draw were not changed. `--release` on the same layout gives
+SIGNOFF FAIL (28 passed; failed: mutants), since at the release bars no
+pending row holds, so 1.1 is not signed off.
 
 ## Release 1.0
 
