@@ -194,8 +194,9 @@ through global placement with its floorplan and scan checks, the scan flush,
 `signoff run --early` on the placed DEF, and the equivalence proof of the
 placed netlist against the RTL. The flow through placement includes the
 spare stage. From a clean clone with an empty `HOME` it passed at 73b5e21
-(release 1.1's records) in 9 min 36 s (`THREADS=4`, beside a sign-off run);
-for 1.0 it passed at ec9c0ba in 9 min 19 s.
+(release 1.1's records) in 9 min 36 s (`THREADS=4`, beside a sign-off run)
+and at 1162aeb in 7 min 23 s (8 threads); for 1.0 it passed at ec9c0ba in
+9 min 19 s.
 
 `make signoff` builds the block from a clean checkout to GDS, runs the
 project's checks on the final layout (`make check-final`) and the whole
