@@ -227,3 +227,69 @@ Review of the specification
        packer's gate is open.
      - ``framing``, ``queue``
      - passes
+
+Review of release 1.2
+---------------------
+
+One review read the requirements, the plan of release 1.2 and the released
+1.1 RTL, documents and sign-off configuration. Its four findings changed the
+plan before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - ECO-1
+     - The clear-mask bit was planned in the status unit on ``core_clk``. A
+       ``core_clk`` register loaded from ``wdata`` misses setup by over
+       150 ps, breaks the rule that only ``ctrl_clk`` registers capture
+       AXI4-Lite inputs, and fails equivalence on its clock.
+     - high
+     - The mask bit sits in the register file on ``ctrl_clk``, on a
+       ``ctrl_clk`` leaf and the ``ctrl_clk`` chain. One new flip-flop on
+       ``core_clk``, two on ``ctrl_clk``.
+     - sign-off ``equiv`` on ``pnc_eco1``; the W1C race case of the patched
+       ``axi`` run; sign-off ``slack`` in ``func`` and ``shift``
+     - planned
+   * - ECO-2
+     - The spare budget was undercounted (about 27 gates with 5 AO22 and 5
+       INV, more than one group holds), the group g24 stands 58 um from the
+       register file, and a new flip-flop loads its leaf by about 2.6 fF,
+       which moves the leaf by 7 ps at SS and 3 ps at FF against a worst hold
+       of +7.9 ps.
+     - medium
+     - A gate table by type; two groups, chosen by query (g18 and g11
+       expected); the leaf chosen by load and hold slack; every sink of a
+       touched leaf timed at FF.
+     - the ECO stage's list of used spares and its leaf report; sign-off
+       ``slack`` and ``clocks`` on ``pnc_eco1``
+     - planned
+   * - ECO-3
+     - At a ``PASS_LIMIT`` of 0, 1 or 2, pass 2's change count compares the
+       seeded decisions with the uncorrected ones of pass 1, so the bit
+       would be set on almost every symbol.
+     - high
+     - The event also needs a last pass of 3 or more; at a limit of 2 the
+       bit stays 0, and the interface says so.
+     - patched ``pass_limit`` and ``early_stop`` runs (``PASS_LIMIT`` 0 to
+       7, ``EARLY_STOP`` on and off) against the model
+     - planned
+   * - ECO-4
+     - 1.1 sets dont_touch on every spare and tie net, the spare check fails
+       a spare whose output drives a net, and the chain check and scan flush
+       skip every ``spare_`` cell, so the ECO's first disconnect stops and a
+       spliced spare ends its chain.
+     - high
+     - The ECO clears dont_touch only on the spares that it uses and their
+       tie nets, and writes the list; the spare check holds used spares to
+       place and cell and the rest to the plan; the chain check and scan
+       flush follow used spares.
+     - ``make check-spares`` and the scan flush on the ECO layout; the spare
+       check seen to fail on a moved unused spare
+     - planned

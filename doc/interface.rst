@@ -209,12 +209,14 @@ The register file is on ``ctrl_clk``. Addresses are byte addresses; bits
      - W1C
      - 0
      - [0] ``SYM_FRAME``; [1] ``COEF_FRAME``; [2] ``SYM_DROP``; [3]
-       ``COEF_STALE``; [8] ``DONE`` (a symbol completed)
+       ``COEF_STALE``; [4] ``NO_CONVERGE`` (from release 1.2; reserved in
+       1.1); [8] ``DONE`` (a symbol completed)
    * - 0x018
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - one enable for each ``ERRORS`` bit, same positions
+     - one enable for each ``ERRORS`` bit, same positions; [4] from
+       release 1.2, reserved in 1.1
    * - 0x020
      - ``SYMBOL_COUNT``
      - RO
@@ -258,6 +260,73 @@ The register file is on ``ctrl_clk``. Addresses are byte addresses; bits
 moment sets ``DONE`` and updates ``SYMBOL_COUNT``, ``LAST_TAP0`` and
 ``STATUS[10:8]``. ``STATUS[15:12]`` counts the received symbols that wait in
 full buffers and have not started.
+
+NO_CONVERGE
+~~~~~~~~~~~
+
+Release 1.2 adds ``ERRORS[4]`` ``NO_CONVERGE`` and its enable
+``IRQ_ENABLE[4]``. Software reads the bit to learn that a symbol ended while
+its decisions were still moving, and can then raise ``PASS_LIMIT`` or flag
+the slot. In release 1.1 both bits are reserved: they read 0 and ignore
+writes. No other register, port or timing changes, and no counter is added.
+
+``NO_CONVERGE`` is set when a symbol completes, its last pass was pass 3 or
+later, and that last pass changed at least one decision against the pass
+before it. The change count of pass 2 compares the seeded decisions with the
+PTRS pass's uncorrected ones, so it says nothing about convergence, and pass
+2 never sets the bit. The bit is set at the ``core_clk`` edge that sets
+``DONE``. It is sticky and W1C like the other ``ERRORS`` bits: a write to
+``ERRORS`` with ``wdata[4]`` and ``wstrb[0]`` high clears it at exactly one
+``core_clk`` edge, and a set at that same edge wins. ``IRQ_ENABLE[4]`` is
+RW, written with ``wstrb[0]``, and takes effect at once. ``irq`` includes
+``NO_CONVERGE & IRQ_ENABLE[4]`` like every other bit.
+
+The outcome by ``PASS_LIMIT`` (the value written; the sequencer reads 0 and
+1 as 2, and 6 and 7 as 5). "Changes" is the number of decisions that the
+symbol's last pass changed against the pass before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PASS_LIMIT``
+     - passes run, ``EARLY_STOP`` = 1
+     - passes run, ``EARLY_STOP`` = 0
+     - ``NO_CONVERGE``
+   * - 0, 1, 2
+     - 2
+     - 2
+     - never set
+   * - 3, 4, 5
+     - from 3 to the limit: the symbol ends at the first pass of 3 or more
+       with no change, or at the limit
+     - the limit
+     - set when the last pass has changes; with ``EARLY_STOP`` = 1 that
+       is only a symbol that reaches the limit with changes
+   * - 6, 7
+     - as for 5
+     - 5
+     - as for 5
+
+A symbol that stops early by ``EARLY_STOP`` never sets the bit: its last
+pass had no change. With ``EARLY_STOP`` = 0, a symbol that reaches a limit
+of 3 or more with changes in its last pass sets it. The capture point of
+``PASS_LIMIT`` and ``EARLY_STOP`` is that of the table below: a symbol is
+judged with the values that it ran with.
+
+Other cases:
+
+- A W1C write and a set at the same ``core_clk`` edge: the bit stays 1.
+  A W1C write with ``wdata[4]`` = 0, or with ``wstrb[0]`` low, leaves it as
+  it is.
+- Reset: ``NO_CONVERGE`` and ``IRQ_ENABLE[4]`` are 0 from the first edge of
+  the reset. A reset in mid-traffic loses the symbol in flight, so that
+  symbol never sets the bit. The bit is 0 after the reset until a symbol
+  that started after the reset completes with the condition above.
+- An access in the first ``ctrl_clk`` cycle after reset: a read of
+  ``ERRORS`` gives 0 in bit 4, a write of ``IRQ_ENABLE`` sets or clears
+  bit 4 as written, and a W1C write finds the bit already 0.
+- ``irq`` follows ``ERRORS & IRQ_ENABLE`` within two ``ctrl_clk`` cycles,
+  bit 4 included.
 
 Capture points
 ~~~~~~~~~~~~~~

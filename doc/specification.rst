@@ -590,9 +590,8 @@ The flow keeps every spare unchanged and where it was placed:
   connected: repair, resizing, buffer removal, cloning and the ECO's
   repairs leave them as they are;
 - the tied clock pins are on no clock net, so the tree builder does not
-  see the spare flip-flops. The sign-off command's notes on closing report
-  that a dont_touch spare flip-flop stops OpenROAD's tree builder
-  (ODB-0370); laypnr's built the trees with all 150 dont_touch and tied;
+  see the spare flip-flops (the tools' notes say how the tree builder
+  treats them);
 - scan stitching, the chain check and the scan flush leave out the prefix.
 
 Every spare instance and net starts with ``spare_``: ``spare_gNN_ROLEk``
@@ -601,6 +600,115 @@ and ``spare_gNN_tieR_lo`` for its net. The names are the same in the
 netlist and the DEF. ``make check-spares``, part of ``make check-final``,
 judges the final layout against the plan, and against the places, cells
 and orientations that the spare stage gave.
+
+Release 1.2: NO_CONVERGE by a metal-only ECO
+--------------------------------------------
+
+Release 1.2 adds the sticky bit ``ERRORS[4]`` ``NO_CONVERGE`` and its
+enable ``IRQ_ENABLE[4]``. The interface (section "NO_CONVERGE") gives what
+software sees. Release 1.1 is the frozen base: its RTL, testbench, model
+and flow stay as they are, and ``make`` rebuilds its database exactly. The
+change is made with metal and via masks alone, from the 1.1 spares, with no
+cell added, removed, resized or moved.
+
+Function
+~~~~~~~~
+
+The sequencer holds the last pass number in ``last_passes`` and the last
+pass's change count in ``changed_held`` (11 bits) when it pulses
+``symbol_done``. The event is ``symbol_done`` with ``last_passes`` of 3 or
+more and ``changed_held`` nonzero. The status unit sets its sticky bit from
+the event at the edge that sets ``DONE``, and clears it with ``clear_now``
+and the clear-mask bit, set first. The register file holds the clear-mask
+bit beside ``clear_mask[4:0]`` and ``IRQ_ENABLE[4]``, and reads both into
+bit 4 of ``ERRORS`` and ``IRQ_ENABLE``. ``irq`` ORs in the new pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - clock
+     - flip-flops
+     - gates (plan)
+   * - sequencer: ``symbol_done``, ``last_passes`` of 3 or more,
+       ``changed_held`` nonzero
+     - ``core_clk``
+     - 0
+     - about 12
+   * - status unit: sticky bit, cleared by ``clear_now`` and the mask
+     - ``core_clk``
+     - 1
+     - 3
+   * - register file: clear-mask bit, loaded from ``wdata[4]`` and
+       ``wstrb[0]`` when the ``ERRORS`` write is taken
+     - ``ctrl_clk``
+     - 1
+     - 5
+   * - register file: ``IRQ_ENABLE[4]``, loaded from ``wdata[4]`` when an
+       ``IRQ_ENABLE`` write with ``wstrb[0]`` is taken
+     - ``ctrl_clk``
+     - 1
+     - 4
+   * - register file: read data bit 4 of ``ERRORS`` and ``IRQ_ENABLE``;
+       the ``irq`` OR
+     - ``ctrl_clk``
+     - 0
+     - 5
+
+The clear-mask bit stays a ``ctrl_clk`` register of the register file, as
+``clear_mask[4:0]`` is in 1.1: every AXI4-Lite input is captured only by
+``ctrl_clk`` registers, and a ``core_clk`` register loaded from ``wdata``
+would miss setup by over 150 ps (review ECO-1). The model
+(``model/pnc_model.py`` of the patched copy) gives the bit for every
+symbol.
+
+Patch and level
+~~~~~~~~~~~~~~~
+
+The RTL, model and testbench changes are one patch, ``eco/``, which
+``make`` applies to a copy in the build folder; it fails if the patch does
+not apply cleanly. The patched RTL, synthesized with the 1.1 script, is the
+ECO's reference netlist. The ECO is a second sign-off level, ``pnc_eco1``,
+with every limit of ``pnc``, a ``[frozen]`` table on the 1.1 routed
+database and goals of no cell added, removed or moved.
+
+Implementation on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage is a script on the 1.1 routed database:
+
+- The new logic is mapped onto the spare types: flip-flops without enable
+  or reset (SDFHx1, whose only output is QN), AND2, AO22, NAND2, NOR2,
+  INV, AOI21, OAI21, XOR2 and BUF. Each enable becomes an AO22 mux and
+  each synchronous reset an AND2 with the reset net.
+- The spares are chosen by query, nearest to the logic that they join.
+  Two groups serve the change: one group holds 4 AO22, 4 INV and 4 NAND2,
+  fewer than the change needs. The plan expects g18 and g11.
+- dont_touch is cleared only on the spares that the ECO uses and on their
+  tie nets (review ECO-4). Every other spare keeps its protection.
+- Each new flip-flop's CLK goes to a leaf net of its own clock's tree:
+  the sticky bit to a free ``core_clk`` leaf, the two register-file bits
+  to a ``ctrl_clk`` leaf. The leaf is chosen by its load and the hold slack
+  of its sinks, and every sink of a touched leaf is timed at FF
+  (review ECO-2).
+- Each new flip-flop joins a scan chain of its own clock by metal alone:
+  SI from the chain's previous flip-flop, SE on the ``scan_en`` tree, QN
+  to the next flip-flop's SI. The two ``ctrl_clk`` bits join the
+  ``ctrl_clk`` chain.
+- The stage destroys wires only on the nets that it touches, routes them
+  globally and in detail, and writes the DEF, netlist, SPEF and GDS. Hold
+  and setup misses are fixed by routing and spare buffers only.
+- It writes the list of the spares that it used and what each became.
+  ``make check-spares`` holds the used spares to their place and cell, and
+  every unused spare to the 1.1 plan. The chain check and the scan flush
+  follow the used spares into their chains.
+
+Masks
+~~~~~
+
+Only metal and via layers change. A layer-by-layer XOR of the 1.1 and 1.2
+GDS lists the layers that differ; a difference in any layer below M1 fails
+it. The integration notes name the changed layers for the mask order.
 
 Targets
 -------
