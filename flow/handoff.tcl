@@ -1,11 +1,13 @@
 # Hand-off abstract and copies
 
 source [file join [file dirname [info script]] setup.tcl]
+# The stage whose layout is handed off: 6_final, or 7_eco1 for release 1.2
+set final [expr {[info exists ::env(PNC_FINAL_STAGE)] ? $::env(PNC_FINAL_STAGE) : "6_final"}]
 set handoff $::env(PNC_HANDOFF)
 file mkdir $handoff/work
 
 # Read the final layout
-read_db $results/6_final.odb
+read_db $results/$final.odb
 set block [ord::get_db_block]
 
 # Write the abstract
@@ -100,14 +102,14 @@ if {$models != 1} {
     error "handoff: the extraction rules hold $models models, so each corner needs its own extraction"
 }
 foreach view {ss ff} {
-    file copy -force $results/6_final.spef $handoff/pnc_$view.spef
+    file copy -force $results/$final.spef $handoff/pnc_$view.spef
 }
-puts "handoff: the extraction rules hold one RC model, so pnc_ss.spef and pnc_ff.spef are copies of 6_final.spef"
+puts "handoff: the extraction rules hold one RC model, so pnc_ss.spef and pnc_ff.spef are copies of $final.spef"
 
 # Copy the layout and the netlist
 # The constraints are written apart, by flow/handoff_sdc.tcl.
-file copy -force $results/6_final.gds $handoff/pnc.gds
-file copy -force $results/6_final.v $handoff/pnc.v
+file copy -force $results/$final.gds $handoff/pnc.gds
+file copy -force $results/$final.v $handoff/pnc.v
 puts "handoff: copied pnc.gds and pnc.v"
 
 # Write the SDC for the timing models

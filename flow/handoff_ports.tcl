@@ -5,6 +5,8 @@ set corner $::env(PNC_HANDOFF_CORNER)
 set view [dict get {slow ss fast ff} $corner]
 set ::pnc_corners [list $corner]
 source [file join [file dirname [info script]] setup.tcl]
+# The stage whose layout is handed off: 6_final, or 7_eco1 for release 1.2
+set final [expr {[info exists ::env(PNC_FINAL_STAGE)] ? $::env(PNC_FINAL_STAGE) : "6_final"}]
 set handoff $::env(PNC_HANDOFF)
 set trial $::env(PNC_TRIAL)
 
@@ -13,12 +15,12 @@ set trial $::env(PNC_TRIAL)
 # written. The trial's slews at the block's pins and loads on its outputs
 # follow; the parasitics are read again after them, since the timer takes a
 # load that comes later than the parasitics only from a new read.
-read_db $results/6_final.odb
-read_spef $results/6_final.spef
+read_db $results/$final.odb
+read_spef $results/$final.spef
 set ::clock_tree_built 1
 read_sdc $handoff/work/pnc_func_views.sdc
 source $trial/conditions_$view.tcl
-read_spef $results/6_final.spef
+read_spef $results/$final.spef
 
 # Convert a path end's time to ps
 proc ps {seconds} {

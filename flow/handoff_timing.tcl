@@ -7,12 +7,14 @@ set corner $::env(PNC_HANDOFF_CORNER)
 set view [dict get {slow ss typical tt fast ff} $corner]
 set ::pnc_corners [list $corner]
 source [file join [file dirname [info script]] setup.tcl]
+# The stage whose layout is handed off: 6_final, or 7_eco1 for release 1.2
+set final [expr {[info exists ::env(PNC_FINAL_STAGE)] ? $::env(PNC_FINAL_STAGE) : "6_final"}]
 set handoff $::env(PNC_HANDOFF)
 
 # Read the final layout and its parasitics
-read_db $results/6_final.odb
+read_db $results/$final.odb
 set block [ord::get_db_block]
-read_spef $results/6_final.spef
+read_spef $results/$final.spef
 
 # Read the constraints without port drivers
 # The SDC follows the parasitics, so that the port budgets count from the

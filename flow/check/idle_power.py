@@ -2,6 +2,7 @@
 # Idle over full-load standard-cell power
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -13,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from scan_flush import (LAYOUT, MACRO_MODELS, MACROS, ROOT, liberty_files, read_liberty, read_netlist,
                         simulate, write_cell_models, write_netlist)
 
-BENCH = ROOT / "tb" / "pnc_tb.sv"
+DESIGN = ROOT / "design.json"
 HARNESS = ROOT / "flow" / "check" / "idle_power.sv"
 POWER_SCRIPT = ROOT / "flow" / "check" / "idle_power.tcl"
 SDC = ROOT / "flow" / "constraints" / "pnc_func.sdc"
@@ -51,11 +52,27 @@ def activity_duration_ns(path):
     return int(duration.group(1)) * int(scale.group(1)) * unit_ns
 
 
-def record_activity(run, work, files):
+def bench_of(design_path):
+    """The bench files and each run's plusargs from a design description."""
+    design = json.loads(Path(design_path).read_text())
+    files = [ROOT / name for name in design["bench"]["files"]]
+    runs = {}
+    for entry in design["bench"]["plusargs"]:
+        words = entry.split()
+        match = re.match(r"^\+test=(\w+)$", words[0])
+        if match:
+            runs[match.group(1)] = words
+    missing = [run for run in RUNS if run not in runs]
+    if missing:
+        raise RuntimeError(f"{design_path} has no run {', '.join(missing)}")
+    return files, runs
+
+
+def record_activity(run, work, files, plusargs):
     """Run the bench twice on the netlist: once for its verdict and window, once for the window's activity."""
     log = work / f"{run}.log"
-    print(f"idle_power: simulating +test={run}", flush=True)
-    status = simulate(work, "pnc_tb", files, [f"+test={run}"], log, 1800)
+    print(f"idle_power: simulating {' '.join(plusargs)}", flush=True)
+    status = simulate(work, "pnc_tb", files, plusargs, log, 1800)
     if status != 0 or not bench_passed(log):
         raise RuntimeError(f"the {run} run did not pass on the netlist (status {status}), see {log}")
     window = figures(log)
@@ -70,7 +87,7 @@ def record_activity(run, work, files):
     log = work / f"{run}_activity.log"
     print(f"idle_power: recording +test={run} from {start} to {end} ns", flush=True)
     status = simulate(work, "pnc_tb", files,
-                      [f"+test={run}", f"+window_end_ns={end}", "--activity", str(activity),
+                      plusargs + [f"+window_end_ns={end}", "--activity", str(activity),
                        "--activity-scope", "pnc_tb.dut", "--activity-from", str(start * TICKS_PER_NS)],
                       log, 1800)
     if status != 0 or "power: window closed" not in log.read_text() or not activity.exists():
@@ -132,6 +149,8 @@ def main():
     parser.add_argument("--idle-activity", help="use this SAIF of the idle run instead of simulating")
     parser.add_argument("--workload-activity", help="use this SAIF of the workload run instead of simulating")
     parser.add_argument("--stack", default=os.environ.get("PNC_STACK", str(ROOT / "build" / "kit")))
+    parser.add_argument("--design", default=str(DESIGN),
+                        help="design description whose bench and runs give the activity (default: design.json)")
     parser.add_argument("--kit", default=os.environ.get("PNC_KIT", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--lib-dir", default=os.environ.get("PNC_LIB_DIR", "/opt/orfs/flow/platforms/asap7/lib/NLDM"))
     arguments = parser.parse_args()
@@ -158,9 +177,11 @@ def main():
             cells = read_liberty(liberty_files(arguments.lib_dir))
             models = work / "cells.v"
             write_cell_models(read_netlist(netlist, MACROS, cells), cells, models)
-            files = ["--top", "pnc_power_harness", BENCH, HARNESS, netlist, models] + MACRO_MODELS
+            bench, plusargs = bench_of(arguments.design)
+            files = ["--top", "pnc_power_harness"] + bench + [HARNESS, netlist, models] + MACRO_MODELS
             for run in RUNS:
-                activities[run] = Path(given[run]) if given[run] else record_activity(run, work, files)
+                activities[run] = Path(given[run]) if given[run] else \
+                    record_activity(run, work, files, plusargs[run])
 
         # Measure both
         power = {run: measure_power(activities[run], arguments, netlist, work, run) for run in RUNS}

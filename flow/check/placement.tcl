@@ -127,17 +127,22 @@ proc source_of {net} {
 }
 
 # Link each scan flop to what drives its SI
-# Spare flip-flops are off the chains by plan; the spare check holds them
-# to that, so they are left out here.
+# Spare flip-flops are off the chains by plan while SE is on a spare tie
+# net; the spare check holds them to that, so they are left out here. A
+# spare that an ECO used has SE on the scan enable and is chained.
 set next [dict create]
 set flops 0
 set spare_flops 0
+set used_spares {}
 set faults {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
     if {[string match spare_* [$inst getName]]} {
-        incr spare_flops
-        continue
+        if {[string match spare_* [[[$inst findITerm SE] getNet] getName]]} {
+            incr spare_flops
+            continue
+        }
+        lappend used_spares [$inst getName]
     }
     incr flops
     set from [source_of [[$inst findITerm SI] getNet]]
@@ -191,7 +196,7 @@ dict for {domain counts} $lengths {
     lappend summary "[llength $counts] on $domain of $shortest to $longest flops"
 }
 check scan_chains [expr {[llength $faults] == 0}] \
-    "[join $summary {, }]; $chained of $flops scan flops chained, $spare_flops spares off the chains [join [lrange $faults 0 3] {; }]"
+    "[join $summary {, }]; $chained of $flops scan flops chained ([llength $used_spares] used spares among them), $spare_flops spares off the chains [join [lrange $faults 0 3] {; }]"
 
 # Check the scan enable tree
 # The port drives a buffer tree, and no net of the tree takes over 64 loads.

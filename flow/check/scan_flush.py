@@ -351,12 +351,17 @@ def main():
         print(f"scan_flush: {error}")
         print("SCAN FLUSH FAIL")
         return 1
-    # Spare flip-flops are off the chains by plan; the spare check holds
-    # them to that, so they are left out here.
-    scan_flops = {inst.name for inst in netlist.instances
-                  if SCAN_FLOP.match(inst.cell) and not inst.name.startswith(SPARE_PREFIX)}
-    spares = sum(1 for inst in netlist.instances if SCAN_FLOP.match(inst.cell) and inst.name.startswith(SPARE_PREFIX))
-    print(f"scan_flush: {len(netlist.instances)} instances, {len(scan_flops)} scan flops, "
+    # Spare flip-flops are off the chains by plan while their SE pin is on a
+    # spare tie net; the spare check holds them to that. A spare that an ECO
+    # used has SE on the scan enable and belongs to a chain like any other.
+    def tied(inst):
+        return inst.name.startswith(SPARE_PREFIX) and inst.pins.get("SE", [""])[0].startswith(SPARE_PREFIX)
+
+    scan_flops = {inst.name for inst in netlist.instances if SCAN_FLOP.match(inst.cell) and not tied(inst)}
+    spares = sum(1 for inst in netlist.instances if SCAN_FLOP.match(inst.cell) and tied(inst))
+    used = sorted(name for name in scan_flops if name.startswith(SPARE_PREFIX))
+    print(f"scan_flush: {len(netlist.instances)} instances, {len(scan_flops)} scan flops "
+          f"({len(used)} of them used spares{': ' + ', '.join(used) if used else ''}), "
           f"{spares} spare flip-flops off the chains", flush=True)
 
     # Trace the chains

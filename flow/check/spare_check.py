@@ -8,11 +8,17 @@
 # every spare, gives each group's distance to the nearest clock leaves, and
 # the utilization with and without the spares.
 #
+# After the release 1.2 ECO, --used names the ECO's list of the spares that
+# it used. A used spare is held to its place, orientation and cell, each of
+# its inputs is off the tie nets and its output drives a net; every unused
+# spare is held to the plan as before.
+#
 # 'plant' writes a copy of the views with one fault, on which 'check' must
 # fail: a spare missing from the netlist, a spare output driving a net, a
 # spare moved out of its group, or the status unit moved away from every
 # group.
 import argparse
+import csv
 import math
 import re
 import sys
@@ -121,6 +127,7 @@ def command_check(arguments):
         return 1
     netlist = read_netlist(arguments.netlist, [], {})
     plan = planned(design, masters)
+    used = read_used(arguments.used) if arguments.used else {}
     _region, boxes = group_boxes(design, masters)
     boxes = dict(boxes)
     units = design.units
@@ -164,13 +171,32 @@ def command_check(arguments):
     unplanned = sorted(n for n in design.components if n.startswith(PREFIX) and n not in plan)
     if unplanned:
         faults.append(f"{len(unplanned)} spares in the DEF that the plan lacks, first {unplanned[0]}")
+    strangers = sorted(name for name in used if name not in plan)
+    if strangers:
+        faults.append(f"{len(strangers)} used spares that the plan lacks, first {strangers[0]}")
+    if used and not arguments.start_def:
+        faults.append("a used spare is held to its place only with --start-def")
+
+    # Each used spare: every input off the tie nets, its output on a net
+    for name, (cell, role) in sorted(used.items()):
+        if name not in plan or name not in design.components:
+            continue
+        master = plan[name][0]
+        if cell != master:
+            faults.append(f"used spare {name} is listed as {cell}, planned {master}")
+        for pin, direction in masters[master].pins.items():
+            net = nets.get((name, pin))
+            if direction == "INPUT" and (net is None or net.startswith(PREFIX)):
+                faults.append(f"used spare {name} {pin} is on {net}")
+            if direction == "OUTPUT" and net is None:
+                faults.append(f"used spare {name} {pin} drives no net")
 
     # Ties and open outputs in the DEF
     # A spare's input must be on its row's tie net, a net that only the
     # group's tie cell drives and only spares load; a spare's output (a
     # tie cell's aside) on no net.
     for name, (master, group) in sorted(plan.items()):
-        if name not in design.components:
+        if name not in design.components or name in used:
             continue
         for pin, direction in masters[master].pins.items():
             net = nets.get((name, pin))
@@ -199,6 +225,8 @@ def command_check(arguments):
             continue
         if instance.cell != master:
             faults.append(f"{name} is {instance.cell} in the netlist, planned {master}")
+        if name in used:
+            continue
         for pin, direction in masters[master].pins.items():
             bits = instance.pins.get(pin, [])
             if master == TIE:
@@ -211,10 +239,16 @@ def command_check(arguments):
     # The list of every spare
     report = Path(arguments.report)
     report.parent.mkdir(parents=True, exist_ok=True)
-    lines = ["# Every spare in the final layout: instance, cell, x and y (um), orientation, group",
-             "# Written by flow/check/spare_check.py"] + listing
+    lines = ["# Every spare in the final layout: instance, cell, x and y (um), orientation, group,",
+             "# and for a spare that an ECO used, what it became",
+             "# Written by flow/check/spare_check.py"]
+    lines += [line + (f" used: {used[line.split()[0]][1]}" if line.split()[0] in used else "") for line in listing]
     report.write_text("\n".join(lines) + "\n")
     print(f"spare_check: {len(listing)} spares in {len(boxes)} groups listed in {report}")
+    if used:
+        groups = sorted({plan[name][1] for name in used if name in plan})
+        print(f"spare_check: {len(used)} spares used, in groups {', '.join(groups)}; "
+              f"{len(listing) - len(used)} unused and held to the plan")
 
     # Each group's nearest clock leaves
     # A leaf is the clock net of a flip-flop. An ECO connects a spare
@@ -294,8 +328,24 @@ def command_check(arguments):
     if faults or len(listing) != len(plan):
         print(f"SPARE CHECK FAIL: {len(faults)} faults")
         return 1
-    print(f"SPARE CHECK PASS: {len(plan)} spares in {len(boxes)} groups, fixed, tied and open")
+    if used:
+        print(f"SPARE CHECK PASS: {len(plan)} spares in {len(boxes)} groups, fixed; {len(used)} used and "
+              f"connected, {len(plan) - len(used)} tied and open")
+    else:
+        print(f"SPARE CHECK PASS: {len(plan)} spares in {len(boxes)} groups, fixed, tied and open")
     return 0
+
+
+def read_used(path):
+    """The ECO's list of used spares: name -> (cell, what it became)."""
+    used = {}
+    with open(path) as stream:
+        rows = csv.DictReader(line for line in stream if not line.startswith("#"))
+        for row in rows:
+            used[row["spare"]] = (row["cell"], f"{row['role']} ({row['function']})")
+    if not used:
+        raise SystemExit(f"spare_check: {path} lists no used spare")
+    return used
 
 
 def command_plant(arguments):
@@ -338,8 +388,8 @@ def command_plant(arguments):
     if count != 1:
         print(f"spare_check: could not plant '{arguments.fault}' on {name}")
         return 2
-    (out / "6_final.def").write_text(def_text)
-    (out / "6_final.v").write_text(netlist_text)
+    (out / Path(arguments.def_file).name).write_text(def_text)
+    (out / Path(arguments.netlist).name).write_text(netlist_text)
     print(f"spare_check: planted '{arguments.fault}' on {name} in {out}")
     return 0
 
@@ -353,6 +403,7 @@ def main():
     check.add_argument("--lef", action="append", required=True)
     check.add_argument("--start-def")
     check.add_argument("--report", required=True)
+    check.add_argument("--used", help="the ECO's list of the spares that it used (CSV)")
     plant = commands.add_parser("plant")
     plant.add_argument("fault", choices=["missing", "driven", "moved", "far"])
     plant.add_argument("--def", dest="def_file", required=True)
