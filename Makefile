@@ -3,6 +3,7 @@
 include tools/tools.mk
 
 BUILD ?= build/pnc
+ECO_BUILD ?= build/pnc_eco1
 KIT_BUILD ?= build/kit
 RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := flow/constraints/pnc_func.sdc
@@ -33,7 +34,7 @@ export PNC_DENSITY := $(PLACE_DENSITY)
 .PHONY: stack synth floorplan scan spares stitch place cts route eco finish gds power-feed pictures placement-picture \
         early check-floorplan check-clock check-gds check-spares check-final signoff test-stack test-model \
         function mutant-proofs xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
-        handoff-faults ci clean FORCE
+        handoff-faults handoff-base function-eco1 ci clean FORCE
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -230,9 +231,16 @@ check-spares: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/2_1_spares.def
 	        && echo "check-spares: the check failed on the planted fault '$$fault'" || exit 1; \
 	done
 
-# Whole sign-off on the final layout
-signoff: $(BUILD)/6_final.gds signoff/pnc_power.toml check-final
+# Whole sign-off of both levels
+# The base (release 1.1) first, then the ECO (release 1.2), each after the
+# project's checks on its layout; one sign-off runs at a time.
+signoff: signoff-base signoff-eco1
+
+signoff-base: $(BUILD)/6_final.gds signoff/pnc_power.toml check-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
+
+signoff-eco1: $(ECO_BUILD)/7_eco1.gds $(ECO_BUILD)/synth/pnc.v signoff/pnc_power.toml check-eco1
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
 
 # Sign-off's early checks on the placed DEF
 early: $(BUILD)/4_place.def
@@ -287,7 +295,12 @@ equivalence: $(BUILD)/4_place.odb
 # views land in $(HANDOFF), the sessions' logs and the SDC for the models in
 # its work folder. The constraints, the trial top level and the fault runs
 # follow as targets of their own, so that each can be run again alone.
-HANDOFF := $(BUILD)/handoff
+# Release 1.2 hands off the ECO's layout; HANDOFF_BUILD=$(BUILD)
+# HANDOFF_STAGE=6_final gives release 1.1's views.
+HANDOFF_BUILD ?= $(ECO_BUILD)
+HANDOFF_STAGE ?= 7_eco1
+HANDOFF_FINAL := $(HANDOFF_BUILD)/$(HANDOFF_STAGE)
+HANDOFF := $(HANDOFF_BUILD)/handoff
 TRIAL := $(HANDOFF)/trial
 FAULTS := $(HANDOFF)/faults
 HANDOFF_VIEWS := pnc.gds pnc.lef pnc_ss.lib pnc_tt.lib pnc_ff.lib pnc.v pnc_ss.spef pnc_ff.spef \
@@ -295,22 +308,24 @@ HANDOFF_VIEWS := pnc.gds pnc.lef pnc_ss.lib pnc_tt.lib pnc_ff.lib pnc.v pnc_ss.s
 export PNC_HANDOFF := $(abspath $(HANDOFF))
 export PNC_TRIAL := $(abspath $(TRIAL))
 export PNC_SDC_SHIFT := $(abspath $(SDC_SHIFT))
+HANDOFF_RUN = PNC_RESULTS=$(abspath $(HANDOFF_BUILD)) PNC_FINAL_STAGE=$(HANDOFF_STAGE) $(RUN_STAGE)
 
-handoff: $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.gds
+handoff: $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).def $(HANDOFF_FINAL).v $(HANDOFF_FINAL).spef $(HANDOFF_FINAL).gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
-	$(RUN_STAGE) flow/handoff.tcl > $(HANDOFF)/work/handoff.log 2>&1 || { tail -20 $(HANDOFF)/work/handoff.log; exit 1; }
+	$(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF)/work/handoff.log 2>&1 || { tail -20 $(HANDOFF)/work/handoff.log; exit 1; }
 	grep "^handoff:" $(HANDOFF)/work/handoff.log
 	for corner in slow typical fast; do \
-	    PNC_HANDOFF_CORNER=$$corner $(RUN_STAGE) flow/handoff_timing.tcl \
+	    PNC_HANDOFF_CORNER=$$corner $(HANDOFF_RUN) flow/handoff_timing.tcl \
 	        > $(HANDOFF)/work/timing_$$corner.log 2>&1; status=$$?; \
 	    grep "^handoff:" $(HANDOFF)/work/timing_$$corner.log; \
 	    test $$status -eq 0 || { tail -20 $(HANDOFF)/work/timing_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) flow/check/pin_order.py $(BUILD)/6_final.def --out $(HANDOFF)/pnc_pins.csv
+	$(PYTHON) flow/check/pin_order.py $(HANDOFF_FINAL).def --out $(HANDOFF)/pnc_pins.csv
 	$(MAKE) --no-print-directory handoff-sdc
 	$(MAKE) --no-print-directory handoff-trial
 	$(MAKE) --no-print-directory handoff-faults
+	$(MAKE) --no-print-directory handoff-base
 	for view in $(HANDOFF_VIEWS); do \
 	    test -s $(HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	    echo "handoff: $$view, $$(wc -c < $(HANDOFF)/$$view) bytes"; \
@@ -361,7 +376,7 @@ handoff-sdc:
 MODEL_MATCH := 3.0
 
 handoff-trial:
-	$(PYTHON) flow/check/abstract.py $(HANDOFF)/pnc.lef $(BUILD)/6_final.def
+	$(PYTHON) flow/check/abstract.py $(HANDOFF)/pnc.lef $(HANDOFF_FINAL).def
 	rm -rf $(TRIAL)
 	mkdir -p $(TRIAL)
 	$(PYTHON) flow/trial_netlist.py $(HANDOFF)/pnc.v --out $(TRIAL)/pnc_trial.v
@@ -374,12 +389,32 @@ handoff-trial:
 	        $(TIME_VIEWS) flow/check/trial_timing.tcl > $(TRIAL)/timing_$$corner.log 2>&1; status=$$?; \
 	    grep -E "^(trial|check):" $(TRIAL)/timing_$$corner.log; \
 	    test $$status -eq 0 || { tail -20 $(TRIAL)/timing_$$corner.log; exit 1; }; \
-	    PNC_HANDOFF_CORNER=$$corner $(RUN_STAGE) flow/handoff_ports.tcl > $(TRIAL)/ports_$$corner.log 2>&1 \
+	    PNC_HANDOFF_CORNER=$$corner $(HANDOFF_RUN) flow/handoff_ports.tcl > $(TRIAL)/ports_$$corner.log 2>&1 \
 	        || { tail -20 $(TRIAL)/ports_$$corner.log; exit 1; }; \
 	    grep "^handoff:" $(TRIAL)/ports_$$corner.log; \
 	    $(PYTHON) flow/check/handoff_compare.py model --label $$view --tolerance $(MODEL_MATCH) \
 	        --block $(TRIAL)/block_$$view.tsv --model $(TRIAL)/model_$$view.tsv \
 	        --table $(TRIAL)/model_check_$$view.rst || exit 1; \
+	done
+
+# The ECO's abstract and pin order against the base's
+# A metal-only ECO leaves the block's outline, pins and blocked layers as
+# they were, so release 1.2's LEF and pin order must equal release 1.1's.
+# The base's are written again from its database into a folder of their own.
+BASE_HANDOFF := $(HANDOFF)/base
+
+handoff-base: $(BUILD)/6_final.odb $(BUILD)/6_final.def
+	@if [ "$(HANDOFF_FINAL)" = "$(BUILD)/6_final" ]; then echo "handoff-base: the views are the base's"; exit 0; fi; \
+	rm -rf $(BASE_HANDOFF); mkdir -p $(BASE_HANDOFF)/work; \
+	PNC_HANDOFF=$(abspath $(BASE_HANDOFF)) PNC_RESULTS=$(abspath $(BUILD)) PNC_FINAL_STAGE=6_final \
+	    $(RUN_STAGE) flow/handoff.tcl > $(BASE_HANDOFF)/work/handoff.log 2>&1 \
+	    || { tail -20 $(BASE_HANDOFF)/work/handoff.log; exit 1; }; \
+	rm -f $(BASE_HANDOFF)/pnc.gds $(BASE_HANDOFF)/pnc_*.spef $(BASE_HANDOFF)/pnc.v; \
+	$(PYTHON) flow/check/pin_order.py $(BUILD)/6_final.def --out $(BASE_HANDOFF)/pnc_pins.csv; \
+	for view in pnc.lef pnc_pins.csv; do \
+	    cmp -s $(HANDOFF)/$$view $(BASE_HANDOFF)/$$view \
+	        && echo "handoff-base: $$view equals release 1.1's" \
+	        || { echo "handoff-base: $$view differs from release 1.1's"; exit 1; }; \
 	done
 
 # The trial's checks on broken views
@@ -392,7 +427,7 @@ handoff-faults:
 	rm -rf $(FAULTS)
 	mkdir -p $(FAULTS)/trial
 	$(PYTHON) flow/check/break_view.py $(HANDOFF)/pnc.lef --pin '$(FAULT_PIN)' --out $(FAULTS)/pnc.lef
-	status=0; $(PYTHON) flow/check/abstract.py $(FAULTS)/pnc.lef $(BUILD)/6_final.def \
+	status=0; $(PYTHON) flow/check/abstract.py $(FAULTS)/pnc.lef $(HANDOFF_FINAL).def \
 	    > $(FAULTS)/abstract.log 2>&1 || status=$$?; \
 	    grep "FAIL" $(FAULTS)/abstract.log; \
 	    test $$status -eq 1 && grep -qF "lacks the pins $(FAULT_PIN)" $(FAULTS)/abstract.log \
@@ -415,6 +450,112 @@ handoff-faults:
 	    test $$status -eq 1 && grep -qF "$(FAULT_PIN) setup core_clk rise: the block has a path, the model no arc" \
 	    $(FAULTS)/model.log && echo "handoff-faults: the model check failed on the SS model without one arc"
 
+# Release 1.2: NO_CONVERGE by a metal-only ECO on the 1.1 base
+# The base above stays release 1.1's and rebuilds its database exactly. The
+# RTL, model and bench changes are one patch, applied to a copy (eco/eco.mk);
+# the patched RTL, synthesized with the base's script, is the ECO's
+# reference netlist. The ECO stage works on the base's routed database.
+ECO_DESIGN := eco/design.json
+ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_SIGNOFF_CONFIG ?= signoff/pnc_eco1.toml
+ECO_SIGNOFF_OUT ?= build/signoff-eco1
+include eco/eco.mk
+include eco/gds_xor.mk
+
+.PHONY: eco1-synth eco1 eco1-gds check-eco1 check-eco1-placement check-eco1-clock check-eco1-gds \
+        check-eco1-spares scan-flush-eco1 idle-power-eco1 signoff-base signoff-eco1
+
+# Synthesis of the patched RTL, the ECO level's files.synth
+eco1-synth: $(ECO_BUILD)/synth/pnc.v
+
+$(ECO_BUILD)/synth/synth.hash: $(STACK) eco-src FORCE
+	@mkdir -p $(ECO_BUILD)/synth
+	@$(STAMP) $@ tools/synth.tcl $(ECO_RTL) $(SDC_FUNC) /opt/signoff/sdc.tcl $(STACK)
+
+$(ECO_BUILD)/synth/pnc.v: $(ECO_BUILD)/synth/synth.hash
+	$(SYNTHESIZE) $(ECO_BUILD)/synth $(SDC_FUNC) $(ECO_RTL) > $(ECO_BUILD)/synth/synth.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(ECO_BUILD)/synth/synth.log
+	$(PYTHON) flow/check/cell_count.py $@ --lef $(KIT)/lef | tee $(ECO_BUILD)/synth/cell_count.txt
+	@echo "eco1-synth: $$(grep -m1 -i 'total' $(ECO_BUILD)/synth/cell_count.txt) (release 1.2);" \
+	    "$$(grep -m1 -i 'total' $(BUILD)/synth/cell_count.txt) (release 1.1)"
+
+# The ECO stage on the base's routed database
+# flow/eco1_plan.py maps the change onto spares and finds its inputs in the
+# 1.1 netlist; flow/eco1.tcl connects them, routes the touched nets and
+# writes the views. Only wiring changes.
+eco1: $(ECO_BUILD)/7_eco1.def
+
+$(ECO_BUILD)/7_eco1.hash: $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef FORCE
+	@mkdir -p $(ECO_BUILD)
+	@$(STAMP) $@ flow/eco1.tcl flow/eco1_plan.py flow/check/scan_flush.py flow/def_file.py flow/timing.tcl $(SETUP) \
+	    $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(SDC_FUNC)
+
+$(ECO_BUILD)/7_eco1.odb $(ECO_BUILD)/7_eco1.def $(ECO_BUILD)/7_eco1.v $(ECO_BUILD)/7_eco1.spef \
+$(ECO_BUILD)/7_eco1_spares.csv &: $(ECO_BUILD)/7_eco1.hash
+	$(PYTHON) flow/eco1_plan.py --netlist $(BUILD)/6_final.v --def $(BUILD)/6_final.def --lib-dir $(LIB_DIR) \
+	    --out $(ECO_BUILD)/eco1_plan.tcl --report $(ECO_BUILD)/eco1_plan.txt
+	PNC_RESULTS=$(abspath $(ECO_BUILD)) PNC_ECO_BASE=$(abspath $(BUILD)) PNC_ECO_PLAN=$(abspath $(ECO_BUILD))/eco1_plan.tcl \
+	    $(RUN_STAGE) flow/eco1.tcl > $(ECO_BUILD)/7_eco1.log 2>&1 || { tail -20 $(ECO_BUILD)/7_eco1.log; exit 1; }
+	grep -E "^eco1:" $(ECO_BUILD)/7_eco1.log
+
+eco1-gds: $(ECO_BUILD)/7_eco1.gds
+
+$(ECO_BUILD)/7_eco1.gds: $(ECO_BUILD)/7_eco1.def flow/gds.py $(KIT_BUILD)/asap7_7m.lyt
+	$(PYTHON) flow/gds.py --def $(ECO_BUILD)/7_eco1.def --lyt $(KIT_BUILD)/asap7_7m.lyt \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	    --allow-empty 'fakeram.*' --top pnc --out $@
+
+# The project's checks on the ECO layout
+check-eco1-placement: $(ECO_BUILD)/7_eco1.odb
+	PNC_RESULTS=$(abspath $(ECO_BUILD)) PNC_CHECK_STAGE=7_eco1 $(RUN_STAGE) flow/check/placement.tcl
+
+check-eco1-clock: $(ECO_BUILD)/7_eco1.odb
+	for corner in typical slow fast; do \
+	    PNC_RESULTS=$(abspath $(ECO_BUILD)) PNC_CLOCK_STAGE=7_eco1 PNC_CLOCK_CORNER=$$corner \
+	        $(RUN_STAGE) flow/check/clock_tree.tcl > $(ECO_BUILD)/clock_$$corner.log 2>&1; status=$$?; \
+	    grep -E "^(clock|check):" $(ECO_BUILD)/clock_$$corner.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+check-eco1-gds: $(ECO_BUILD)/7_eco1.gds
+	$(PYTHON) flow/check/gds_layers.py --kit-lyt $(KIT)/KLayout/asap7.lyt $(ECO_BUILD)/7_eco1.gds
+
+# Spares after the ECO
+# The used spares keep their place and cell and are connected; every other
+# spare keeps the plan. The check must fail on a copy with one unused spare
+# moved out of its group.
+ECO_SPARE_FAULT_CELL := spare_g00_nand0
+ECO_SPARE_VIEWS = --def $(1)/7_eco1.def --netlist $(1)/7_eco1.v --used $(ECO_BUILD)/7_eco1_spares.csv
+
+check-eco1-spares: $(ECO_BUILD)/7_eco1.def $(ECO_BUILD)/7_eco1.v $(ECO_BUILD)/7_eco1_spares.csv $(BUILD)/2_1_spares.def
+	! grep -q "^$(ECO_SPARE_FAULT_CELL)," $(ECO_BUILD)/7_eco1_spares.csv
+	for flop in $$(grep -E "^[^#].*,SDFH" $(ECO_BUILD)/7_eco1_spares.csv | cut -d, -f1); do \
+	    grep -q "^except = .*\"$$flop\"" $(ECO_SIGNOFF_CONFIG) \
+	        || { echo "check-eco1-spares: $$flop is clocked by the ECO but not excepted in $(ECO_SIGNOFF_CONFIG)"; exit 1; }; \
+	done
+	$(SPARE_CHECK) check $(call ECO_SPARE_VIEWS,$(ECO_BUILD)) --start-def $(BUILD)/2_1_spares.def \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) --report $(ECO_BUILD)/check/spares.txt
+	work=$(ECO_BUILD)/check/spare_fault_moved; \
+	$(SPARE_CHECK) plant moved --def $(ECO_BUILD)/7_eco1.def --netlist $(ECO_BUILD)/7_eco1.v \
+	    --spare $(ECO_SPARE_FAULT_CELL) --out $$work || exit 1; \
+	status=0; $(SPARE_CHECK) check $(call ECO_SPARE_VIEWS,$$work) --start-def $(BUILD)/2_1_spares.def \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) --report $$work/spares.txt > $$work/check.log 2>&1 || status=$$?; \
+	grep -E "FAIL" $$work/check.log | head -2; \
+	test $$status -eq 1 && grep -qF "$(ECO_SPARE_FAULT_CELL) at" $$work/check.log \
+	    && grep -qF "lies outside group g00" $$work/check.log \
+	    && echo "check-eco1-spares: the check failed on the unused spare $(ECO_SPARE_FAULT_CELL) moved"
+
+scan-flush-eco1: $(ECO_BUILD)/7_eco1.v
+	$(PYTHON) flow/check/scan_flush.py --netlist $(ECO_BUILD)/7_eco1.v --work $(ECO_BUILD)/check/scan_flush
+
+idle-power-eco1: $(ECO_BUILD)/7_eco1.v $(ECO_BUILD)/7_eco1.spef $(STACK) eco-src
+	$(PYTHON) flow/check/idle_power.py --netlist $(ECO_BUILD)/7_eco1.v --spef $(ECO_BUILD)/7_eco1.spef \
+	    --design $(ECO_DESIGN) --work $(ECO_BUILD)/check/idle_power
+
+check-eco1: check-eco1-placement check-eco1-clock check-eco1-gds check-eco1-spares scan-flush-eco1 idle-power-eco1 \
+            check-gds-xor
+
 # The project's own checks on the final layout
 # Cell, scan and Vt checks again on the final layout
 check-final-placement: $(BUILD)/6_final.odb
@@ -422,7 +563,14 @@ check-final-placement: $(BUILD)/6_final.odb
 
 check-final: check-floorplan check-final-placement check-clock check-gds check-spares scan-flush-final idle-power
 
-ci: test-model test-stack function mutant-proofs xcheck place check-floorplan scan-flush early equivalence
+# Sign-off's lock, design and bench checks on the ECO level's patched
+# sources, for CI
+ECO_FUNCTION_OUT ?= build/signoff-function-eco1
+function-eco1: eco-src
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_FUNCTION_OUT) -j $(THREADS)
+
+ci: test-model test-stack function function-eco1 mutant-proofs xcheck place check-floorplan scan-flush early \
+    equivalence
 
 clean:
 	rm -rf $(BUILD) $(KIT_BUILD)
