@@ -462,7 +462,7 @@ ECO_SIGNOFF_OUT ?= build/signoff-eco1
 include eco/eco.mk
 include eco/gds_xor.mk
 
-.PHONY: eco1-synth eco1 eco1-gds check-eco1 check-eco1-placement check-eco1-clock check-eco1-gds \
+.PHONY: eco1-synth eco1 eco1-gds eco1-picture check-eco1 check-eco1-placement check-eco1-clock check-eco1-gds \
         check-eco1-spares scan-flush-eco1 idle-power-eco1 signoff-base signoff-eco1
 
 # Synthesis of the patched RTL, the ECO level's files.synth
@@ -505,6 +505,15 @@ $(ECO_BUILD)/7_eco1.gds: $(ECO_BUILD)/7_eco1.def flow/gds.py $(KIT_BUILD)/asap7_
 	$(PYTHON) flow/gds.py --def $(ECO_BUILD)/7_eco1.def --lyt $(KIT_BUILD)/asap7_7m.lyt \
 	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
 	    --allow-empty 'fakeram.*' --top pnc --out $@
+
+# Picture of the ECO: the used spares and the new nets over the layout
+eco1-picture: $(ECO_BUILD)/7_eco1.def $(ECO_BUILD)/7_eco1_spares.csv
+	mkdir -p $(ECO_BUILD)/pictures
+	PNC_DEF=$(abspath $(ECO_BUILD))/7_eco1.def PNC_ECO_SPARES=$(abspath $(ECO_BUILD))/7_eco1_spares.csv \
+	    PNC_PICTURE=$(abspath $(ECO_BUILD))/pictures/eco1.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui flow/check/eco_picture.tcl > $(ECO_BUILD)/pictures/eco1.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/pictures/eco1.log; exit 1; }
+	grep "^eco_picture:" $(ECO_BUILD)/pictures/eco1.log
 
 # The project's checks on the ECO layout
 check-eco1-placement: $(ECO_BUILD)/7_eco1.odb

@@ -231,6 +231,21 @@ foreach net $tie_nets {
     }
 }
 
+# Wire length of a set of nets, in um
+proc wire_um {nets} {
+    global dbu
+    set length 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            incr length [$wire getLength]
+        }
+    }
+    return [expr {$length / double($dbu)}]
+}
+set total_before [wire_um [$block getNets]]
+set touched_before [wire_um [dict values $touched]]
+
 # Route the touched nets again
 # Their old wires go; the other nets keep theirs, though the detailed
 # router may move a neighbour to make way.
@@ -243,6 +258,9 @@ foreach net [dict values $touched] {
 puts "eco1: [llength $uses] spares used, [llength $new_nets] new nets, [dict size $touched] nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $results/7_eco1_route_drc.rpt -verbose 1
+set total_after [wire_um [$block getNets]]
+puts [format "eco1: wire on the rerouted nets %.1f um before, %.1f um after; all nets %.1f um before, %.1f um after" \
+          $touched_before [wire_um [dict values $touched]] $total_before $total_after]
 
 # The rows stay filled, since no cell moved
 set free 0

@@ -1,9 +1,10 @@
 # Picture of the release 1.2 ECO
-# Run as: openroad -exit flow/check/eco_picture.tcl, with PNC_DEF (the ECO's
+# Run as: openroad -gui flow/check/eco_picture.tcl, with PNC_DEF (the ECO's
 # DEF), PNC_ECO_SPARES (its list of used spares), PNC_PICTURE (the PNG,
 # absolute) and QT_QPA_PLATFORM=offscreen. The used spares and the new nets
 # (eco1_*) are highlighted over the routed layout, cropped to the box that
-# holds them, since the ECO spans about a tenth of the die.
+# holds them, since the ECO spans about a tenth of the die. Highlights need
+# the GUI, which draws offscreen; the script ends with exit.
 
 set kit $::env(PNC_KIT)
 set stack $::env(PNC_STACK)
