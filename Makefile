@@ -241,6 +241,7 @@ signoff-base: $(BUILD)/6_final.gds signoff/pnc_power.toml check-final
 
 signoff-eco1: $(ECO_BUILD)/7_eco1.gds $(ECO_BUILD)/synth/pnc.v signoff/pnc_power.toml check-eco1
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
+	$(ECO_CONE_CHECK) --eco $(ECO_BUILD)/7_eco1.v --undecided $(ECO_SIGNOFF_OUT)/equiv/points.txt
 
 # Sign-off's early checks on the placed DEF
 early: $(BUILD)/4_place.def
@@ -462,7 +463,7 @@ ECO_SIGNOFF_OUT ?= build/signoff-eco1
 include eco/eco.mk
 include eco/gds_xor.mk
 
-.PHONY: eco1-synth eco1 eco1-gds eco1-picture check-eco1 check-eco1-placement check-eco1-clock check-eco1-gds \
+.PHONY: eco1-synth eco1 eco1-gds eco1-picture check-eco1-cones check-eco1 check-eco1-placement check-eco1-clock check-eco1-gds \
         check-eco1-spares scan-flush-eco1 idle-power-eco1 signoff-base signoff-eco1
 
 # Synthesis of the patched RTL, the ECO level's files.synth
@@ -555,6 +556,30 @@ check-eco1-spares: $(ECO_BUILD)/7_eco1.def $(ECO_BUILD)/7_eco1.v $(ECO_BUILD)/7_
 	    && grep -qF "lies outside group g00" $$work/check.log \
 	    && echo "check-eco1-spares: the check failed on the unused spare $(ECO_SPARE_FAULT_CELL) moved"
 
+# Fan-in cones against 1.1
+# Only the registers that the change names may have a new next-state cone.
+# The check must fail on a copy with one gate changed in a lane register's
+# cone. After sign-off it also reads the equivalence points that sign-off
+# left undecided and requires each to keep its 1.1 cone in a unit that the
+# patch leaves as it was (the units named here are those whose RTL the patch
+# changes).
+ECO_CONE_CHECK = $(PYTHON) flow/check/eco1_cones.py check --base $(BUILD)/6_final.v --lib-dir $(LIB_DIR) \
+    --expect 'u_regs.s_axi_rdata[4]' --expect u_regs.irq \
+    $$(grep ",SDFH" $(ECO_BUILD)/7_eco1_spares.csv | cut -d, -f1 | sed 's/^/--expect /') \
+    --patched-unit u_regs --patched-unit u_seq --patched-unit u_status
+ECO_CONE_FAULT_REGISTER := u_lane.gradient_ii[2][10]
+
+check-eco1-cones: $(ECO_BUILD)/7_eco1.v $(BUILD)/6_final.v $(ECO_BUILD)/7_eco1_spares.csv
+	$(ECO_CONE_CHECK) --eco $(ECO_BUILD)/7_eco1.v
+	mkdir -p $(ECO_BUILD)/check/cones_fault
+	$(PYTHON) flow/check/eco1_cones.py plant --eco $(ECO_BUILD)/7_eco1.v --register '$(ECO_CONE_FAULT_REGISTER)' \
+	    --out $(ECO_BUILD)/check/cones_fault/7_eco1.v --lib-dir $(LIB_DIR)
+	status=0; $(ECO_CONE_CHECK) --eco $(ECO_BUILD)/check/cones_fault/7_eco1.v \
+	    > $(ECO_BUILD)/check/cones_fault/check.log 2>&1 || status=$$?; \
+	grep FAIL $(ECO_BUILD)/check/cones_fault/check.log | head -2; \
+	test $$status -eq 1 && grep -qF "cones changed that the ECO does not name" $(ECO_BUILD)/check/cones_fault/check.log \
+	    && echo "check-eco1-cones: the check failed on the copy with one gate changed"
+
 scan-flush-eco1: $(ECO_BUILD)/7_eco1.v
 	$(PYTHON) flow/check/scan_flush.py --netlist $(ECO_BUILD)/7_eco1.v --work $(ECO_BUILD)/check/scan_flush
 
@@ -562,8 +587,8 @@ idle-power-eco1: $(ECO_BUILD)/7_eco1.v $(ECO_BUILD)/7_eco1.spef $(STACK) eco-src
 	$(PYTHON) flow/check/idle_power.py --netlist $(ECO_BUILD)/7_eco1.v --spef $(ECO_BUILD)/7_eco1.spef \
 	    --design $(ECO_DESIGN) --work $(ECO_BUILD)/check/idle_power
 
-check-eco1: check-eco1-placement check-eco1-clock check-eco1-gds check-eco1-spares scan-flush-eco1 idle-power-eco1 \
-            check-gds-xor
+check-eco1: check-eco1-placement check-eco1-clock check-eco1-gds check-eco1-spares check-eco1-cones scan-flush-eco1 \
+            idle-power-eco1 check-gds-xor
 
 # The project's own checks on the final layout
 # Cell, scan and Vt checks again on the final layout

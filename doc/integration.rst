@@ -226,6 +226,95 @@ centre on the lane's tree (6.1 um at the median), 111.0 um on the free
 status-unit cells within 15 um and lies 14.7 um from a ``ctrl_clk`` leaf.
 A long clock route can take a spare ``BUFx2`` on its way.
 
+ECO 1.2
+-------
+
+Release 1.2 adds ``NO_CONVERGE`` to release 1.1 by metal and via masks
+alone. The base layers are 1.1's: no cell was added, removed, resized or
+moved, fill included.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+- ``ERRORS[4]`` ``NO_CONVERGE``, W1C: set when a symbol completes whose last
+  pass was pass 3 or later and changed at least one decision against the
+  pass before it. It is set at the edge that sets ``DONE``.
+- ``IRQ_ENABLE[4]``, RW: ``irq`` includes ``NO_CONVERGE`` when it is set.
+- At a ``PASS_LIMIT`` of 0, 1 or 2 the bit stays 0; a symbol that stops
+  early by ``EARLY_STOP`` never sets it. The interface document's section
+  "NO_CONVERGE" gives every case.
+- No other register, port or timing changes. ``ID`` reads 0x504E4301 in
+  both releases.
+
+Release 1.1 parts can't have the bit: their metal holds neither the two
+flip-flops' connections nor the read path, so both bits read 0 and ignore
+writes, as the 1.1 interface reserves them. Software tells the releases
+apart by writing 1 to ``IRQ_ENABLE[4]`` and reading it back: a 1.2 part
+returns 1, a 1.1 part 0.
+
+Masks that change
+~~~~~~~~~~~~~~~~~
+
+``make check-gds-xor`` compares the 1.1 and 1.2 GDS layer by layer
+(``build/pnc_eco1/check/gds_xor.txt``). The layers that differ are M2, M3,
+M4, M5, M6, M7 and the vias V1, V2, V3, V4, V5 and V6: twelve masks. M1, V0
+and every layer below them are unchanged, as are the pins and labels on
+every layer. The check fails on a copy of the 1.2 GDS with one cell moved by
+one site.
+
+Spares used
+~~~~~~~~~~~
+
+The ECO used 28 spares in four groups. ``build/pnc_eco1/7_eco1_spares.csv``
+lists each with its cell, place and role, and ``make check-eco1-spares``
+holds them to their place and cell and every other spare to the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - spares
+     - roles
+   * - g10 (121, 130) um
+     - 7: 1 ``SDFHx1``, 2 ``AND2x2``, 1 ``AO22x1``, 1 ``INVx1``, 1
+       ``AOI21x1``, 1 ``NOR2x1``
+     - the clear-mask bit and its load mux; the sticky bit's keep term;
+       the ``irq`` pair
+   * - g11 (155, 130) um
+     - 7: 1 ``SDFHx1``, 2 ``AO22x1``, 2 ``NAND2x1``, 1 ``NOR2x1``, 1
+       ``INVx1``
+     - ``NO_CONVERGE``; the event's last gates; ``IRQ_ENABLE[4]``'s load
+       mux
+   * - g17 (121, 157) um
+     - 5: 1 ``SDFHx1``, 1 ``AND2x2``, 2 ``AO22x1``, 1 ``INVx1``
+     - ``IRQ_ENABLE[4]``; the read-data and ``irq`` next values
+   * - g18 (155, 157) um
+     - 9: 4 ``NAND2x1``, 2 ``NOR2x1``, 1 ``OAI21x1``, 1 ``INVx1``, 1
+       ``AO22x1``
+     - the change count's zero test, ``last_passes`` of 3 or more, the
+       read select
+
+The three flip-flops are clocked from the leaves of their own clocks:
+``NO_CONVERGE`` (``spare_g11_ff3``) from ``clknet_leaf_21_core_clk``, the
+clear-mask bit (``spare_g10_ff0``) and ``IRQ_ENABLE[4]``
+(``spare_g17_ff4``) from ``clknet_leaf_9_ctrl_clk``. Each joined a scan
+chain of its clock by metal: ``NO_CONVERGE`` chain 7 (now 330 flip-flops,
+the longest ``core_clk`` length as before), the two ``ctrl_clk`` bits chain
+15 (now 81). Test patterns must follow the new chain lengths.
+
+The ECO rerouted 72 nets: 28 new ones, the tie nets that the used spares
+left, the nets that the new gates tap and the two leaves. The rerouted nets
+hold 1,595 um of wire (671 um before); the block's wire grew by 924 um.
+
+Hand-off views of 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds the 1.2 views from the ECO's database into
+``build/pnc_eco1/handoff/``. The abstract (``pnc.lef``) and the pin order
+(``pnc_pins.csv``) equal 1.1's, so a top level that placed 1.1 takes 1.2
+without a floorplan change. The netlist, parasitics, timing models and GDS
+are new.
+
 Streams
 -------
 

@@ -682,8 +682,19 @@ The ECO stage is a script on the 1.1 routed database:
   INV, AOI21, OAI21, XOR2 and BUF. Each enable becomes an AO22 mux and
   each synchronous reset an AND2 with the reset net.
 - The spares are chosen by query, nearest to the logic that they join.
-  Two groups serve the change: one group holds 4 AO22, 4 INV and 4 NAND2,
-  fewer than the change needs. The plan expects g18 and g11.
+  One group holds 4 AO22, 4 INV and 4 NAND2, fewer than the change needs,
+  so at least two groups serve it. The plan expected g18 and g11. The
+  query took 28 spares from four: g18 and g11 beside the sequencer and
+  the status unit, and g10 and g17 beside the register file's
+  ``ctrl_clk`` registers and leaves, which lie west of g18. The
+  integration notes (section "ECO 1.2") list them.
+- The change maps onto 25 gates: 6 AO22, 6 NAND2, 4 NOR2, 4 INV, 3 AND2,
+  1 AOI21 and 1 OAI21. It reuses 1.1 nets where they already compute a
+  term: the ERRORS and IRQ_ENABLE write enables and their complements,
+  the read enable, the ERRORS and IRQ_ENABLE read decodes, ``clear_now``,
+  the zero test of ``changed_held[6:3]`` and the reset. The stage finds each
+  by its function of 1.1 registers and ports, and fails if none computes
+  it.
 - dont_touch is cleared only on the spares that the ECO uses and on their
   tie nets (review ECO-4). Every other spare keeps its protection.
 - Each new flip-flop's CLK goes to a leaf net of its own clock's tree:
