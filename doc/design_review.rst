@@ -256,7 +256,10 @@ plan before the patch was written.
        ``core_clk``, two on ``ctrl_clk``.
      - sign-off ``equiv`` on ``pnc_eco1``; the W1C race case of the patched
        ``axi`` run; sign-off ``slack`` in ``func`` and ``shift``
-     - planned
+     - the mask bit is ``spare_g10_ff0`` on ``clknet_leaf_9_ctrl_clk`` and
+       chain 15; ``equiv`` proves its next state and clock; ``axi`` passes
+       and fails with the set-wins rule inverted; ``slack`` passes (release
+       1.2 run)
    * - ECO-2
      - The spare budget was undercounted (about 27 gates with 5 AO22 and 5
        INV, more than one group holds), the group g24 stands 58 um from the
@@ -269,7 +272,9 @@ plan before the patch was written.
        touched leaf timed at FF.
      - the ECO stage's list of used spares and its leaf report; sign-off
        ``slack`` and ``clocks`` on ``pnc_eco1``
-     - planned
+     - 28 spares in g10, g11, g17 and g18; leaves chosen with 15.0 and
+       20.3 ps of hold before and 13.7 and 16.9 ps after; hold +7.9 ps at FF
+       as in 1.1; ``slack`` and ``clocks`` pass (release 1.2 run)
    * - ECO-3
      - At a ``PASS_LIMIT`` of 0, 1 or 2, pass 2's change count compares the
        seeded decisions with the uncorrected ones of pass 1, so the bit
@@ -279,7 +284,8 @@ plan before the patch was written.
        bit stays 0, and the interface says so.
      - patched ``pass_limit`` and ``early_stop`` runs (``PASS_LIMIT`` 0 to
        7, ``EARLY_STOP`` on and off) against the model
-     - planned
+     - pass; at limits 0 to 2 pass 2 changes 10 to 1,144 decisions and the
+       bit stays 0; six runs fail with the pass-3 term dropped
    * - ECO-4
      - 1.1 sets dont_touch on every spare and tie net, the spare check fails
        a spare whose output drives a net, and the chain check and scan flush
@@ -290,6 +296,8 @@ plan before the patch was written.
        tie nets, and writes the list; the spare check holds used spares to
        place and cell and the rest to the plan; the chain check and scan
        flush follow used spares.
-     - ``make check-spares`` and the scan flush on the ECO layout; the spare
-       check seen to fail on a moved unused spare
-     - planned
+     - ``make check-eco1-spares`` and the scan flush on the ECO layout; the
+       spare check seen to fail on a moved unused spare
+     - pass: 28 used spares held to place and cell, 972 to the plan; the
+       three new flops in chains 7 and 15, all 16 chains flushed; the check
+       fails on ``spare_g00_nand0`` moved

@@ -14,3 +14,18 @@ pnc,setup_slack_ns,0.037745
 pnc,synth_cells,47756
 pnc,timed_endpoints,29403
 pnc,wire_length_um,399206
+pnc_eco1,bench_symbol_cycles,8177
+pnc_eco1,bench_window_end_ns,55897
+pnc_eco1,bench_window_start_ns,1514
+pnc_eco1,cell_area_um2,7869.72
+pnc_eco1,core_area_um2,40158.8
+pnc_eco1,die_area_um2,41934.5
+pnc_eco1,excepted_endpoints,0
+pnc_eco1,exceptions,1
+pnc_eco1,hold_slack_ns,0.007895
+pnc_eco1,period_ns,0.941
+pnc_eco1,power_mw,61.6586
+pnc_eco1,setup_slack_ns,0.037745
+pnc_eco1,synth_cells,47745
+pnc_eco1,timed_endpoints,29418
+pnc_eco1,wire_length_um,400129
