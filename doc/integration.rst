@@ -10,10 +10,12 @@ specification (Hemipode-PNC specification).
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/pnc/handoff/``, then reads them into a trial top level (see "Trial
-top level" below). It fails when a view is missing or a step reports a
-violation.
+``make handoff`` builds every view of release 1.2 from a clean checkout
+into ``build/pnc_eco1/handoff/``, then reads them into a trial top level
+(see "Trial top level" below). It fails when a view is missing or a step
+reports a violation. ``make handoff HANDOFF_BUILD=build/pnc
+HANDOFF_STAGE=6_final`` builds release 1.1's views into
+``build/pnc/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -124,38 +126,39 @@ port register whose clock arrives nearest the mean at SS.
      - reference for ``core_clk``
      - reference for ``ctrl_clk``
    * - func
-     - ``u_lane.bitmap_hold[52]$_DFFE_PP_/CLK``, 234.0 ps at SS
-     - ``u_regs.ref_exp[0]$_SDFFE_PP0P_/CLK``, 234.8 ps at SS
+     - ``u_lane.bitmap_hold[50]$_DFFE_PP_/CLK``, 234.2 ps at SS
+     - ``u_regs.s_axi_rdata[31]$_SDFFE_PP0P_/CLK``, 235.4 ps at SS
    * - shift
-     - ``u_status.sym_frame_count[15]$_SDFFE_PP0P_/CLK``, 238.7 ps at SS
-     - ``u_regs.ref_exp[0]$_SDFFE_PP0P_/CLK``, 234.8 ps at SS
+     - ``u_seq.gate_drain$_SDFF_PP1_/CLK``, 240.0 ps at SS
+     - ``u_regs.s_axi_rdata[31]$_SDFFE_PP0P_/CLK``, 235.4 ps at SS
 
-At SS every port's slack with the hand-off SDC equals its slack with the
-flow's SDC. At FF the flow picks the register nearest the mean at FF, so the
-two differ at a port by up to the distance between the two registers'
-arrivals at FF, which ``make handoff`` measures: 1.25 ps in func and
-0.36 ps in shift (run release-1.1).
+These are release 1.2's; the two new ``ctrl_clk`` registers moved the mean,
+so the pins differ from release 1.1's. At SS every port's slack with the
+hand-off SDC equals its slack with the flow's SDC. At FF the flow picks the
+register nearest the mean at FF, so the two differ at a port by up to the
+distance between the two registers' arrivals at FF, which ``make handoff``
+measures: 1.26 ps in func and 0.73 ps in shift (run release-1.2).
 
 The timing models are written with the block's derates in their setup and
 hold times but not in their delays. The top's own 5% derate therefore
 applies to the block's clock-to-output, as it did inside the block.
 
-The models' hold times at the inputs are 57 to 175 ps at SS and 48 to
-109 ps at FF after the clock at the block's pin, because the block's tree
+In release 1.1's models the hold times at the inputs are 57 to 175 ps at SS
+and 48 to 109 ps at FF after the clock at the block's pin, because the block's tree
 inserts about 234 ps (``core_clk``) and 235 ps (``ctrl_clk``) at SS. The top
 clocks its port registers about that much later than the block's clock pins.
 The trial top level's tree builder made that balance from the models alone.
 
 The two SPEF files are the flow's own extraction. Sign-off extracts its own
-parasitics, and gave +37.7 ps of setup at SS on the release 1.1 layout
-where the flow's extraction gives +29.5 ps; top-level timing with the
+parasitics, and gave +37.7 ps of setup at SS on the release 1.1 and 1.2
+layouts where the flow's extraction gives +29.5 ps; top-level timing with the
 hand-off SPEF is the more pessimistic of the two.
 
 Trial top level
 ---------------
 
 ``make handoff`` ends with a trial top level that reads the views as an
-integrator does (run release-1.1):
+integrator does (run release-1.2, on release 1.2's views):
 
 - ``pnc.lef`` against the final DEF: the same size, the same 308 pin names
   and 534 pin rectangles on the same layers, no layer above M7, and ``VDD``
@@ -166,7 +169,7 @@ integrator does (run release-1.1):
   violation and no open.
 - OpenSTA times the trial with ``pnc_ss.lib`` at SS and ``pnc_ff.lib`` at FF
   and the hand-off SDC's clocks. Every setup, hold and clock-to-output figure
-  of the models lies within 1.30 ps (SS) and 1.12 ps (FF) of the block's
+  of the models lies within 1.28 ps (SS) and 1.12 ps (FF) of the block's
   own timing at the same slews and loads. The load outside an output is the
   trial net's capacitance less the model pin's own, which stands for the
   block's wire to its port.

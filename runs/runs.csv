@@ -5,3 +5,4 @@ route-01,1505f08,3,sign-off,24.7,0,,7.7,0,88,7795.2,242.3 x 173.1
 route-02,70341f5,3,sign-off,25.3,0,,8.5,0,0,7788.3,242.3 x 173.1
 signoff-01,ec9c0ba,3,sign-off,25.3,0,,8.5,0,0,7788.3,242.3 x 173.1
 release-1.1,504a2f0,3,sign-off,37.7,0,,7.9,0,0,7869.7,242.3 x 173.1
+release-1.2,54ead51,3,sign-off,37.7,0,,7.9,0,0,7869.7,242.3 x 173.1

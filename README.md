@@ -6,60 +6,72 @@ component carrier (1,584 subcarriers at 120 kHz) and removes the common phase
 error and the inter-carrier interference that the oscillator adds to each OFDM
 symbol. A first pass seeds the phase from the PTRS subcarriers. Later passes
 take the 256-QAM decisions as pilots and adapt a three-tap ICI filter by block
-LMS, up to five passes a symbol. The block is one flat level, `pnc`, on ASAP7
-with a seven-layer metal stack (M1 to M7). It runs `core_clk` at 1.0625 GHz
-and `ctrl_clk` at half that, and holds eight SRAM macros, 47,756 cells from
+LMS, up to five passes a symbol. The block is one flat level on ASAP7 with a
+seven-layer metal stack (M1 to M7). It runs `core_clk` at 1.0625 GHz and
+`ctrl_clk` at half that, and holds eight SRAM macros, 47,756 cells from
 synthesis and, from release 1.1, 1,000 spare cells in 25 groups.
 
-<img src="runs/img/release-1.1-placement.png" width="560" alt="placement of pnc: eight SRAM macros along the south edge with hatched pin channels between each pair, the logic above them with 25 spare-cell groups framed in magenta, and the ports on the west, north and east edges">
+Release 1.2 adds the sticky bit `ERRORS[4]` `NO_CONVERGE` by a metal-only
+ECO on release 1.1's base layers. Release 1.1 is sign-off level `pnc`, and
+release 1.2 is level `pnc_eco1`.
 
-The picture shows the final placement of release 1.1 without the power grid
-and routing: macros in green, logic cells in grey, flip-flops in blue, spare
-cells in magenta with each group framed, the pin channels between macro
-pairs hatched, and each port as a mark outside its edge. It is drawn by
-`make placement-picture`. The routed layout's picture is in the run record
-release-1.1.
+<img src="runs/img/release-1.2-eco.png" width="560" alt="the release 1.2 ECO: the new nets in yellow over the routed layout between four spare-cell groups, two west near the register file's ctrl_clk registers and two east beside the sequencer and the status unit">
 
-**Status: release 1.1, not signed off.** The whole sign-off from a clean
-checkout of commit 504a2f0 gives SIGNOFF OPEN: 27 checks pass, `lock` was
-not applicable in that clone and passes in the recorded run, and one row
-stays open, `pnc:mutants:all`, at 25 of 30 caught against a bar of 26. Its
-reason starts with `tool:`: the sign-off's mutant proofs stop at fixed CPU
-limits that the `patience` key does not raise (signoff 1.6d too), and the
-project's own proofs and analysis show that no survivor changes a port (see
-"Release 1.1"). Every other target below is met. The figures come from the
-layout of commit 504a2f0 and the runs recorded in `runs/release-1.1.rst`,
-unless a row names another source.
+The picture shows the part of the routed layout that the ECO touched: the
+28 new nets highlighted over the cells, between spare groups g10 and g17
+(west) and g11 and g18 (east). It is drawn by `make eco1-picture`. The
+placement is release 1.1's, cell for cell (`runs/img/release-1.1-placement.png`).
+
+**Status: release 1.2, not signed off.** The whole sign-off of both levels
+from a clean checkout of commit 54ead51 gives SIGNOFF OPEN for each: on
+`pnc` (release 1.1's layout, rebuilt byte for byte) 28 checks pass and
+`pnc:mutants:all` stays open; on `pnc_eco1` (release 1.2) 28 checks pass
+and `pnc_eco1:mutants:all` and `pnc_eco1:equiv:registers` stay open. Each
+open row's reason starts with `tool:`. The mutant proofs stop at fixed CPU
+limits that the `patience` key does not raise, at 25 of 30 against a bar
+of 26, with five survivors that the project's proofs and analysis show to
+change no port. The equivalence engine leaves 108 lane registers undecided
+between the 1.1 synthesis, which the ECO keeps, and the resynthesis of the
+patched RTL, whose lane is unchanged; the project's cone check shows that
+the ECO left those cones as 1.1 had them (see "Release 1.2"). Every other
+target below is met. The figures come from the layout of commit 54ead51
+and the runs recorded in `runs/release-1.2.rst`, unless a row names another
+source.
 
 ## Targets and results
 
-| target | limit | result | judged by |
-|---|---|---|---|
-| `core_clk` and `ctrl_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 / 56 ps uncertainty | 0 ps slack | +37.7 ps (worst of both clocks, func); +7.4 ns in shift | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | 0 ps slack | +7.9 ps at FF, +25.2 ps at SS | sign-off `slack` |
-| port budgets (`s_sym_` 376 ps, `s_coef_` 470 ps, `m_out_` 423 ps, AXI and `irq` 1,035 ps, shift 2.0 ns) | as locked | met | sign-off `sdc`, `slack` |
-| clock skew, port registers, clock slew | 5% or 30 ps; 60 ps slew | 29.6 ps skew, 16.0 ps port skew, 36.7 ps slew | sign-off `clocks` |
-| slew at every pin of the clock networks (buffers, gates, registers, macros) | 60 ps at TT | 40.9 ps (60.8 ps at SS) | `make check-clock` |
-| throughput | 9,478 cycles a symbol | 8,177 | sign-off goal `bench_symbol_cycles` |
-| static drop at the workload's activity | 3% per rail | 2.36% VDD, 2.40% VSS (estimate: macro power from Liberty and the locked 2.0 / 3.0 mW) | sign-off `ir` |
-| nothing above M7 | M7 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | sign-off `routing`; `make check-gds` |
-| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock classes; LVS clean with the spares (macros as black boxes) | sign-off `drc`, `lvs` |
-| cells | about 50,000 (ceiling 100,000) | 47,756 from synthesis; 57,012 placed with tree, buffers, repair and spares | `flow/check/cell_count.py`; sign-off `size` |
-| macro area | 14,012 um2 | 14,012.9 um2 | sign-off goal `macro_area_um2` |
-| SLVT share | at most 35% of cells | 0.8% (466 of 57,012) | `make check-final-placement` |
-| M6 and M7 grid tracks | at most 25% each | 14.5% and 20.4% | `make check-floorplan` |
-| idle over full-load standard-cell power | at most 15% | 4.30% (0.863 mW over 20.071 mW, TT, final netlist and SPEF, spares' leakage in both) | `make idle-power` |
-| utilization at start, aspect | 52%, 1.4:1 | 51.98% without spares (as the outline was sized), 52.31% with them; 1.400 | `make check-floorplan`, `make check-spares` |
-| die area (frozen outline) | 41,934 to 41,935 um2 | 41,934.5 um2 (242.298 x 173.070 um) | sign-off goal `die_area_um2` |
-| spare cells | the planned 25 groups | 1,000 cells (150 flip-flops, 750 gates, 100 ties), 131.2 um2, fixed where placed, tied, open, off the chains | `make check-spares` |
-| tap turnaround | 20 cycles | 18 cycles in every bench run | bench, `TURNAROUND` register |
-| coverage | 90% of lines and branches | 100% lines, 99.8% branches | sign-off `coverage` |
-| mutants | 26 of 30; 14 of 20 in control | 25 of 30 (open, `tool:` row); 20 of 20 | sign-off `mutants`; `make mutant-proofs` |
+Release 1.2 (`pnc_eco1`) beside release 1.1 (`pnc`), both from the release run.
+
+| target | limit | release 1.2 | release 1.1 | judged by |
+|---|---|---|---|---|
+| `core_clk` and `ctrl_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 / 56 ps uncertainty | 0 ps slack | +37.7 ps (func); +7.42 ns in shift | +37.7 ps; +7.45 ns | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | 0 ps slack | +7.9 ps at FF, +26.5 ps at SS | +7.9 ps, +25.2 ps | sign-off `slack` |
+| port budgets (`s_sym_` 376 ps, `s_coef_` 470 ps, `m_out_` 423 ps, AXI and `irq` 1,035 ps, shift 2.0 ns) | as locked | met | met | sign-off `sdc`, `slack` |
+| clock skew, port registers, clock slew | 5% or 30 ps; 60 ps slew | 29.6 ps skew, 16.1 ps port skew, 36.7 ps slew | 29.6, 16.0, 36.7 ps | sign-off `clocks` |
+| slew at every pin of the clock networks | 60 ps at TT | 40.9 ps (60.8 ps at SS) | 40.9 ps (60.8 ps) | `make check-eco1-clock`, `make check-clock` |
+| throughput | 9,478 cycles a symbol | 8,177 | 8,177 | sign-off goal `bench_symbol_cycles` |
+| static drop at the workload's activity | 3% per rail | 2.36% VDD, 2.40% VSS (estimate: macro power from Liberty and the locked 2.0 / 3.0 mW) | 2.36%, 2.40% | sign-off `ir` |
+| nothing above M7 | M7 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | the same | sign-off `routing`; `make check-eco1-gds`, `make check-gds` |
+| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock classes; LVS clean (macros as black boxes) | the same | sign-off `drc`, `lvs` |
+| cells | about 50,000 (ceiling 100,000) | 57,012 placed, as in 1.1; the patched RTL synthesizes to 47,745 | 47,756 from synthesis; 57,012 placed | sign-off `size`; `make eco1-synth` |
+| metal-only change | no cell added, removed or moved | 0 added, 0 removed, 0 resized, 0 moved; 72 nets rerouted | (base) | sign-off `frozen` and goals |
+| masks | metal and via layers only | M2 to M7 and V1 to V6 differ; M1 and every layer below unchanged | (base) | `make check-gds-xor` |
+| macro area | 14,012 um2 | 14,012.9 um2 | the same | sign-off goal `macro_area_um2` |
+| SLVT share | at most 35% of cells | 0.8% (466 of 57,012) | the same | `make check-eco1-placement` |
+| M6 and M7 grid tracks | at most 25% each | 14.5% and 20.4% (grid unchanged) | the same | `make check-floorplan` |
+| idle over full-load standard-cell power | at most 15% | 4.33% (0.868 mW over 20.078 mW, TT) | 4.30% (0.863 / 20.071 mW) | `make idle-power-eco1`, `make idle-power` |
+| utilization at start, aspect | 52%, 1.4:1 | 51.98% without spares, 52.31% with them; 1.400 | the same | `make check-floorplan`, `make check-spares` |
+| die area (frozen outline) | 41,934 to 41,935 um2 | 41,934.5 um2 (242.298 x 173.070 um) | the same | sign-off goal `die_area_um2` |
+| spare cells | the planned 25 groups | 28 used (3 flip-flops, 25 gates in g10, g11, g17, g18), 972 unused as planned | 1,000 unused | `make check-eco1-spares`, `make check-spares` |
+| tap turnaround | 20 cycles | 18 cycles in every bench run | 18 | bench, `TURNAROUND` register |
+| coverage | 90% of lines and branches | 100% lines, 99.8% branches (patched RTL) | 100%, 99.8% | sign-off `coverage` |
+| mutants | 26 of 30; 14 of 20 in control | 25 of 30 (open, `tool:` row); 20 of 20 | 25 of 30; 20 of 20 | sign-off `mutants` |
+| equivalence with the synthesized RTL | every point proved | 108 of 5,030 registers undecided (open, `tool:` row); outputs, 4,922 registers, clocks, resets and macro inputs proved | all proved | sign-off `equiv`; `flow/check/eco1_cones.py` |
 
 ### What the sign-off sampled or estimated
 
 - DRC: the deck ran on 90 of the die's 450 windows, as the command samples
-  them. The other 360 windows were not checked by the deck in this run.
+  them. The other 360 windows were not checked by the deck in these runs.
 - SRAM timing: the fakeram macros have typical views only. Every corner
   times them with the typical tables and a 10% derate, so paths through the
   SRAMs are estimates at SS and FF.
@@ -69,46 +81,75 @@ unless a row names another source.
 - DRC and LVS take the fakeram macros as black boxes with their LEF pins;
   the kit has no layout for them. LVS traces metal and vias to the cells'
   pins and extracts no device (ASAP7 has no LVS deck).
-- `rtl`: 1,147 of 16,567 compare points rest on 20,000 random cycles
-  rather than a proof.
+- `rtl`: 1,147 compare points rest on 20,000 random cycles rather than a
+  proof, on both levels.
 - Power: activity comes from the workload run without cell delays, so
   glitch power is left out.
 
+## Release 1.2
+
+Release 1.2 is the layout of commit 54ead51, built by `make signoff` and
+`make handoff` from a clean checkout (`VERSION` holds 1.2). It adds
+`ERRORS[4]` `NO_CONVERGE` and `IRQ_ENABLE[4]` (interface, section
+"NO_CONVERGE"), by metal and via masks alone:
+
+- The RTL, model and bench changes are one patch, `eco/pnc_eco1.patch`,
+  which `make eco-src` applies with `git apply` to a copy in
+  `build/pnc_eco1/src/`; `rtl/` and `tb/` stay release 1.1's, as the lock
+  holds them. The patched bench checks the bit against the model in every
+  run that completes symbols and adds the cases of the interface (review
+  rows ECO-1 to ECO-4). The throughput and workload runs give 1.1's figures.
+- The ECO stage (`make eco1`) works on release 1.1's routed database.
+  `flow/eco1_plan.py` maps the change onto 25 gates and 3 flip-flops of the
+  spare types, finds its inputs among 1.1's nets by their function, and
+  takes the nearest free spares: 28 in groups g10, g11, g17 and g18.
+  `flow/eco1.tcl` picks each flip-flop's clock leaf by its sinks' hold
+  slack, splices the flip-flops into the shortest scan chains of their
+  clocks, clears dont_touch on the used spares and their tie nets alone,
+  reroutes the 72 touched nets and writes the views. It reruns only when
+  its inputs' content changes.
+- The level `pnc_eco1` (`signoff/pnc_eco1.toml`) includes the locked limits,
+  which include every limit of `pnc`. Its `[frozen]` table keeps 1.1's base
+  layers, ports, pins, pin order, outline and clock tree, the three new
+  flip-flops excepted; its goals hold cells added, removed and moved at 0.
+- `make check-eco1` runs the project's checks on the ECO layout: placement
+  and chains, clock trees at TT, SS and FF, GDS layers, spares (seen to fail
+  on a moved unused spare), fan-in cones against 1.1 (seen to fail on one
+  swapped gate), scan flush of all 16 chains, idle power on the patched
+  bench, and the layer XOR against 1.1 (seen to fail on one moved cell).
+
+ECO figures: 28 spares used, 72 nets rerouted, whose wire grew from 671 um
+to 1,595 um; the block's wire grew by 924 um (0.2%). The chains on
+`core_clk` stay at 329 to 330 flip-flops and the `ctrl_clk` chain grows
+from 79 to 81. Slack is 1.1's at both corners, and hold at SS rose from
++25.2 to +26.5 ps.
+
+Open on `pnc_eco1`, both `tool:` rows in `signoff/pending`:
+
+- `mutants`: 25 of 30 against 26, the same five survivors as 1.1, none in
+  the new logic. A draw with another seed put three mutants in the new
+  logic, and the patched bench caught all three.
+- `equiv`: the engine's SAT calls keep a fixed conflict limit, and the
+  patched RTL's resynthesis rebuilds the lane's adder trees (31,617 lane
+  cells against 1.1's 31,485, the lane's RTL unchanged). The tap-2 gradient
+  registers' next states stay undecided between the two syntheses; every
+  output and every other register, the three new ones included, is proved.
+  `flow/check/eco1_cones.py`, run by `make signoff-eco1` after the sign-off,
+  shows that the ECO changed the fan-in cones of exactly the five registers
+  that the change names, and that each undecided register keeps the cone
+  that level `pnc`'s `equiv` and `make equivalence` prove in 1.1. Sign-off's
+  `rtl` check passes on the ECO netlist against the patched RTL.
+
 ## Release 1.1
 
-Release 1.1 is the layout of commit 504a2f0, built by `make signoff` and
-`make handoff` from a clean checkout (`VERSION` holds 1.1). Its RTL and
-function are release 1.0's. What changed:
-
-- 1,000 spare cells in 25 groups, so that a fix after the base layers needs
-  only metal and via masks. The plan and its reasons are in the
-  specification ("Floorplan and power", "Spare cells"); the integration
-  notes say how an ECO uses them. The `spares` stage places them before the
-  first placement; `make check-spares` lists every spare, each group's
-  nearest clock leaves and the utilization with and without spares, and is
-  seen to fail on a missing spare, a driven spare output, a moved spare and
-  a status unit out of reach of every group.
-- Clock trees without long wires: sink clusters at most 40 um across and no
-  tree wire over 50 um; the SRAM tree's root above the middle of the macro
-  row, fed by search so that the macros arrive with the registers.
-- The AXI4-Lite output registers stand in a region over their pins.
-- Two faults in the hand-off checks were found and fixed: the trial's model
-  check counted a model output pin's capacitance twice, and the SDC check's
-  FF tolerance is now the measured distance of the SS and FF reference pins.
-
-Against 1.0, setup gained 12.4 ps; hold at FF lost 0.6 ps (+7.9 ps, a
-scan-shift path between chain neighbours on leaves 26 ps apart); clock skew
-rose from 23.1 to 29.6 ps and port skew from 14.1 to 16.0 ps, since the
-trees gained a level; the slowest clock pin at TT fell from 48.5 to 40.9 ps.
-`runs/release-1.1.rst` gives every figure of 1.0 and 1.1 side by side.
-
-Open: `pnc:mutants:all` (25 of 30 against 26), as in 1.0, with the same five
-survivors. `make mutant-proofs` proves by SAT that survivors 6 and 25 leave
-the clamps unchanged for every register value; survivors 9, 10 and 15 change
-no port or register under any allowed input (`runs/mutants-notes.rst`). The
-design and the draw were not changed. `--release` on the same layout gives
-SIGNOFF FAIL (28 passed; failed: mutants), since at the release bars no
-pending row holds, so 1.1 is not signed off.
+Release 1.1 is the layout of commit 504a2f0: release 1.0's RTL with 1,000
+spare cells in 25 groups, recorded in `runs/release-1.1.rst`. The base of
+release 1.2 is that layout: `make signoff-base` at release 1.2's commit
+rebuilds it byte for byte (final DEF md5 666ce812639173646e41265b121992fe
+at `THREADS=8`) and signs it off as level `pnc`. To rebuild release 1.1's
+own tree, clone, `git checkout 504a2f0`, link `build/` to an empty folder
+and run `make signoff` and `make handoff`. It is not signed off: the row
+`pnc:mutants:all` stays open.
 
 ## Release 1.0
 
@@ -138,10 +179,15 @@ is 47,756 after the CORDIC change of place-01.
 | top, wrappers, clock gates | 994 | 0 | 53.6 |
 | total | 47,756 | 5,027 | 6,495.5 |
 
+The patched RTL of release 1.2 synthesizes to 47,745 cells and 5,030
+flip-flops with the same script (`make eco1-synth`); the layout keeps 1.1's
+cells and adds no cell.
+
 **RTL freeze** is declared at commit 32a0998. The outline fixed there is a die
 of 242.298 x 173.070 um (41,934.5 um2) around a core of 237.978 x 168.750 um.
 After freeze an RTL change needs a reason from a report, a review or a
-failing test, named in its commit message. No RTL change has been made since.
+failing test, named in its commit message. No change has been made to `rtl/`
+since; release 1.2's RTL change is the patch in `eco/`.
 
 ## What is closed and what is open
 
@@ -160,13 +206,18 @@ Closed:
   `make signoff`.
 - Spare cells (release 1.1): 25 groups as planned, fixed, tied and off the
   chains, judged by `make check-spares` in `make check-final`.
-- Hand-off views (`make handoff`): GDS, LEF abstract, SS/TT/FF timing
-  models, netlist, SPEF, stand-alone func and shift SDC and pin order. A
-  trial top level reads them: the LEF equals the DEF's pins, the port nets
-  route clean on M1 to M7, and the models' setup, hold and clock-to-output
-  lie within 1.30 ps of the block's timing at SS and 1.12 ps at FF. The
-  checks are seen to fail on a LEF without one pin and a model without one
-  arc (`runs/release-1.1.rst`).
+- Release 1.2: `NO_CONVERGE` specified first (interface and specification,
+  review rows ECO-1 to ECO-4), the patch with its model and bench cases, the
+  ECO stage on 1.1's routed database with 28 spares, `make check-eco1`, and
+  the sign-off of level `pnc_eco1` with `frozen` and its goals passing.
+- Hand-off views of release 1.2 (`make handoff`): GDS, LEF abstract,
+  SS/TT/FF timing models, netlist, SPEF, stand-alone func and shift SDC and
+  pin order. The LEF and the pin order equal 1.1's. A trial top level reads
+  them: the LEF equals the DEF's pins, the port nets route clean on M1 to
+  M7, and the models' setup, hold and clock-to-output lie within 1.28 ps of
+  the block's timing at SS and 1.12 ps at FF. The checks are seen to fail
+  on a LEF without one pin and a model without one arc
+  (`runs/release-1.2.rst`).
 - The project's checks: stack test, floorplan and scan checks, four-state
   reset check, scan flush of every chain, clock tree report, GDS layer scan,
   spare check, Vt share, grid tracks, idle power, and the equivalence proof
@@ -174,8 +225,11 @@ Closed:
 
 Open:
 
-- `mutants`: 25 of 30 against 26, in a `tool:` row of `signoff/pending`
-  (see "Release 1.1").
+- `mutants`: 25 of 30 against 26 on both levels, in `tool:` rows of
+  `signoff/pending`.
+- `equiv` on `pnc_eco1`: 108 lane registers undecided between two
+  syntheses, in a `tool:` row; the project's cone check stands in (see
+  "Release 1.2").
 - The fakeram macros have no layout or characterized views in the kit. DRC
   and LVS take them as black boxes, and their timing and power are estimates.
 - The trial top level has no power grid and was not streamed to GDS or run
@@ -188,21 +242,27 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's unit tests, the stack test, `signoff run --only
-lock,design,bench,coverage,mutants`, the proofs of mutants 6 and 25, the
+lock,design,bench,coverage,mutants` on `pnc`, `signoff run --only
+lock,design,bench` on `pnc_eco1` (the patched sources), the proofs of
+mutants 6 and 25, the
 four-state reset check, the flow
 through global placement with its floorplan and scan checks, the scan flush,
 `signoff run --early` on the placed DEF, and the equivalence proof of the
 placed netlist against the RTL. The flow through placement includes the
-spare stage. From a clean clone with an empty `HOME` it passed at 73b5e21
-(release 1.1's records) in 9 min 36 s (`THREADS=4`, beside a sign-off run)
-and at 1162aeb in 7 min 23 s (8 threads); for 1.0 it passed at ec9c0ba in
+spare stage. From a clean clone with an empty `HOME` it passed at 54ead51
+(release 1.2) in 10 min 1 s (`THREADS=4`, beside the release run); for 1.1
+it passed at 1162aeb in 7 min 23 s (8 threads), and for 1.0 at ec9c0ba in
 9 min 19 s.
 
-`make signoff` builds the block from a clean checkout to GDS, runs the
-project's checks on the final layout (`make check-final`) and the whole
-sign-off (37 minutes on 8 threads for release 1.1). `make handoff` writes the hand-off
-views into `build/pnc/handoff/` and runs the trial top level on them. Results go under `build/`, which may be a link to a
-folder elsewhere.
+`make signoff` (66 min 44 s on 8 threads for release 1.2) builds release
+1.1's base from a clean checkout to GDS,
+runs the project's checks on it (`make check-final`) and its whole
+sign-off as level `pnc` (`make signoff-base`); then it builds the ECO
+(`make eco1`, `make eco1-synth`), runs `make check-eco1` and the whole
+sign-off of level `pnc_eco1` (`make signoff-eco1`). `make handoff` writes
+release 1.2's hand-off views into `build/pnc_eco1/handoff/`, runs the trial
+top level on them and holds the LEF and pin order to 1.1's. Results go
+under `build/`, which may be a link to a folder elsewhere.
 
 The project needs these tools on the build machine: the sign-off command
 `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the
@@ -220,8 +280,9 @@ seven-layer stack from it.
 | `rtl/` | SystemVerilog, one unit a file |
 | `model/` | bit-exact Python model, signal generator and vector writer |
 | `tb/`, `tests/` | testbench and vectors, scan and reset benches, stack test, mutant proofs |
-| `flow/` | constraints, stack derivation, layout stages, hand-off and the project's checks |
+| `flow/` | constraints, stack derivation, layout stages, the ECO stage, hand-off and the project's checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending items |
 | `runs/` | the table of runs (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something |
-| `VERSION` | the release, 1.1 |
+| `eco/` | release 1.2's patch of the RTL, model and bench, its design description and make fragments |
+| `VERSION` | the release, 1.2 |
