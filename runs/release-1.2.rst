@@ -94,15 +94,16 @@ The ECO
   leaf: ``NO_CONVERGE`` (``spare_g11_ff3``) on ``clknet_leaf_21_core_clk``
   (13 sinks, worst hold 15.0 ps before, 13.7 ps after), the clear-mask bit
   (``spare_g10_ff0``) and ``IRQ_ENABLE[4]`` (``spare_g17_ff4``) on
-  ``clknet_leaf_9_ctrl_clk`` (10 sinks, 20.3 ps before, 16.9 ps after). The
-  nearest leaves of the ``ctrl_clk`` flops had 10.5 and 10.2 ps, under the
-  stage's 15 ps margin. Reset taps are taken from nets that settle within
+  ``clknet_leaf_9_ctrl_clk`` (10 sinks, 20.3 ps before, 16.9 ps after).
+  The two leaves nearest ``spare_g10_ff0`` had 10.5 and 10.2 ps, under the
+  stage's 15 ps margin, so it took the third; ``spare_g17_ff4`` stands
+  1.7 um from leaf 9. Reset taps are taken from nets that settle within
   10 ps of the latest: the nearest ones, beside the reset's input buffer,
   missed hold at the new flops by 25.5 ps in the first trial.
 - The three flip-flops joined the shortest chains of their clocks: chain 7
   (329 to 330 flops) ahead of ``u_seq.buffer_queued[1]``, chain 15 (79 to
   81) ahead of ``u_regs.s_axi_rdata[10]``.
-- dont_touch was cleared on the 28 used spares and their 14 tie nets; the
+- dont_touch was cleared on the 28 used spares and their 13 tie nets; the
   tie nets that still hold unused spares got it back.
 - 72 nets were rerouted: the 28 new nets, the tie nets, the tapped nets, the
   two moved D nets, the chain links and the two leaves. Their wire went from
@@ -274,4 +275,5 @@ CI
 --
 
 ``.ci/run`` from a clean clone of 54ead51 with an empty ``HOME`` passed in
-10 min 1 s at ``THREADS=4``, beside the release run.
+10 min 1 s at ``THREADS=4``, beside the release run, and from one of
+31e0d3a (this record) in 6 min 14 s at 8 threads.

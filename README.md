@@ -250,7 +250,8 @@ through global placement with its floorplan and scan checks, the scan flush,
 `signoff run --early` on the placed DEF, and the equivalence proof of the
 placed netlist against the RTL. The flow through placement includes the
 spare stage. From a clean clone with an empty `HOME` it passed at 54ead51
-(release 1.2) in 10 min 1 s (`THREADS=4`, beside the release run); for 1.1
+(release 1.2) in 10 min 1 s (`THREADS=4`, beside the release run) and at
+31e0d3a (its records) in 6 min 14 s (8 threads); for 1.1
 it passed at 1162aeb in 7 min 23 s (8 threads), and for 1.0 at ec9c0ba in
 9 min 19 s.
 
