@@ -143,11 +143,33 @@ The timing models are written with the block's derates in their setup and
 hold times but not in their delays. The top's own 5% derate therefore
 applies to the block's clock-to-output, as it did inside the block.
 
-In release 1.1's models the hold times at the inputs are 57 to 175 ps at SS
-and 48 to 109 ps at FF after the clock at the block's pin, because the block's tree
-inserts about 234 ps (``core_clk``) and 235 ps (``ctrl_clk``) at SS. The top
-clocks its port registers about that much later than the block's clock pins.
-The trial top level's tree builder made that balance from the models alone.
+The models' hold times at the inputs, counted after the clock at the
+block's pin, are large because the block's tree inserts about 234 ps
+(``core_clk``) and 235 ps (``ctrl_clk``) at SS. The top clocks its port
+registers about that much later than the block's clock pins. The trial top
+level's tree builder made that balance from the models alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - models
+     - input hold at SS
+     - input hold at FF
+   * - release 1.2 (``pnc_eco1``)
+     - 59.7 to 173.6 ps
+     - 49.6 to 108.7 ps
+   * - release 1.1 (``pnc``)
+     - 56.9 to 174.5 ps
+     - 48.4 to 109.3 ps
+
+Each row is read from that release's ``pnc_ss.lib`` and ``pnc_ff.lib`` at the
+slews that its trial top level gives the block's pins, and agrees with the
+trial's own timing within 0.001 ps. The shortest and the longest hold are
+both on AXI4-Lite inputs (``s_axi_awaddr[11]``, and ``s_axi_awvalid`` or
+``s_axi_wdata[10]``). To read them from a set of views, run::
+
+    python3 flow/check/hold_range.py build/pnc_eco1/handoff/pnc_ss.lib \
+        --conditions build/pnc_eco1/handoff/trial/conditions_ss.tcl
 
 The two SPEF files are the flow's own extraction. Sign-off extracts its own
 parasitics, and gave +37.7 ps of setup at SS on the release 1.1 and 1.2

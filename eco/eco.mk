@@ -1,10 +1,10 @@
-# Release 1.2: the patched copy of the design's sources
-#
-# Release 1.1's rtl/ and tb/ stay as they are. The RTL, model, bench and
-# vector changes of release 1.2 are one patch, which is applied here to a
-# fresh copy in the build folder. The level pnc_eco1 (eco/design.json) reads
-# its RTL, bench, vectors, model and specification from that copy.
+# Patched sources of release 1.2
 
+# Set the copy's folder and contents
+# Release 1.1's rtl/ and tb/ stay as they are. The RTL, model, bench and
+# vector changes of release 1.2 are one patch, which is applied to a fresh
+# copy in the build folder. The level pnc_eco1 (eco/design.json) reads its
+# RTL, bench, vectors, model and specification from that copy.
 ECO_BUILD ?= build/pnc_eco1
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCH := eco/pnc_eco1.patch

@@ -1,14 +1,15 @@
-# Release 1.2: layer-by-layer XOR of the 1.1 and 1.2 GDS
-#
+# GDS XOR of releases 1.1 and 1.2
+
+BASE ?= $(BUILD)
+ECO ?= $(ECO_BUILD)
+GDS_XOR = $(PYTHON) flow/check/gds_xor.py --kit-lyt $(KIT)/KLayout/asap7.lyt --threads $(THREADS)
+
+# Compare the two GDS layer by layer
 # The ECO changes wiring only, so only M1 to M7 and V1 to V6, with their pins
 # and labels, may differ. The table in $(ECO)/check/gds_xor.txt lists the
 # layers that differ, for the mask order. Any other layer that differs fails
 # the check. The check must also fail on a copy of the 1.2 GDS with one cell
 # moved by one site, and name the layers below M1.
-
-BASE ?= $(BUILD)
-ECO ?= $(ECO_BUILD)
-GDS_XOR = $(PYTHON) flow/check/gds_xor.py --kit-lyt $(KIT)/KLayout/asap7.lyt --threads $(THREADS)
 GDS_XOR_FAULT_CELL := spare_g10_nand0
 
 .PHONY: check-gds-xor

@@ -1,15 +1,11 @@
-# Release 1.2 ECO: NO_CONVERGE on the release 1.1 spares, metal and vias only
-#
-# The stage works on release 1.1's routed database and changes wiring
-# alone: no cell is added, removed, resized or moved, fill included.
-# flow/eco1_plan.py has mapped the change onto spares and listed, for each
-# new flip-flop, the nearest leaves of its clock with a scan link beside
-# each. This script picks the leaves by their sinks' hold slack, connects
-# the spares, routes the touched nets again and writes the views.
+# Release 1.2 metal-only ECO
 
 set ::pnc_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 
+# Read release 1.1's routed database
+# NO_CONVERGE goes onto the 1.1 spares by metal and vias alone: no cell is
+# added, removed, resized or moved, fill included.
 set base $::env(PNC_ECO_BASE)
 read_db $base/6_final.odb
 set_layers
@@ -17,6 +13,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Read the plan
+# flow/eco1_plan.py has mapped the change onto spares and listed, for each
+# new flip-flop, the nearest leaves of its clock with a scan link beside
+# each.
 set uses {}
 set new_nets {}
 set connects {}
@@ -101,6 +100,7 @@ dict for {spare options} $leaf_options {
 # edits touch when the session ends.
 global_route -start_incremental
 
+# Track the nets that the edits touch
 set touched [dict create]
 proc touch {net} {
     global touched
@@ -190,7 +190,7 @@ foreach move $moves {
     touch $net
 }
 
-# Clock and scan for each new flip-flop
+# Connect each new flip-flop's clock and scan
 # CLK goes to the chosen leaf. The flop joins the chain ahead of register
 # B: it takes B's SI net and B's SE net, and its QN drives B's SI.
 # Two new flops that pick the same B go one after the other: the later one
@@ -262,7 +262,8 @@ set total_after [wire_um [$block getNets]]
 puts [format "eco1: wire on the rerouted nets %.1f um before, %.1f um after; all nets %.1f um before, %.1f um after" \
           $touched_before [wire_um [dict values $touched]] $total_before $total_after]
 
-# The rows stay filled, since no cell moved
+# Check that the rows stay filled
+# No cell moved, so no gap may open.
 set free 0
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -322,7 +323,7 @@ foreach corner $::pnc_corners {
               [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
 
-# Every sink of a touched leaf, timed at FF and SS
+# Time every sink of a touched leaf at FF and SS
 dict for {spare choice} $chosen {
     set leaf [lindex $choice 0]
     puts [format "eco1: leaf %s after the ECO: worst hold %.1f ps (before %.1f)" $leaf \

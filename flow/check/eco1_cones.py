@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-# Fan-in cones of the release 1.2 ECO against release 1.1
-#
-# The ECO may change the next-state logic of the registers that the change
-# names and of nothing else. This check walks the fan-in cone of every
-# register's D pin, through combinational cells to registers, ports and
-# macros, in the 1.1 and the 1.2 netlist, and compares the cones cell by
-# cell: cell type, instance name and which pin reaches which net. It fails
-# if a register outside the expected list has a cone that differs, or if an
-# expected register's cone did not change.
-#
-# With --undecided (sign-off's list of equivalence points that it left
-# undecided) it also fails unless every such register has a cone that the
-# ECO left as 1.1 had it, in a unit whose RTL the patch leaves unchanged:
-# the 1.1 proofs of those cones then hold for 1.2.
-#
-# 'plant' writes a copy of the 1.2 netlist with one cell of a register's cone
-# changed, on which the check must fail.
+# ECO fan-in cone check
 import argparse
 import hashlib
 import re
@@ -31,7 +15,11 @@ def register_name(instance):
 
 
 class Cones:
-    """Hash of each net's fan-in cone, down to registers, ports and macros."""
+    """Hash of each net's fan-in cone, down to registers, ports and macros.
+
+    A cone is walked through combinational cells and compared cell by cell:
+    cell type, instance name and which pin reaches which net.
+    """
 
     def __init__(self, netlist, cells):
         self.netlist = netlist
@@ -86,6 +74,7 @@ def read(path, cells):
 
 
 def command_check(arguments):
+    # Read the 1.1 and 1.2 netlists
     cells = read_liberty(liberty_files(arguments.lib_dir))
     base, base_registers = read(arguments.base, cells)
     eco, eco_registers = read(arguments.eco, cells)
@@ -94,6 +83,10 @@ def command_check(arguments):
     expected = set(arguments.expect)
     faults = []
 
+    # Compare every register's D cone in 1.1 and 1.2
+    # The ECO may change the next-state logic of the registers that the
+    # change names and of nothing else, so an expected cone must change and
+    # every other must not.
     missing = sorted(set(base_registers) - set(eco_registers))
     added = sorted(set(eco_registers) - set(base_registers))
     if missing or added:
@@ -114,7 +107,11 @@ def command_check(arguments):
     if unchanged:
         faults.append(f"{len(unchanged)} named cones did not change, first {unchanged[0]}")
 
-    # Sign-off's undecided registers: each with its 1.1 cone
+    # Hold sign-off's undecided registers to their 1.1 cones
+    # --undecided names sign-off's list of the equivalence points that it
+    # left undecided. Each such register must keep the cone that 1.1 had, in
+    # a unit whose RTL the patch leaves unchanged: the 1.1 proofs of those
+    # cones then hold for 1.2.
     if arguments.undecided:
         text = Path(arguments.undecided).read_text()
         undecided = re.findall(r"^undecided registers (\S+)\s*$", text, re.M)
@@ -150,7 +147,10 @@ def command_check(arguments):
 
 
 def command_plant(arguments):
-    """Swap one NAND2 for a NOR2 in the cone of a register, in a copy of the netlist."""
+    """Swap one NAND2 for a NOR2 in the cone of a register, in a copy of the netlist.
+
+    The check must fail on that copy.
+    """
     cells = read_liberty(liberty_files(arguments.lib_dir))
     eco, registers = read(arguments.eco, cells)
     target = [inst for name, inst in registers.items() if register_name(name) == arguments.register]

@@ -1,14 +1,12 @@
 # Picture of the release 1.2 ECO
-# Run as: openroad -gui flow/check/eco_picture.tcl, with PNC_DEF (the ECO's
-# DEF), PNC_ECO_SPARES (its list of used spares), PNC_PICTURE (the PNG,
-# absolute) and QT_QPA_PLATFORM=offscreen. The used spares and the new nets
-# (eco1_*) are highlighted over the routed layout, cropped to the box that
-# holds them, since the ECO spans about a tenth of the die. Highlights need
-# the GUI, which draws offscreen; the script ends with exit.
 
+# Read the views and the ECO's layout
+# Highlights need the GUI, so the script runs as openroad -gui
+# flow/check/eco_picture.tcl with QT_QPA_PLATFORM=offscreen, and ends with
+# exit. PNC_DEF names the ECO's DEF, PNC_ECO_SPARES its list of used spares
+# and PNC_PICTURE the PNG (absolute); make eco1-picture sets them.
 set kit $::env(PNC_KIT)
 set stack $::env(PNC_STACK)
-
 read_lef $stack/asap7_tech_7m.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -31,7 +29,7 @@ if {[llength $spares] == 0} {
     error "eco_picture: $::env(PNC_ECO_SPARES) lists no spare"
 }
 
-# Highlight the spares and the new nets; find the box that holds them
+# Highlight the spares and the new nets (eco1_*); find the box that holds them
 set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
 proc grow {box} {
     upvar x0 x0 y0 y0 x1 x1 y1 y1
@@ -49,11 +47,16 @@ foreach net [$block getNets] {
     gui::highlight_net [$net getName] 1
     incr nets
 }
+
+# Crop to that box with a 10 um margin
+# The ECO spans about a tenth of the die.
 set margin [expr {10 * $dbu}]
 set area [list [expr {($x0 - $margin) / double($dbu)}] [expr {($y0 - $margin) / double($dbu)}] \
               [expr {($x1 + $margin) / double($dbu)}] [expr {($y1 + $margin) / double($dbu)}]]
-# Only the highlighted nets are drawn; the cells stay as outlines, fill and
-# taps hidden, so the spares and their wires stand out
+
+# Hide every net but the highlighted ones
+# The cells stay as outlines, fill and taps hidden, so the spares and their
+# wires stand out.
 foreach control {Nets/Signal Nets/Power Nets/Ground Nets/Clock Nets/Reset Nets/Scan \
                      Nets/Analog} {
     gui::set_display_controls $control visible false

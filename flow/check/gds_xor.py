@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# GDS XOR by layer: only M1 to M7 may change
+# GDS XOR by layer
 import argparse
 import collections
 import os
@@ -334,6 +334,7 @@ def main():
         print(f"gds_xor: wrote {args.report}")
 
     # Judge by class
+    # A metal-only change may touch M1 to M7 and V1 to V6 alone.
     def listed(kind):
         return ", ".join(f"{row['name']} ({row['layer']})" if row["name"] != "-" else f"{row['layer']} (not in the map)"
                          for row in rows if row["differs"] and row["class"] == kind)
