@@ -2,6 +2,15 @@
 
 include tools/tools.mk
 
+# Level: pnc (releases 1.1 and 1.2) by default; LEVEL=pnc_compact runs the
+# same stages and checks on the compact derivative of release 1.3
+LEVEL ?= pnc
+ifeq ($(LEVEL),pnc_compact)
+include flow/pnc_compact.mk
+else ifneq ($(LEVEL),pnc)
+$(error LEVEL is pnc or pnc_compact, not $(LEVEL))
+endif
+
 BUILD ?= build/pnc
 ECO_BUILD ?= build/pnc_eco1
 KIT_BUILD ?= build/kit
@@ -10,6 +19,7 @@ SDC_FUNC := flow/constraints/pnc_func.sdc
 SDC_SHIFT := flow/constraints/pnc_shift.sdc
 SIGNOFF_CONFIG ?= signoff/pnc.toml
 SIGNOFF_OUT ?= build/signoff-full
+POWER_FEED ?= signoff/pnc_power.toml
 
 # Target density of global placement
 PLACE_DENSITY ?= 0.6
@@ -34,7 +44,8 @@ export PNC_DENSITY := $(PLACE_DENSITY)
 .PHONY: stack synth floorplan scan spares stitch place cts route eco finish gds power-feed pictures placement-picture \
         early check-floorplan check-clock check-gds check-spares check-final signoff test-stack test-model \
         function mutant-proofs xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
-        handoff-faults handoff-base function-eco1 ci clean FORCE
+        handoff-faults handoff-base function-eco1 ci clean FORCE signoff-level signoff-compact handoff-level \
+        handoff-compact ci-compact
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -48,7 +59,7 @@ route: $(BUILD)/6_2_route.def
 eco: $(BUILD)/6_3_eco.def
 finish: $(BUILD)/6_final.def
 gds: $(BUILD)/6_final.gds
-power-feed: signoff/pnc_power.toml
+power-feed: $(POWER_FEED)
 
 # Seven-layer stack
 $(KIT_BUILD)/stack.hash: FORCE
@@ -59,7 +70,7 @@ $(STACK) &: $(KIT_BUILD)/stack.hash
 	$(PYTHON) flow/kit/derive_stack.py --out $(KIT_BUILD)
 
 # Synthesis
-$(BUILD)/synth/synth.hash: $(STACK) FORCE
+$(BUILD)/synth/synth.hash: $(STACK) $(SYNTH_SOURCES) FORCE
 	@test -n "$(RTL)" || { echo "synth: design.json lists no RTL"; exit 1; }
 	@$(STAMP) $@ tools/synth.tcl $(RTL) $(SDC_FUNC) /opt/signoff/sdc.tcl $(STACK)
 
@@ -71,7 +82,7 @@ $(BUILD)/synth/pnc.v: $(BUILD)/synth/synth.hash
 
 # Floorplan: die, macros, taps, pins, grid
 $(BUILD)/1_floorplan.hash: $(BUILD)/synth/pnc.v FORCE
-	@$(STAMP) $@ flow/floorplan.tcl flow/grid.tcl $(SETUP) $(BUILD)/synth/pnc.v $(SDC_FUNC) $(STACK)
+	@$(STAMP) $@ flow/floorplan.tcl flow/grid.tcl $(SETUP) $(BUILD)/synth/pnc.v $(SDC_FUNC) $(STACK) $(LEVEL_VALUES)
 
 $(BUILD)/1_floorplan.odb $(BUILD)/1_floorplan.def &: $(BUILD)/1_floorplan.hash
 	$(RUN_STAGE) flow/floorplan.tcl > $(BUILD)/1_floorplan.log 2>&1 || { tail -20 $(BUILD)/1_floorplan.log; exit 1; }
@@ -93,7 +104,8 @@ SPARE_LEFS := $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_
 export PNC_SPARE_PLAN := $(abspath $(BUILD))/2_1_spares_plan.tcl
 
 $(BUILD)/2_1_spares.hash: $(BUILD)/2_scan.odb FORCE
-	@$(STAMP) $@ flow/spares.tcl flow/spare_plan.py flow/def_file.py $(SETUP) $(BUILD)/2_scan.odb $(BUILD)/2_scan.def
+	@$(STAMP) $@ flow/spares.tcl flow/spare_plan.py flow/def_file.py $(SETUP) $(BUILD)/2_scan.odb $(BUILD)/2_scan.def \
+	    $(SPARE_VALUES)
 
 $(BUILD)/2_1_spares.odb $(BUILD)/2_1_spares.def &: $(BUILD)/2_1_spares.hash
 	$(PYTHON) flow/spare_plan.py place --def $(BUILD)/2_scan.def $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
@@ -162,8 +174,13 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py $(KIT_BUILD)/asap7_7m.lyt
 	    --allow-empty 'fakeram.*' --top pnc --out $@
 
 # Feed points under the bumps, for sign-off's drop analysis
-signoff/pnc_power.toml: $(BUILD)/6_final.def flow/check/bumps.py
-	$(PYTHON) flow/check/bumps.py $(BUILD)/6_final.def --out $@ --command "make power-feed"
+BUMP_OFFSET_X ?= 0.0
+BUMP_OFFSET_Y ?= 0.0
+POWER_FEED_COMMAND = make $(if $(filter pnc,$(LEVEL)),,LEVEL=$(LEVEL) )power-feed
+
+$(POWER_FEED): $(BUILD)/6_final.def flow/check/bumps.py
+	$(PYTHON) flow/check/bumps.py $(BUILD)/6_final.def --out $@ --command "$(POWER_FEED_COMMAND)" \
+	    $(if $(filter-out 0.0,$(BUMP_OFFSET_X) $(BUMP_OFFSET_Y)),--offset $(BUMP_OFFSET_X) $(BUMP_OFFSET_Y))
 
 # Congestion maps and pictures of the global routes and the final layout
 OPENROAD ?= openroad
@@ -231,13 +248,22 @@ check-spares: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/2_1_spares.def
 	        && echo "check-spares: the check failed on the planted fault '$$fault'" || exit 1; \
 	done
 
-# Whole sign-off of both levels
-# The base (release 1.1) first, then the ECO (release 1.2), each after the
-# project's checks on its layout; one sign-off runs at a time.
-signoff: signoff-base signoff-eco1
+# Whole sign-off of the three levels
+# The base (release 1.1) first, then the ECO (release 1.2), then the compact
+# derivative (release 1.3), each after the project's checks on its layout;
+# one sign-off runs at a time. signoff-level signs off the level that LEVEL
+# names.
+COMPACT = $(MAKE) --no-print-directory LEVEL=pnc_compact
 
-signoff-base: $(BUILD)/6_final.gds signoff/pnc_power.toml check-final
+signoff: signoff-base signoff-eco1 signoff-compact
+
+signoff-base: signoff-level
+
+signoff-level: $(BUILD)/6_final.gds $(POWER_FEED) check-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
+
+signoff-compact:
+	$(COMPACT) signoff-level
 
 signoff-eco1: $(ECO_BUILD)/7_eco1.gds $(ECO_BUILD)/synth/pnc.v signoff/pnc_power.toml check-eco1
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
@@ -245,7 +271,7 @@ signoff-eco1: $(ECO_BUILD)/7_eco1.gds $(ECO_BUILD)/synth/pnc.v signoff/pnc_power
 
 # Sign-off's early checks on the placed DEF
 early: $(BUILD)/4_place.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(SIGNOFF_OUT)-early
 
 # The project's own checks on the placed design
 check-floorplan: $(BUILD)/2_scan.odb $(BUILD)/4_place.odb
@@ -285,7 +311,7 @@ scan-flush-final: $(BUILD)/6_final.v
 # Idle over full-load standard-cell power on the final netlist and SPEF
 idle-power: $(BUILD)/6_final.v $(BUILD)/6_final.spef $(STACK)
 	$(PYTHON) flow/check/idle_power.py --netlist $(BUILD)/6_final.v --spef $(BUILD)/6_final.spef \
-	    --work $(BUILD)/check/idle_power
+	    $(if $(DESIGN_JSON),--design $(DESIGN_JSON)) --work $(BUILD)/check/idle_power
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/4_place.odb
@@ -297,7 +323,8 @@ equivalence: $(BUILD)/4_place.odb
 # its work folder. The constraints, the trial top level and the fault runs
 # follow as targets of their own, so that each can be run again alone.
 # Release 1.2 hands off the ECO's layout; HANDOFF_BUILD=$(BUILD)
-# HANDOFF_STAGE=6_final gives release 1.1's views.
+# HANDOFF_STAGE=6_final gives release 1.1's views. make handoff also builds
+# the compact derivative's views (release 1.3) in its own build folder.
 HANDOFF_BUILD ?= $(ECO_BUILD)
 HANDOFF_STAGE ?= 7_eco1
 HANDOFF_FINAL := $(HANDOFF_BUILD)/$(HANDOFF_STAGE)
@@ -311,7 +338,16 @@ export PNC_TRIAL := $(abspath $(TRIAL))
 export PNC_SDC_SHIFT := $(abspath $(SDC_SHIFT))
 HANDOFF_RUN = PNC_RESULTS=$(abspath $(HANDOFF_BUILD)) PNC_FINAL_STAGE=$(HANDOFF_STAGE) $(RUN_STAGE)
 
-handoff: $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).def $(HANDOFF_FINAL).v $(HANDOFF_FINAL).spef $(HANDOFF_FINAL).gds
+ifeq ($(LEVEL),pnc)
+handoff: handoff-level handoff-compact
+else
+handoff: handoff-level
+endif
+
+handoff-compact:
+	$(COMPACT) handoff-level
+
+handoff-level: $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).def $(HANDOFF_FINAL).v $(HANDOFF_FINAL).spef $(HANDOFF_FINAL).gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 	$(HANDOFF_RUN) flow/handoff.tcl > $(HANDOFF)/work/handoff.log 2>&1 || { tail -20 $(HANDOFF)/work/handoff.log; exit 1; }
@@ -402,10 +438,13 @@ handoff-trial:
 # A metal-only ECO leaves the block's outline, pins and blocked layers as
 # they were, so release 1.2's LEF and pin order must equal release 1.1's.
 # The base's are written again from its database into a folder of their own.
+# The compact derivative's outline and pins differ from the base's by design.
 BASE_HANDOFF := $(HANDOFF)/base
+HANDOFF_COMPARE_BASE ?= yes
 
 handoff-base: $(BUILD)/6_final.odb $(BUILD)/6_final.def
-	@if [ "$(HANDOFF_FINAL)" = "$(BUILD)/6_final" ]; then echo "handoff-base: the views are the base's"; exit 0; fi; \
+	@if [ "$(HANDOFF_COMPARE_BASE)" = no ]; then echo "handoff-base: level $(LEVEL) has an outline of its own"; exit 0; fi; \
+	if [ "$(HANDOFF_FINAL)" = "$(BUILD)/6_final" ]; then echo "handoff-base: the views are the base's"; exit 0; fi; \
 	rm -rf $(BASE_HANDOFF); mkdir -p $(BASE_HANDOFF)/work; \
 	PNC_HANDOFF=$(abspath $(BASE_HANDOFF)) PNC_RESULTS=$(abspath $(BUILD)) PNC_FINAL_STAGE=6_final \
 	    $(RUN_STAGE) flow/handoff.tcl > $(BASE_HANDOFF)/work/handoff.log 2>&1 \
@@ -603,8 +642,13 @@ ECO_FUNCTION_OUT ?= build/signoff-function-eco1
 function-eco1: eco-src
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_FUNCTION_OUT) -j $(THREADS)
 
+# The compact derivative through its first placements, with its floorplan
+# and scan checks, sign-off's early checks and the placed netlist's proof
+ci-compact:
+	$(COMPACT) place check-floorplan scan-flush early equivalence
+
 ci: test-model test-stack function function-eco1 mutant-proofs xcheck place check-floorplan scan-flush early \
-    equivalence
+    equivalence ci-compact
 
 clean:
 	rm -rf $(BUILD) $(KIT_BUILD)

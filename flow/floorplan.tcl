@@ -30,19 +30,26 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the die for 52% utilization at 1.4:1
-# The core margin is 8 rows and 40 sites, so core and die share the row grid.
+# Size the die at 1.4:1
+# The base sizes its core for 52% utilization. A derivative with a fixed
+# outline gives its core's row count instead (PNC_CORE_ROWS). The core margin
+# is 8 rows and 40 sites, so core and die share the row grid.
 set utilization 0.52
 set aspect 1.4
 set row_height 0.27
 set site_width 0.054
 set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+set core_rows [level_param CORE_ROWS ""]
+if {$core_rows eq ""} {
+    set core_area [expr {($cell_area + $macro_area) / $utilization}]
+    set a $aspect
+    set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
+    set c [expr {4.0 * $margin * $margin - $core_area}]
+    set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+    set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
+} else {
+    set core_height [expr {$core_rows * $row_height}]
+}
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2 * $margin}]
@@ -79,9 +86,11 @@ if {[dict size $macros] != [llength $slots]} {
 # Place the macros along the south edge in pairs
 # In each pair the west macro is mirrored (MY) so that its pins, which lie on
 # one vertical edge, face the east macro's pins across a 10 um channel. Pairs
-# stand back to back, 2 um apart, and the width left over goes east of O1.
+# stand back to back, 2.16 um apart, and the width left over goes east of O1.
+# The backs carry no pins, so a derivative on a narrower core may close the
+# back gaps (PNC_BACK_GAP).
 set channel 10.0
-set back_gap 2.16
+set back_gap [level_param BACK_GAP 2.16]
 set x $margin
 set y $margin
 set channels {}

@@ -20,8 +20,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 
 # Add the M6 straps
 # Signals share M6 and M7, so the straps take at most 25% of each layer's
-# tracks, as flow/check/floorplan.tcl measures: 14% here.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# tracks, as flow/check/floorplan.tcl measures: 14% at the base's 0.288 um.
+# A derivative that feeds the same power through fewer bumps widens them
+# (PNC_M6_WIDTH).
+add_pdn_stripe -grid core -layer M6 -width [level_param M6_WIDTH 0.288] -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Add the M7 straps under the bump columns
 # The top level's bumps stand every 60 um from the die's lower-left corner,
@@ -30,15 +32,17 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # column's 16 um give a pad ten feed points, where an even pitch gave one or
 # two, and the current spreads from the pad over ten straps. The columns
 # take 20% of the M7 tracks. The straps run to the die's edge, under the
-# first and last rows of pads.
+# first and last rows of pads. A block that sits off the array's lattice
+# shifts the columns by its x offset (PNC_BUMP_OFFSET_X, in um).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_x [expr {[[$block getDieArea] xMin] / double($dbu)}]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set bump_pitch 60.0
 set pair_pitch 1.64
+set bump_x [level_param BUMP_OFFSET_X 0.0]
 for {set pair 0} {$pair < 10} {incr pair} {
-    set centre [expr {$die_x - 7.7 + $pair * $pair_pitch}]
+    set centre [expr {$die_x + $bump_x - 7.7 + $pair * $pair_pitch}]
     set offset [expr {fmod($centre - $core_x + 10 * $bump_pitch, $bump_pitch)}]
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $bump_pitch -offset $offset \
         -extend_to_boundary

@@ -49,6 +49,17 @@ foreach corner $::pnc_corners {
 # size in LVT only, so the SLVT share stays what synthesis made (at most 35%).
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_SL}
 
+# Read a layout setting of the level
+# The base's value is the default. A derivative's make include exports its
+# own as PNC_<NAME>, and the stages' stamps hold it, so that a change reruns
+# them.
+proc level_param {name default} {
+    if {[info exists ::env(PNC_$name)] && $::env(PNC_$name) ne ""} {
+        return $::env(PNC_$name)
+    }
+    return $default
+}
+
 # Write a stage's database and DEF
 proc save_stage {name} {
     global results

@@ -7,6 +7,7 @@
 # the final layout against it.
 import argparse
 import math
+import os
 import sys
 from pathlib import Path
 
@@ -43,14 +44,25 @@ GROUP_ROWS = 4
 GROUP_FILL = 0.70
 
 # The pattern
-# A lattice of 7 columns and 3 rows over the logic region above the macro
-# row, three groups in the strip east of the last macro, where the drain
-# lies, and one group at the register file, whose ctrl_clk flip-flops lay
-# around (118, 112) um in release 1.0.
-LATTICE_COLUMNS = 7
-LATTICE_ROWS = 3
-STRIP_GROUPS = 3
-REGISTER_FILE_GROUP = (118.0, 112.0)
+# The base (release 1.1): a lattice of 7 columns and 3 rows over the logic
+# region above the macro row, three groups in the strip east of the last
+# macro, where the drain lies, and one group at the register file, whose
+# ctrl_clk flip-flops lay around (118, 112) um in release 1.0.
+# The compact derivative (release 1.3) has no strip east of the macros: a
+# lattice of 8 columns and 3 rows over its logic region, and one group
+# between its register file and status unit, at (140, 138) um, where the
+# first trial's placement had 175 register-file and 307 status cells within
+# 15 um. The make include of a level names its pattern
+# (PNC_SPARE_PATTERN); the base's is the default.
+PATTERNS = {
+    "base": {"columns": 7, "rows": 3, "strip": 3, "register_file": (118.0, 112.0)},
+    "compact": {"columns": 8, "rows": 3, "strip": 0, "register_file": (140.0, 138.0)},
+}
+PATTERN = PATTERNS[os.environ.get("PNC_SPARE_PATTERN") or "base"]
+LATTICE_COLUMNS = PATTERN["columns"]
+LATTICE_ROWS = PATTERN["rows"]
+STRIP_GROUPS = PATTERN["strip"]
+REGISTER_FILE_GROUP = PATTERN["register_file"]
 MACRO_HALO = 2.0
 
 
@@ -86,11 +98,13 @@ class Region:
         top_rows = [row for row in design.rows
                     if row.x == core_x0 and row.x_end == core_x1 and row.y >= macro_top + halo]
         strip_rows = [row for row in design.rows if row.x >= macro_east + halo and row.y < macro_top + halo]
-        if not top_rows or not strip_rows:
+        if not top_rows or (STRIP_GROUPS and not strip_rows):
             raise ValueError("spare plan: found no rows above the macros or east of them")
         self.main = (core_x0, min(r.y for r in top_rows), core_x1, max(r.y for r in top_rows) + self.row_height)
-        self.strip = (min(r.x for r in strip_rows), min(r.y for r in strip_rows),
-                      core_x1, max(r.y for r in strip_rows) + self.row_height)
+        self.strip = None
+        if STRIP_GROUPS:
+            self.strip = (min(r.x for r in strip_rows), min(r.y for r in strip_rows),
+                          core_x1, max(r.y for r in strip_rows) + self.row_height)
 
 
 def group_width_sites(masters, site_um):
@@ -108,8 +122,8 @@ def group_centres(region):
         for i in range(LATTICE_COLUMNS):
             centres.append((x0 + (x1 - x0) * (i + 0.5) / LATTICE_COLUMNS,
                             y0 + (y1 - y0) * (j + 0.5) / LATTICE_ROWS))
-    sx0, sy0, sx1, sy1 = region.strip
     for j in range(STRIP_GROUPS):
+        sx0, sy0, sx1, sy1 = region.strip
         centres.append(((sx0 + sx1) / 2, sy0 + (sy1 - sy0) * (j + 0.5) / STRIP_GROUPS))
     centres.append(tuple(v * region.units for v in REGISTER_FILE_GROUP))
     return centres
@@ -218,7 +232,7 @@ def command_place(arguments):
 def reach(region, centres, step):
     """Largest distance from a point of the logic region to its nearest and second-nearest group."""
     worst = [0.0, 0.0]
-    for box in (region.main, region.strip):
+    for box in (region.main, region.strip) if region.strip else (region.main,):
         x = box[0]
         while x <= box[2]:
             y = box[1]

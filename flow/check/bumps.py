@@ -65,21 +65,24 @@ def main():
     parser.add_argument("def_file", help="routed DEF")
     parser.add_argument("--out", required=True, help="TOML file for sign-off's [power] sources")
     parser.add_argument("--command", default="make power-feed", help="command named in the file's first line")
+    parser.add_argument("--offset", type=float, nargs=2, default=(0.0, 0.0), metavar=("X", "Y"),
+                        help="the array's origin from the die's lower-left corner, in um")
     args = parser.parse_args()
 
     die, straps = read_def(args.def_file)
     for rail in RAILS:
         print(f"bumps: {rail} has {len(straps[rail])} straps on {LAYER}")
 
-    # Lay the bump array from the die's lower-left corner
+    # Lay the bump array from the die's lower-left corner, or from the offset
+    # that the integration notes give the block
     # VDD where i + j is even, VSS where odd; each pad is a 16 um square.
     points = {rail: [] for rail in RAILS}
     columns = int((die[2] - die[0] + PAD / 2) // PITCH) + 1
     rows = int((die[3] - die[1] + PAD / 2) // PITCH) + 1
-    for i in range(columns):
-        for j in range(rows):
-            x = die[0] + PITCH * i
-            y = die[1] + PITCH * j
+    for i in range(-1, columns + 1):
+        for j in range(-1, rows + 1):
+            x = die[0] + args.offset[0] + PITCH * i
+            y = die[1] + args.offset[1] + PITCH * j
             rail = RAILS[(i + j) % 2]
             pad = (x - PAD / 2, y - PAD / 2, x + PAD / 2, y + PAD / 2)
             inside = overlap(pad, die)

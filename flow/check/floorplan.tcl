@@ -27,10 +27,19 @@ foreach inst [$block getInsts] {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set aspect [expr {$die_width / $die_height}]
-check utilization [expr {abs($utilization - 52.0) <= 0.5}] \
-    [format "%.2f%% (cells %.1f + macros %.1f um2 over core %.1f um2; target 52%%)" $utilization $cell_area $macro_area $core_area]
+# The base is sized for 52%, within half a point. The compact derivative has
+# a fixed outline, a die of at most 33,547 um2 and 65% or more at the start;
+# its make include gives these bounds.
+set utilization_min [level_param UTILIZATION_MIN 51.5]
+set utilization_max [level_param UTILIZATION_MAX 52.5]
+set die_area_max [level_param DIE_AREA_MAX 41935.0]
+set die_area [expr {$die_width * $die_height}]
+check utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
+    [format "%.2f%% (cells %.1f + macros %.1f um2 over core %.1f um2; bounds %s%% to %s%%)" $utilization $cell_area \
+         $macro_area $core_area $utilization_min $utilization_max]
 check aspect [expr {abs($aspect - 1.4) <= 0.005}] \
     [format "%.4f (die %.3f x %.3f um; target 1.4)" $aspect $die_width $die_height]
+check die_area [expr {$die_area <= $die_area_max}] [format "%.1f um2 (at most %s um2)" $die_area $die_area_max]
 check macro_area [expr {abs($macro_area - 14012.9) < 0.5}] [format "%.1f um2 (14,012.9 planned)" $macro_area]
 
 # Check the pin edges
@@ -105,6 +114,9 @@ foreach one $macros {
     }
     if {[$box yMin] != [$core yMin]} {
         lappend faults "$name is not on the core's south edge"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "$name reaches past the core"
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         lappend faults "$name is [$inst getPlacementStatus]"
