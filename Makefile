@@ -265,9 +265,8 @@ signoff-level: $(BUILD)/6_final.gds $(POWER_FEED) check-final
 signoff-compact:
 	$(COMPACT) signoff-level
 
-signoff-eco1: $(ECO_BUILD)/7_eco1.gds $(ECO_BUILD)/synth/pnc.v signoff/pnc_power.toml check-eco1
+signoff-eco1: $(ECO_BUILD)/7_eco1.gds $(ECO_REFERENCE)/pnc.v signoff/pnc_power.toml check-eco1
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
-	$(ECO_CONE_CHECK) --eco $(ECO_BUILD)/7_eco1.v --undecided $(ECO_SIGNOFF_OUT)/equiv/points.txt
 
 # Sign-off's early checks on the placed DEF
 early: $(BUILD)/4_place.def
@@ -500,6 +499,7 @@ ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(EC
 ECO_SIGNOFF_CONFIG ?= signoff/pnc_eco1.toml
 ECO_SIGNOFF_OUT ?= build/signoff-eco1
 include eco/eco.mk
+include eco/eco1_reference.mk
 include eco/gds_xor.mk
 
 .PHONY: eco1-synth eco1 eco1-gds eco1-picture check-eco1-cones check-eco1 check-eco1-placement check-eco1-clock check-eco1-gds \
@@ -598,10 +598,10 @@ check-eco1-spares: $(ECO_BUILD)/7_eco1.def $(ECO_BUILD)/7_eco1.v $(ECO_BUILD)/7_
 # Fan-in cones against 1.1
 # Only the registers that the change names may have a new next-state cone.
 # The check must fail on a copy with one gate changed in a lane register's
-# cone. After sign-off it also reads the equivalence points that sign-off
-# left undecided and requires each to keep its 1.1 cone in a unit that the
-# patch leaves as it was (the units named here are those whose RTL the patch
-# changes).
+# cone. The units named here are those whose RTL the patch changes. (Its
+# --undecided option held the registers that sign-off's equivalence check
+# once left undecided to their 1.1 cones; on the incremental reference
+# netlist every point is proved.)
 ECO_CONE_CHECK = $(PYTHON) flow/check/eco1_cones.py check --base $(BUILD)/6_final.v --lib-dir $(LIB_DIR) \
     --expect 'u_regs.s_axi_rdata[4]' --expect u_regs.irq \
     $$(grep ",SDFH" $(ECO_BUILD)/7_eco1_spares.csv | cut -d, -f1 | sed 's/^/--expect /') \
@@ -627,7 +627,7 @@ idle-power-eco1: $(ECO_BUILD)/7_eco1.v $(ECO_BUILD)/7_eco1.spef $(STACK) eco-src
 	    --design $(ECO_DESIGN) --work $(ECO_BUILD)/check/idle_power
 
 check-eco1: check-eco1-placement check-eco1-clock check-eco1-gds check-eco1-spares check-eco1-cones scan-flush-eco1 \
-            idle-power-eco1 check-gds-xor
+            idle-power-eco1 check-gds-xor check-eco1-reference
 
 # The project's own checks on the final layout
 # Cell, scan and Vt checks again on the final layout

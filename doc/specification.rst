@@ -667,8 +667,12 @@ Patch and level
 
 The RTL, model and testbench changes are one patch, ``eco/``, which
 ``make`` applies to a copy in the build folder; it fails if the patch does
-not apply cleanly. The patched RTL, synthesized with the 1.1 script, is the
-ECO's reference netlist. The ECO is a second sign-off level, ``pnc_eco1``,
+not apply cleanly. The ECO's reference netlist is built incrementally, as
+an ECO's reference usually is: every unit whose RTL the patch leaves
+unchanged keeps the cells of the 1.1 synthesis, found by its instances, and
+the register file, the sequencer, the status unit and the top come from
+the synthesis of the patched RTL with the 1.1 script. Sign-off's ``rtl``
+check holds that netlist to the patched RTL. The ECO is a second sign-off level, ``pnc_eco1``,
 with every limit of ``pnc``, a ``[frozen]`` table on the 1.1 routed
 database and goals of no cell added, removed or moved.
 

@@ -60,21 +60,21 @@ Neither level is signed off. Each open row's reason starts with
 - ``pnc_eco1:equiv:registers``: the next states of 108 lane registers (the
   tap-2 gradient products) stay undecided between the final netlist, whose
   lane is release 1.1's synthesis, and the resynthesis of the patched RTL,
-  whose lane gatesyn built anew (31,617 cells against 31,485; the lane's
-  RTL is unchanged). Every output, the other 4,922 registers (the three new
-  ones included), every clock, reset and macro input is proved. The
-  engine's SAT calls keep a conflict limit of 50,000: with ``patience = 10``
-  it ran 100 minutes instead of 10 and left the same 108 undecided. The
-  project's cone check stands in: ``make signoff-eco1`` runs
+  in which the synthesis built the lane anew (31,617 cells against 31,485;
+  the lane's RTL is unchanged). Every output, the other 4,922 registers (the
+  three new ones included), every clock, reset and macro input is proved.
+  Sign-off's equivalence check left the same 108 undecided with
+  ``patience = 10``, after 100 minutes instead of 10; ``tools/README.rst``
+  gives the limit that holds it. The project's cone check stands in: ``make signoff-eco1`` runs
   ``flow/check/eco1_cones.py`` after the sign-off, and it found that the ECO
   changed the fan-in cones of exactly the five registers that the change
   names (``u_regs.s_axi_rdata[4]``, ``u_regs.irq`` and the three new
   flip-flops), and that each of the 108 keeps its 1.1 cone in ``u_lane``,
   whose RTL the patch leaves unchanged; level ``pnc``'s ``equiv`` and
   ``make equivalence`` prove those cones in 1.1. Sign-off's ``rtl`` check
-  passes on the ECO netlist against the patched RTL. The project's own
-  equivalence tool (eqcheck) also gave no answer on the ECO netlist against
-  the patched RTL within 300 s, with either synthesis's hints.
+  passes on the ECO netlist against the patched RTL. The project's
+  equivalence proof also gave no answer on the ECO netlist against the
+  patched RTL within 300 s, with the hints of either synthesis.
 
 The ECO
 -------

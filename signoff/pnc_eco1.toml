@@ -8,10 +8,12 @@ design = "eco/design.json"
 # The two clocks come from one source, ctrl_clk by a synchronous divide
 related_clocks = [["core_clk", "ctrl_clk"]]
 
-# The patched RTL, synthesized with the base's script, is the reference;
+# The reference is built incrementally (make eco1-reference): 1.1's cells
+# for every unit whose RTL the patch leaves unchanged, and the synthesis of
+# the patched RTL for the register file, sequencer, status unit and top;
 # the layout is the ECO stage's on the base's routed database.
 [files]
-synth = "build/pnc_eco1/synth/pnc.v"
+synth = "build/pnc_eco1/reference/pnc.v"
 def = "build/pnc_eco1/7_eco1.def"
 gds = "build/pnc_eco1/7_eco1.gds"
 

@@ -30,10 +30,12 @@ and `pnc_eco1:mutants:all` and `pnc_eco1:equiv:registers` stay open. Each
 open row's reason starts with `tool:`. The mutant proofs stop at fixed CPU
 limits that the `patience` key does not raise, at 25 of 30 against a bar
 of 26, with five survivors that the project's proofs and analysis show to
-change no port. The equivalence engine leaves 108 lane registers undecided
-between the 1.1 synthesis, which the ECO keeps, and the resynthesis of the
-patched RTL, whose lane is unchanged; the project's cone check shows that
-the ECO left those cones as 1.1 had them (see "Release 1.2"). Every other
+change no port. In that run sign-off's equivalence check left 108 lane
+registers undecided between the 1.1 synthesis, which the ECO keeps, and the
+resynthesis of the patched RTL. The reference netlist is now built
+incrementally, with 1.1's cells for every unit whose RTL the patch leaves
+unchanged, and `equiv` proves every point on it, so that row is closed (see
+"Release 1.2"). Every other
 target below is met. The figures come from the layout of commit 54ead51
 and the runs recorded in `runs/release-1.2.rst`, unless a row names another
 source.
@@ -124,21 +126,24 @@ to 1,595 um; the block's wire grew by 924 um (0.2%). The chains on
 from 79 to 81. Slack is 1.1's at both corners, and hold at SS rose from
 +25.2 to +26.5 ps.
 
-Open on `pnc_eco1`, both `tool:` rows in `signoff/pending`:
+Open on `pnc_eco1` after the release run, in `signoff/pending`:
 
 - `mutants`: 25 of 30 against 26, the same five survivors as 1.1, none in
   the new logic. A draw with another seed put three mutants in the new
   logic, and the patched bench caught all three.
-- `equiv`: the engine's SAT calls keep a fixed conflict limit, and the
-  patched RTL's resynthesis rebuilds the lane's adder trees (31,617 lane
-  cells against 1.1's 31,485, the lane's RTL unchanged). The tap-2 gradient
-  registers' next states stay undecided between the two syntheses; every
-  output and every other register, the three new ones included, is proved.
-  `flow/check/eco1_cones.py`, run by `make signoff-eco1` after the sign-off,
-  shows that the ECO changed the fan-in cones of exactly the five registers
-  that the change names, and that each undecided register keeps the cone
-  that level `pnc`'s `equiv` and `make equivalence` prove in 1.1. Sign-off's
-  `rtl` check passes on the ECO netlist against the patched RTL.
+- `equiv` (closed after the release run): the resynthesis of the patched
+  RTL built the lane anew (31,617 lane cells against 1.1's 31,485, the
+  lane's RTL unchanged), and sign-off's equivalence check left the tap-2
+  gradient registers' next states undecided between the two syntheses.
+  `make eco1-reference` now builds the level's reference netlist
+  incrementally: every cell of the units that the patch leaves unchanged
+  comes from 1.1's synthesis, and only the register file, the sequencer,
+  the status unit and the top come from the synthesis of the patched RTL.
+  On that netlist `equiv` proves all 5,030 registers, 118 outputs and 1,368
+  macro inputs in 49 s, and `rtl` passes against the patched RTL.
+  `flow/check/eco1_cones.py` stays a project check: it shows that the ECO
+  changed the fan-in cones of exactly the five registers that the change
+  names.
 
 ## Release 1.1
 
@@ -227,9 +232,6 @@ Open:
 
 - `mutants`: 25 of 30 against 26 on both levels, in `tool:` rows of
   `signoff/pending`.
-- `equiv` on `pnc_eco1`: 108 lane registers undecided between two
-  syntheses, in a `tool:` row; the project's cone check stands in (see
-  "Release 1.2").
 - The fakeram macros have no layout or characterized views in the kit. DRC
   and LVS take them as black boxes, and their timing and power are estimates.
 - The trial top level has no power grid and was not streamed to GDS or run
