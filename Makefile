@@ -147,7 +147,7 @@ $(BUILD)/6_1_groute.def $(BUILD)/6_2_route.odb $(BUILD)/6_2_route.def &: $(BUILD
 
 # Timing ECO on extracted wires
 $(BUILD)/6_3_eco.hash: $(BUILD)/6_2_route.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl $(SETUP) $(BUILD)/6_2_route.odb $(SDC_FUNC)
+	@$(STAMP) $@ flow/eco.tcl $(SETUP) $(BUILD)/6_2_route.odb $(SDC_FUNC) $(ECO_VALUES)
 
 $(BUILD)/6_3_eco.odb $(BUILD)/6_3_eco.def &: $(BUILD)/6_3_eco.hash
 	$(RUN_STAGE) flow/eco.tcl > $(BUILD)/6_3_eco.log 2>&1 || { tail -20 $(BUILD)/6_3_eco.log; exit 1; }
@@ -408,7 +408,8 @@ handoff-sdc:
 # port is placed, its clock trees built and its port nets routed from the
 # views alone, and the models are timed in it at SS and FF. Each model's
 # setup, hold and clock-to-output must equal the block's own timing at the
-# trial's slews and loads within MODEL_MATCH.
+# trial's slews and loads within MODEL_MATCH. The input hold range, which
+# the integration notes give, is read from each model at the trial's slews.
 MODEL_MATCH := 3.0
 
 handoff-trial:
@@ -431,6 +432,9 @@ handoff-trial:
 	    $(PYTHON) flow/check/handoff_compare.py model --label $$view --tolerance $(MODEL_MATCH) \
 	        --block $(TRIAL)/block_$$view.tsv --model $(TRIAL)/model_$$view.tsv \
 	        --table $(TRIAL)/model_check_$$view.rst || exit 1; \
+	    $(PYTHON) flow/check/hold_range.py $(HANDOFF)/pnc_$$view.lib --conditions $(TRIAL)/conditions_$$view.tcl \
+	        --figures $(TRIAL)/model_$$view.tsv > $(TRIAL)/hold_range_$$view.txt || { cat $(TRIAL)/hold_range_$$view.txt; exit 1; }; \
+	    grep "input hold" $(TRIAL)/hold_range_$$view.txt; \
 	done
 
 # The ECO's abstract and pin order against the base's

@@ -725,6 +725,168 @@ Only metal and via layers change. A layer-by-layer XOR of the 1.1 and 1.2
 GDS lists the layers that differ; a difference in any layer below M1 fails
 it. The integration notes name the changed layers for the mask order.
 
+Compact derivative
+------------------
+
+Release 1.3 is a second product with release 1.2's function on a smaller
+outline, level ``pnc_compact``. The modem carries four instances of the
+block, so each square micron saved counts four times. The die is at most
+33,547 um2, 80% of the base's 41,934.5 um2. Every other limit of this
+specification holds unchanged: clocks, uncertainty, OCV, corners, modes,
+port budgets, pin sides, the eight macros, the Vt mix, the grid's track
+share, the drop limit and feed, idle power, throughput and nothing above
+M7. Releases 1.1 (``pnc``) and 1.2 (``pnc_eco1``) stay as they are.
+
+The derivative's sources are ``rtl/`` with release 1.2's patch applied to a
+copy, synthesized with the base's script. ``NO_CONVERGE`` is ordinary logic
+in the base layers, and equivalence is against that synthesis. The
+synthesis holds 47,745 cells; its scan netlist holds 6,847.6 um2 of cells,
+every flip-flop counted at its scan twin's area.
+
+Outline
+~~~~~~~
+
+The die is the largest 1.4:1 rectangle under the ceiling, snapped to rows
+and sites as the base's floorplan snaps them. It has 557 rows: a core of
+212.274 x 150.390 um (31,923.9 um2) and, with the base's 2.16 um margin, a
+die of 216.594 x 154.710 um (33,509.3 um2). The starting utilization,
+counted as for the base, is (6,847.6 + 14,012.9) / 31,923.9 = 65.3%. This
+is the derivative's own target, 65% or more, in place of the base's 52%.
+
+The base's 52% cannot hold on this outline. Cells and macros take
+20,860.5 um2, so 52% needs a core of 40,116 um2, the base's own outline.
+``pnc`` and ``pnc_eco1`` keep the 52% outline, and ``pnc_compact`` is not
+sized at 52%. The project's floorplan check holds the derivative to its
+die (at most 33,547 um2), its aspect (1.4:1) and its starting utilization
+(65% or more); sign-off's die-area goal holds the ceiling.
+
+Macros
+~~~~~~
+
+The eight macros keep the base's south row, west to east SA0 SA1 SB0 SB1,
+C0 C1, O0 O1, in facing pairs (MY then R0). The row needs 166.82 um of
+macros and four pin channels. With the base's 2.16 um back gaps, O1's east
+edge lands at 215.55 um, 1.12 um past the core's east edge at 214.43 um.
+The macro backs carry no pins, so the three back gaps shrink to 1.728 um
+(32 sites) and the four channels stay 10 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - span (um)
+     - pins
+   * - SA0 to SA1 (symbols)
+     - 18.88 to 28.89
+     - 534 (267 a ``fakeram_256x128``)
+   * - SB0 to SB1 (symbols)
+     - 64.06 to 74.09
+     - 534
+   * - C0 to C1 (coefficients)
+     - 109.26 to 119.29
+     - 534
+   * - O0 to O1 (output)
+     - 170.99 to 181.01
+     - 1,046 (523 a ``fakeram7_256x256``)
+
+O1 ends at 214.26 um, 0.18 um inside the core. Every pin edge faces a
+channel; no pin edge faces a back or the die edge. The macros' pins are on
+M4, and the kit's fakeram obstructs M1 to M4 over the macro, so every pin
+is reached through its channel. The output channel lies under the M7
+column of the bump column at x = 180 um (straps from 172.0 to 187.3 um).
+Those straps take 20% of the M7 tracks there, as everywhere, and leave the
+channel its M2 to M6 tracks. The first trial's global routes had no
+overflow in the channel or at its mouth, and its detailed routes no
+violation.
+
+The logic region above the macro row is 212.27 x 64.26 um (13,641 um2),
+against 237.98 x 84.75 um in the base. About 7,900 um2 of cells are placed
+there at the end, a density of 58% against 40% in the base. The data flow
+sets the arrangement, as in the base: the packer north-west over the symbol
+macros and near the west pins, the lane in the middle over the
+coefficient macros, the drain north-east over the output macros and near
+the east pins, the register file and status unit near the north edge's
+AXI4-Lite pins.
+
+Pins
+~~~~
+
+The pins keep the base's sides. The symbol ports, ``scan_in`` and
+``scan_en`` (66 pins) stand on the west edge and the output ports and
+``scan_out`` (91 pins) on the east edge, both between the macro row's top
+plus its 2 um halo (88.16 um) and the core's north edge (152.55 um), next
+to the logic. The coefficient, AXI4-Lite and ``irq`` ports, the clocks and
+the reset (149 pins) stand on the north edge, the clocks and reset within
+6 um of its centre (108.3 um). Signal pins are on M4 and M5, supply pins on
+M7.
+
+Grid and feed
+~~~~~~~~~~~~~
+
+The grid is the base's but for the M6 straps: M1 and M2 rails, M5 straps
+over macros and logic, M6 straps at a 5.4 um pitch, and M7 straps in ten
+VDD and VSS pairs under each bump column. M6 straps are 0.416 um wide, 19%
+of the layer's tracks (the base's 0.288 um take 14%). M7 keeps 20%. Both
+stay under the 25% limit.
+
+The feed rule is the base's: bump centres at (60i, 60j) um from the die's
+lower-left corner, VDD where i + j is even, each pad a 16 um square feeding
+every strap of its rail under it. On 216.6 x 154.7 um that is four columns
+(x = 0, 60, 120, 180 um) and three rows (y = 0, 60, 120 um): 12 bumps, 6 a
+rail, against 10 a rail in the base. VDD has 46 feed points and VSS 53,
+against 76 each. A bump carries two thirds more current than in the base.
+
+The drop was solved on this outline and these feed points before the
+outline was fixed, with sign-off's static analysis on the first routed
+trial: VDD 2.64% at (43.7, 150.4) um and VSS 2.48% at (15.9, 150.7) um,
+both at the north edge of the west half, where the lane draws most and the
+row of bumps at y = 180 um is off the die. The plan's sheet model put the
+worst at the north-east corner (2.8% and 2.7%). The margin, 0.36% on VDD
+and 0.52% on VSS, is above the 0.3% at which the plan takes an offset on
+the bump array or widens M7. The block therefore sits on the array with no
+offset. ``flow/check/bumps.py`` and the grid script take an offset as a
+parameter (``BUMP_OFFSET_X`` and ``BUMP_OFFSET_Y`` of the level's make
+include), should the top level need one.
+
+Spares
+~~~~~~
+
+The derivative carries the base's spare plan, 1,000 cells in 25 groups of
+34 spares and 4 tie cells, placed anew over its logic region, fixed, tied,
+open and off the chains. There is no strip east of the macros, so the
+pattern is a lattice of 8 columns and 3 rows over the logic region, at a
+pitch of 26.5 x 21.4 um, and one group between the register file and the
+status unit at (140, 138) um. The first trial's placement had 175
+register-file and 307 status cells within 15 um of that point. Every point
+of the logic region lies within 17.1 um of a group and within 34.8 um of
+two. The spares take 131.2 um2, 1.92% of the scan netlist's cells.
+
+Budgets
+~~~~~~~
+
+In the order in which they are most at risk:
+
+- Routing. The logic region holds 58% of its area in cells against 40% in
+  the base, and the macro row's 2,648 channel pins escape through four
+  10 um channels. M1 to M4 are blocked over the macros, so M5 to M7 carry
+  every wire that crosses them. The block's wire is about 400 mm in the
+  base. Global routing must end with no overflow, read from the congestion
+  map in the channels' mouths, before detailed routing starts.
+- Static drop, 3% per rail. The feed has 6 bumps a rail against 10 and the
+  logic power of about 20 mW moves into 62% of its former area, while the
+  macros keep their footprint. M6 at 19% of its tracks is the
+  derivative's answer; the first trial's solution is above.
+- Hold at FF, 0 ps. The base has +7.9 ps. The denser region shortens the
+  clock tree's wires and the hold buffers' wires alike; the flow repairs
+  hold at FF with a 5 ps margin on the global routes, as in the base.
+- Setup at SS, 941 ps with 28 ps of uncertainty. The base has +37.7 ps at
+  sign-off. Shorter wires are expected; the denser placement costs the
+  placer's freedom on the lane's adder trees.
+- Idle over full-load standard-cell power, 15%. The base has 4.3%; the
+  clock gates are the base's, so the derivative's share stays near it.
+- SLVT share, 35%; cells about 50,000; the eight macros' 14,012 um2: as in
+  the base.
+
 Targets
 -------
 

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $results/6_2_route.odb
 set_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Time on extracted wires
 # The router's own extraction feeds the timer; the SDC follows it so that
@@ -16,6 +18,83 @@ read_sdc $::env(PNC_SDC)
 foreach corner $::pnc_corners {
     puts [format "eco: before, %s, worst setup %.1f ps, worst hold %.1f ps" $corner \
               [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+
+# Bring far input buffers to their pins
+# A port net that runs far inside the block is lumped into the hand-off
+# model's pin capacitance, and the trial top level then times the model
+# more than 3 ps off the block. A level that names a reach (PNC_PORT_REACH,
+# in um) moves each signal input's lone buffer that lies farther than that
+# from its pin to the pin; the clock ports keep their roots. The base
+# names none and keeps its routed layout.
+set reach [level_param PORT_REACH ""]
+if {$reach ne ""} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set core [$block getCoreArea]
+    set moved {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+        if {[$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        set sinks [$net getITerms]
+        if {[llength $sinks] != 1} continue
+        set inst [[lindex $sinks 0] getInst]
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$bterm getFirstPinLocation] found pin_x pin_y
+        lassign [$inst getLocation] x y
+        set distance [expr {hypot($pin_x - $x, $pin_y - $y) / double($dbu)}]
+        if {!$found || $distance <= $reach} continue
+        set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        lappend moved [list $inst $net [[$inst findITerm Y] getNet] $x $y $distance]
+    }
+    if {[llength $moved]} {
+        global_route -start_incremental
+        # Only the moved buffers may move: every other placed cell is locked
+        # while they are legalized.
+        set movers {}
+        foreach one $moved {
+            lassign $one inst - - x y
+            $inst setLocation $x $y
+            dict set movers [$inst getName] 1
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movers [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+        foreach one $moved {
+            lassign $one inst in_net out_net - - distance
+            foreach net [list $in_net $out_net] {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+            set bterm [lindex [$in_net getBTerms] 0]
+            lassign [$bterm getFirstPinLocation] - pin_x pin_y
+            lassign [$inst getLocation] x y
+            puts [format "eco: %s moved from %.1f um to %.1f um of %s" [$inst getName] $distance \
+                      [expr {hypot($pin_x - $x, $pin_y - $y) / double($dbu)}] [$bterm getName]]
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $results/6_3_eco_route_drc.rpt
+        extract_parasitics {*}$rules -for_timing
+    }
+    puts "eco: [llength $moved] input buffers brought within $reach um of their pins"
 }
 
 # Repair hold and setup on the routed design

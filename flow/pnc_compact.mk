@@ -37,6 +37,12 @@ export PNC_BUMP_OFFSET_X := $(BUMP_OFFSET_X)
 # Spares: 25 groups over the logic region, none east of the macros
 export PNC_SPARE_PATTERN := compact
 
+# Input buffers farther than 20 um from their pins move to the pins in the
+# routed ECO stage, so that no port net is lumped into the hand-off model's
+# pin capacitance over a long wire (the first trial's hand-off missed the
+# model check by 3.24 ps on s_sym_tuser, whose buffers lay 62 um inside)
+export PNC_PORT_REACH := 20
+
 # The floorplan check's bounds: die at most 33,547 um2, 65% or more at start
 export PNC_UTILIZATION_MIN := 65.0
 export PNC_UTILIZATION_MAX := 100.0
@@ -46,6 +52,7 @@ export PNC_DIE_AREA_MAX := 33547.0
 LEVEL_VALUES := --value core_rows=$(PNC_CORE_ROWS) --value back_gap=$(PNC_BACK_GAP) \
     --value m6_width=$(PNC_M6_WIDTH) --value bump_x=$(PNC_BUMP_OFFSET_X)
 SPARE_VALUES := --value spare_pattern=$(PNC_SPARE_PATTERN)
+ECO_VALUES := --value port_reach=$(PNC_PORT_REACH)
 
 # Hand-off from the derivative's own final database; its outline and pins
 # differ from the base's by design

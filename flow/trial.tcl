@@ -89,9 +89,11 @@ read_sdc $trial/pnc_trial.sdc
 # The block sits 17.28 um from the south-west corner, a multiple of the
 # track pitches of M1 to M7, of the site width and of the row height, so
 # its pins fall on the top's tracks. The margin holds the port registers.
+# The die is the block with that margin on every side, rounded up to 4
+# sites across and 2 rows up: 276.912 x 207.9 um for the base's outline.
 set offset 17.28
-set die_width 276.912
-set die_height 207.9
+set die_width [expr {ceil(round(1000 * ([microns [$master getWidth]] + 2 * $offset)) / 216.0) * 0.216}]
+set die_height [expr {ceil(round(1000 * ([microns [$master getHeight]] + 2 * $offset)) / 540.0) * 0.54}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 1.08 1.08 [expr {$die_width - 1.08}] [expr {$die_height - 1.08}]] -site asap7sc7p5t
 source $stack/make_tracks.tcl

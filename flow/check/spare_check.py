@@ -109,11 +109,22 @@ def macro_area(components, masters):
                if c.master in masters and masters[c.master].height > 10.0)
 
 
-def core_area(design):
-    x0 = min(r.x for r in design.rows)
-    x1 = max(r.x_end for r in design.rows)
-    y0 = min(r.y for r in design.rows)
-    y1 = max(r.y for r in design.rows) + round(0.27 * design.units)
+def core_area(design, masters):
+    """The core: the box of the rows and the macros.
+
+    The compact derivative's macro row fills the south edge, so its rows
+    alone cover only the logic region above it.
+    """
+    row_height = round(0.27 * design.units)
+    boxes = [(r.x, r.y, r.x_end, r.y + row_height) for r in design.rows]
+    for c in design.components.values():
+        if c.master in masters and masters[c.master].height > 10.0 and c.x is not None:
+            m = masters[c.master]
+            boxes.append((c.x, c.y, c.x + round(m.width * design.units), c.y + round(m.height * design.units)))
+    x0 = min(b[0] for b in boxes)
+    y0 = min(b[1] for b in boxes)
+    x1 = max(b[2] for b in boxes)
+    y1 = max(b[3] for b in boxes)
     return (x1 - x0) * (y1 - y0) / design.units ** 2
 
 
@@ -306,7 +317,7 @@ def command_check(arguments):
     spare = lambda c: c.name.startswith(PREFIX)  # noqa: E731
     logic = lambda c: not PHYSICAL.match(c.master)  # noqa: E731
     final = list(design.components.values())
-    core = core_area(design)
+    core = core_area(design, masters)
     macros = macro_area(final, masters)
     final_cells = cell_area(final, masters, logic)
     spares = cell_area(final, masters, lambda c: logic(c) and spare(c))
