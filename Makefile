@@ -45,7 +45,7 @@ export PNC_DENSITY := $(PLACE_DENSITY)
         early check-floorplan check-clock check-gds check-spares check-final signoff test-stack test-model \
         function mutant-proofs xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
         handoff-faults handoff-base function-eco1 ci clean FORCE signoff-level signoff-compact handoff-level \
-        handoff-compact ci-compact
+        handoff-compact ci-compact check-floorplan-faults
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -276,6 +276,27 @@ early: $(BUILD)/4_place.def
 check-floorplan: $(BUILD)/2_scan.odb $(BUILD)/4_place.odb
 	$(RUN_STAGE) flow/check/floorplan.tcl
 	$(RUN_STAGE) flow/check/placement.tcl
+
+# The floorplan check on two faults
+# A copy with the east macro moved 1 um east must fail as past the core,
+# and the level's own floorplan with a die-area bound under its die must
+# fail the die-area check.
+FLOORPLAN_FAULT := $(BUILD)/check/floorplan_fault
+FAULT_MACRO := u_o1.u_ram
+
+check-floorplan-faults: $(BUILD)/2_scan.odb
+	mkdir -p $(FLOORPLAN_FAULT)
+	PNC_FAULT=$(abspath $(FLOORPLAN_FAULT)) PNC_FAULT_MACRO=$(FAULT_MACRO) PNC_FAULT_SHIFT=1.0 \
+	    $(RUN_STAGE) flow/check/move_macro.tcl > $(FLOORPLAN_FAULT)/move.log 2>&1 || { tail -5 $(FLOORPLAN_FAULT)/move.log; exit 1; }
+	status=0; PNC_RESULTS=$(abspath $(FLOORPLAN_FAULT)) $(RUN_STAGE) flow/check/floorplan.tcl \
+	    > $(FLOORPLAN_FAULT)/moved.log 2>&1 || status=$$?; \
+	grep "FAIL" $(FLOORPLAN_FAULT)/moved.log; \
+	test $$status -eq 1 && grep -qF "$(FAULT_MACRO) reaches past the core" $(FLOORPLAN_FAULT)/moved.log \
+	    && echo "check-floorplan-faults: the check failed on $(FAULT_MACRO) moved 1 um east"
+	status=0; PNC_DIE_AREA_MAX=1000.0 $(RUN_STAGE) flow/check/floorplan.tcl > $(FLOORPLAN_FAULT)/area.log 2>&1 || status=$$?; \
+	grep "FAIL" $(FLOORPLAN_FAULT)/area.log; \
+	test $$status -eq 1 && grep -qF "FAIL die_area" $(FLOORPLAN_FAULT)/area.log \
+	    && echo "check-floorplan-faults: the check failed on a die-area bound of 1,000 um2"
 
 # Stack test, failing on a LEF above M7
 test-stack: $(STACK)
@@ -649,7 +670,7 @@ function-eco1: eco-src
 # The compact derivative through its first placements, with its floorplan
 # and scan checks, sign-off's early checks and the placed netlist's proof
 ci-compact:
-	$(COMPACT) place check-floorplan scan-flush early equivalence
+	$(COMPACT) place check-floorplan check-floorplan-faults scan-flush early equivalence
 
 ci: test-model test-stack function function-eco1 mutant-proofs xcheck place check-floorplan scan-flush early \
     equivalence ci-compact

@@ -301,3 +301,103 @@ plan before the patch was written.
      - pass: 28 used spares held to place and cell, 972 to the plan; the
        three new flops in chains 7 and 15, all 16 chains flushed; the check
        fails on ``spare_g00_nand0`` moved
+
+Findings on release 1.2
+-----------------------
+
+Release 1.3's issue listed four findings on the released 1.2 project. Each
+was fixed before the derivative's first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - id
+     - finding
+     - fix
+     - state
+   * - R12-1
+     - The pending row of ``pnc_eco1``'s ``equiv`` and the release 1.2
+       record named the synthesis and equivalence tools.
+     - Both speak of the synthesis and the equivalence proofs; the tool
+       detail is in the tools' notes.
+     - fixed
+   * - R12-2
+     - ``pnc_eco1``'s reference netlist was a whole resynthesis of the
+       patched RTL, which rebuilt the lane, and ``equiv`` left 108 lane
+       registers undecided.
+     - ``make eco1-reference`` builds the reference incrementally: 1.1's
+       cells for every unit whose RTL the patch leaves unchanged, found by
+       instance, and the patched synthesis's register file, sequencer,
+       status unit and top. ``make check-eco1-reference`` fails on a copy
+       with one lane cell swapped.
+     - sign-off's ``rtl`` passes on it (7 of 7) and ``equiv`` proves every
+       point (5,030 registers, 118 outputs, 1,368 macro inputs); the
+       pending row is dropped
+   * - R12-3
+     - The integration notes' input hold range came from 1.1's models.
+     - ``flow/check/hold_range.py`` reads it from each model at the
+       trial's slews; ``make handoff`` runs it at SS and FF.
+     - 1.2's views: 59.7 to 173.6 ps at SS, 49.6 to 108.7 ps at FF; agrees
+       with the trial within 0.001 ps
+   * - R12-4
+     - ``flow/eco1.tcl`` opened with a paragraph that summarized its steps.
+     - The files added in 1.2 open with a short title, and each step has
+       its comment.
+     - fixed; the ECO stage reran to the same DEF (md5 351d6384)
+
+Review of release 1.3
+---------------------
+
+One review read the requirements, the plan of the compact derivative, the
+released layout's documents and scripts and the kit's macro views. Its
+three findings changed the plan before the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - CD-1
+     - Cells and macros take 20,860.5 um2, so 52% starting utilization
+       needs the base's own outline. Under the 33,547 um2 ceiling the
+       base's limits either fail the project's utilization check or are
+       relaxed without a word.
+     - high
+     - ``pnc_compact`` is a second product with its own outline target:
+       die at most 33,547 um2, 1.4:1, starting utilization 65% or more;
+       ``pnc`` and ``pnc_eco1`` keep the 52% outline. The specification's
+       "Compact derivative" section says so.
+     - ``make LEVEL=pnc_compact check-floorplan``; sign-off's die-area goal
+     - pass: 65.34%, 1.4000, 33,509.3 um2; ``goals`` passes (33,509 at
+       most 33,547)
+   * - CD-2
+     - The plan's drop estimate scaled the area but not the bumps: each
+       rail keeps 6 of 10 bumps (VDD 46 feed points, VSS 53), and the
+       north-east corner is 99 um from a VDD bump; the sheet model gave
+       3.2% and 3.1% with the base's grid.
+     - high
+     - M6 at 19% of its tracks from the first trial; the drop solved on
+       the derivative's outline and feed before the outline was fixed; an
+       offset on the bump array or M7 towards 25% below 0.3% of margin.
+     - sign-off ``ir`` on the first routed trial (compact-02) and on every
+       later run
+     - pass: M6 18.7%, M7 19.9%; 2.64% VDD and 2.48% VSS at the north edge
+       of the west half; margin 0.36% and 0.52%, so no offset
+   * - CD-3
+     - With the base's back gaps O1 ends 1.12 um past the core; the
+       channels carry 534 and 1,046 pins, and the output channel lies
+       under the M7 column at x = 180 um.
+     - medium
+     - Back gaps of 1.728 um, channels of 10 um; the floorplan check also
+       fails a macro past the core; the channels judged from the
+       congestion map at global route.
+     - ``make LEVEL=pnc_compact check-floorplan``; global-route overflow and
+       heat map (compact-02)
+     - pass: O1 ends 0.18 um inside the core; 4 facing pairs, channels
+       10.01 um; no overflow, 0 detailed-route violations

@@ -11,9 +11,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view of release 1.2 from a clean checkout
-into ``build/pnc_eco1/handoff/``, then reads them into a trial top level
-(see "Trial top level" below). It fails when a view is missing or a step
-reports a violation. ``make handoff HANDOFF_BUILD=build/pnc
+into ``build/pnc_eco1/handoff/``, and every view of release 1.3 into
+``build/pnc_compact/handoff/`` (``make handoff-compact`` alone), then reads
+each set into a trial top level (see "Trial top level" below). It fails
+when a view is missing or a step reports a violation. ``make handoff HANDOFF_BUILD=build/pnc
 HANDOFF_STAGE=6_final`` builds release 1.1's views into
 ``build/pnc/handoff/``.
 
@@ -339,6 +340,76 @@ Hand-off views of 1.2
 (``pnc_pins.csv``) equal 1.1's, so a top level that placed 1.1 takes 1.2
 without a floorplan change. The netlist, parasitics, timing models and GDS
 are new.
+
+Release 1.3
+-----------
+
+Release 1.3 is the compact derivative, level ``pnc_compact``: release 1.2's
+function on an outline of 80% of the base's area. Every mask is new. It is
+a block of its own for the top level: its abstract, pins, timing models and
+feed differ from release 1.2's, and release 1.2 stays available as it was.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2's function, with ``NO_CONVERGE`` (``ERRORS[4]``) and
+``IRQ_ENABLE[4]`` as in "ECO 1.2" above. The RTL is release 1.2's, so
+``ID`` reads 0x504E4301 as in 1.1 and 1.2, and software cannot tell a 1.3
+part from a 1.2 part by its registers. Software that drives 1.2 drives 1.3
+unchanged.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 216.594 x 154.710 um (33,509.3 um2, 1.4:1), against 242.298 x
+173.070 um in releases 1.1 and 1.2. The pins keep their sides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span
+   * - west
+     - ``s_sym_*``, ``scan_in*``, ``scan_en`` (66 pins)
+     - y = 88.16 to 152.55 um, above the macro row
+   * - north
+     - ``s_coef_*``, ``s_axi_*``, ``irq`` (146 pins); ``core_clk``,
+       ``ctrl_clk`` and ``rst_n`` within 6 um of x = 108.3 um
+     - the whole edge
+   * - east
+     - ``m_out_*``, ``scan_out*`` (91 pins)
+     - y = 88.16 to 152.55 um, above the macro row
+
+Signal pins are on M4 (west and east) and M5 (north); supply pins are the
+M7 straps. ``build/pnc_compact/handoff/pnc_pins.csv`` gives every pin's
+place, and ``pnc.lef`` its shape.
+
+Place on the bump array
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Place each instance with its lower-left corner on a bump centre of the
+top's 60 um array, as for 1.2; the block takes no offset. Its M7 strap
+columns then lie under the bump columns at x = 0, 60, 120 and 180 um from
+that corner. The die spans three bump rows (y = 0, 60, 120 um): 12 bumps,
+6 a rail, VDD where i + j is even. VDD has 46 feed points and VSS 53,
+against 76 each in 1.2; a bump carries about two thirds more current than
+in 1.2, and the top's bump current budget must allow for it. The block's
+static drop from these points is 2.64% on VDD and 2.48% on VSS, both at the
+north edge of the west half. ``flow/check/bumps.py`` and the grid script
+take an offset should a top level need the block off the lattice
+(``BUMP_OFFSET_X`` and ``BUMP_OFFSET_Y`` in ``flow/pnc_compact.mk``); the
+drop must then be signed off again.
+
+Hand-off views of 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds 1.3's views into ``build/pnc_compact/handoff/``
+beside 1.2's, with the same files and checks: the trial top level reads
+them and the fault runs fail as required. The models match the block
+within 0.61 ps at SS and 0.63 ps at FF. Release 1.3's spares are its own
+1,000 cells in 25 groups (``build/pnc_compact/check/spares.txt``); an ECO
+of 1.3 uses those, not 1.2's.
 
 Streams
 -------

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent / "check"))
-from scan_flush import liberty_files, read_liberty  # noqa: E402
+from scan_flush import TOKEN, liberty_files, net_name, read_liberty, split_bits  # noqa: E402
 
 # Random words of the simulation
 # Each source gets 1,024 even bits, 512 bits that are mostly 0 and 512 that
@@ -20,7 +20,6 @@ MASK = (1 << WIDTH) - 1
 
 INVERTER = "INVx1_ASAP7_75t_L"
 BUFFER = "BUFx2_ASAP7_75t_L"
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bdhBDH][0-9a-fA-FxzXZ_]+|\d+|\S")
 PLAIN = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*")
 
 
@@ -43,31 +42,6 @@ class Netlist:
             if kind == direction:
                 bits += [f"{name}[{bit}]" for bit in range(width[0], width[1] - 1, -1)] if width else [name]
         return bits
-
-
-def net_name(tokens):
-    name = tokens[0].lstrip("\\")
-    if len(tokens) == 4 and tokens[1] == "[" and tokens[3] == "]":
-        name += f"[{tokens[2]}]"
-    return name
-
-
-def split_bits(tokens):
-    if not tokens:
-        return []
-    if tokens[0] != "{":
-        return [net_name(tokens)]
-    bits = []
-    current = []
-    for token in tokens[1:-1]:
-        if token == ",":
-            bits.append(net_name(current))
-            current = []
-        else:
-            current.append(token)
-    if current:
-        bits.append(net_name(current))
-    return bits
 
 
 def read_netlist(path):
