@@ -14,6 +14,21 @@ pnc,setup_slack_ns,0.037745
 pnc,synth_cells,47756
 pnc,timed_endpoints,29403
 pnc,wire_length_um,399206
+pnc_compact,bench_symbol_cycles,8177
+pnc_compact,bench_window_end_ns,55897
+pnc_compact,bench_window_start_ns,1514
+pnc_compact,cell_area_um2,7875.4
+pnc_compact,core_area_um2,13640.7
+pnc_compact,die_area_um2,33509.3
+pnc_compact,excepted_endpoints,0
+pnc_compact,exceptions,1
+pnc_compact,hold_slack_ns,0.007837
+pnc_compact,period_ns,0.941
+pnc_compact,power_mw,61.6354
+pnc_compact,setup_slack_ns,0.025772
+pnc_compact,synth_cells,47745
+pnc_compact,timed_endpoints,29418
+pnc_compact,wire_length_um,421641
 pnc_eco1,bench_symbol_cycles,8177
 pnc_eco1,bench_window_end_ns,55897
 pnc_eco1,bench_window_start_ns,1514
