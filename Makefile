@@ -318,8 +318,12 @@ mutant-proofs:
 	bash tests/mutants/prove.sh $(BUILD)/mutants
 
 # Every control output known after the shortest reset
-xcheck:
-	bash tests/xcheck/run.sh
+# The compact derivative runs it on its patched copy of the sources.
+XCHECK_ROOT ?= .
+
+xcheck: $(SYNTH_SOURCES)
+	XCHECK_BUILD=$(abspath $(BUILD))/xcheck XCHECK_SIMULATOR=$(abspath tools/fourstate_sim.sh) \
+	    bash $(XCHECK_ROOT)/tests/xcheck/run.sh
 
 # Flush every scan chain of the placed and of the final netlist
 scan-flush: $(BUILD)/4_place.odb
@@ -667,10 +671,11 @@ ECO_FUNCTION_OUT ?= build/signoff-function-eco1
 function-eco1: eco-src
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_FUNCTION_OUT) -j $(THREADS)
 
-# The compact derivative through its first placements, with its floorplan
-# and scan checks, sign-off's early checks and the placed netlist's proof
+# The compact derivative: the four-state reset check on its sources, its
+# first placements with their floorplan and scan checks, sign-off's early
+# checks and the placed netlist's proof
 ci-compact:
-	$(COMPACT) place check-floorplan check-floorplan-faults scan-flush early equivalence
+	$(COMPACT) xcheck place check-floorplan check-floorplan-faults scan-flush early equivalence
 
 ci: test-model test-stack function function-eco1 mutant-proofs xcheck place check-floorplan scan-flush early \
     equivalence ci-compact

@@ -948,8 +948,11 @@ Targets
      - at most 15%
      - the project's power script
    * - starting utilization and aspect
-     - 52%, 1.4:1
+     - 52%, 1.4:1 (``pnc`` and ``pnc_eco1``)
      - the project's floorplan script
+   * - outline of the compact derivative (release 1.3, ``pnc_compact``)
+     - die at most 33,547 um2, 1.4:1, starting utilization 65% or more
+     - the project's floorplan script; sign-off goal ``die_area_um2``
    * - spare cells (from release 1.1)
      - the 25 planned groups, fixed, tied and open, off the scan chains
      - the project's spare check

@@ -13,6 +13,7 @@ BUILD := build/pnc_compact
 DESIGN_JSON := eco/design.json
 RTL = $(ECO_RTL)
 SYNTH_SOURCES := eco-src
+XCHECK_ROOT = $(ECO_SRC)
 
 # Sign-off and the power feed of the level
 SIGNOFF_CONFIG := signoff/pnc_compact.toml

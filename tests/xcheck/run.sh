@@ -5,7 +5,9 @@ set -u
 cd "$(dirname "$0")/../.."
 
 BUILD=${XCHECK_BUILD:-build/xcheck}
-SIMULATOR=tools/fourstate_sim.sh
+# A level whose sources are a patched copy runs the copy's script with the
+# repository's simulator command
+SIMULATOR=${XCHECK_SIMULATOR:-tools/fourstate_sim.sh}
 LIMIT_S=30
 mkdir -p "$BUILD"
 
