@@ -265,7 +265,7 @@ signoff-level: $(BUILD)/6_final.gds $(POWER_FEED) check-final
 signoff-compact:
 	$(COMPACT) signoff-level
 
-signoff-eco1: $(ECO_BUILD)/7_eco1.gds $(ECO_REFERENCE)/pnc.v signoff/pnc_power.toml check-eco1
+signoff-eco1: $(ECO_BUILD)/7_eco1.gds $(ECO_BUILD)/reference/pnc.v signoff/pnc_power.toml check-eco1
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
 
 # Sign-off's early checks on the placed DEF
