@@ -156,6 +156,9 @@ level's tree builder made that balance from the models alone.
    * - models
      - input hold at SS
      - input hold at FF
+   * - release 1.3 (``pnc_compact``)
+     - 17.5 to 162.6 ps
+     - 26.1 to 99.5 ps
    * - release 1.2 (``pnc_eco1``)
      - 59.7 to 173.6 ps
      - 49.6 to 108.7 ps
@@ -167,7 +170,10 @@ Each row is read from that release's ``pnc_ss.lib`` and ``pnc_ff.lib`` at the
 slews that its trial top level gives the block's pins, and agrees with the
 trial's own timing within 0.001 ps. The shortest and the longest hold are
 both on AXI4-Lite inputs (``s_axi_awaddr[11]``, and ``s_axi_awvalid`` or
-``s_axi_wdata[10]``). To read them from a set of views, run::
+``s_axi_wdata[10]``; in 1.3 ``s_axi_awaddr[10]`` and ``s_axi_wdata[19]``).
+``make handoff`` writes each range to ``trial/hold_range_ss.txt`` and
+``hold_range_ff.txt`` beside the views. To read them from a set of views,
+run::
 
     python3 flow/check/hold_range.py build/pnc_eco1/handoff/pnc_ss.lib \
         --conditions build/pnc_eco1/handoff/trial/conditions_ss.tcl

@@ -801,7 +801,8 @@ violation.
 
 The logic region above the macro row is 212.27 x 64.26 um (13,641 um2),
 against 237.98 x 84.75 um in the base. About 7,900 um2 of cells are placed
-there at the end, a density of 58% against 40% in the base. The data flow
+there at the end, a density of 58% against 36% in the base (7,870 um2 over
+21,606 um2 of rows). The data flow
 sets the arrangement, as in the base: the packer north-west over the symbol
 macros and near the west pins, the lane in the middle over the
 coefficient macros, the drain north-east over the output macros and near
@@ -866,7 +867,7 @@ Budgets
 
 In the order in which they are most at risk:
 
-- Routing. The logic region holds 58% of its area in cells against 40% in
+- Routing. The logic region holds 58% of its area in cells against 36% in
   the base, and the macro row's 2,648 channel pins escape through four
   10 um channels. M1 to M4 are blocked over the macros, so M5 to M7 carry
   every wire that crosses them. The block's wire is about 400 mm in the

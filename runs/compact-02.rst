@@ -16,7 +16,7 @@ global routes before repair was +3.3 ps at SS. Detailed routing ended with
     Total wire length = 421646 um.
     Total number of vias = 545347.
 
-The base routed 399,206 um. The denser logic region (58% against 40%)
+The base routed 399,206 um. The denser logic region (58% against 36%)
 takes 5.6% more wire. The heat map below is of the global routes: the
 macros read full because the kit's fakeram obstructs M1 to M4 over them.
 The hottest areas are the mouths of the output channel (x = 171 to 181 um)

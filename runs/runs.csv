@@ -9,3 +9,4 @@ release-1.2,54ead51,3,sign-off,37.7,0,,7.9,0,0,7869.7,242.3 x 173.1
 compact-01,b3fd9f4,3,placement,-12.8,-127.5,29.5,-9.1,,,,216.6 x 154.7
 compact-02,b3fd9f4,3,sign-off,25.8,0,,7.6,0,0,7875.4,216.6 x 154.7
 compact-03,8a8a061,3,sign-off,25.8,0,,7.8,0,0,7875.4,216.6 x 154.7
+release-1.3,554003d,3,sign-off,25.8,0,,7.8,0,0,7875.4,216.6 x 154.7

@@ -11,69 +11,76 @@ seven-layer metal stack (M1 to M7). It runs `core_clk` at 1.0625 GHz and
 `ctrl_clk` at half that, and holds eight SRAM macros, 47,756 cells from
 synthesis and, from release 1.1, 1,000 spare cells in 25 groups.
 
-Release 1.2 adds the sticky bit `ERRORS[4]` `NO_CONVERGE` by a metal-only
-ECO on release 1.1's base layers. Release 1.1 is sign-off level `pnc`, and
-release 1.2 is level `pnc_eco1`.
+The project holds three sign-off levels:
 
-<img src="runs/img/release-1.2-eco.png" width="560" alt="the release 1.2 ECO: the new nets in yellow over the routed layout between four spare-cell groups, two west near the register file's ctrl_clk registers and two east beside the sequencer and the status unit">
+- `pnc`, release 1.1: the base, with 1,000 spare cells, on a die of
+  242.298 x 173.070 um sized for 52% starting utilization.
+- `pnc_eco1`, release 1.2: the sticky bit `ERRORS[4]` `NO_CONVERGE`, added
+  to release 1.1's base layers by metal and via masks alone.
+- `pnc_compact`, release 1.3: release 1.2's function on a compact
+  derivative of 216.594 x 154.710 um, 80% of the base's area, at 65.3%
+  starting utilization. The modem carries four instances, so the area saved
+  counts four times. Every mask is new.
 
-The picture shows the part of the routed layout that the ECO touched: the
-28 new nets highlighted over the cells, between spare groups g10 and g17
-(west) and g11 and g18 (east). It is drawn by `make eco1-picture`. The
-placement is release 1.1's, cell for cell (`runs/img/release-1.1-placement.png`).
+<img src="runs/img/release-1.3-placement.png" width="560" alt="release 1.3's placement: eight SRAM macros along the south edge in facing pairs with four pin channels, the logic region above them with 25 spare-cell groups, symbol ports west, output ports east, coefficient, AXI4-Lite and clock ports north">
 
-**Status: release 1.2, not signed off.** The whole sign-off of both levels
-from a clean checkout of commit 54ead51 gives SIGNOFF OPEN for each: on
-`pnc` (release 1.1's layout, rebuilt byte for byte) 28 checks pass and
-`pnc:mutants:all` stays open; on `pnc_eco1` (release 1.2) 28 checks pass
-and `pnc_eco1:mutants:all` and `pnc_eco1:equiv:registers` stay open. Each
-open row's reason starts with `tool:`. The mutant proofs stop at fixed CPU
-limits that the `patience` key does not raise, at 25 of 30 against a bar
-of 26, with five survivors that the project's proofs and analysis show to
-change no port. In that run sign-off's equivalence check left 108 lane
-registers undecided between the 1.1 synthesis, which the ECO keeps, and the
-resynthesis of the patched RTL. The reference netlist is now built
-incrementally, with 1.1's cells for every unit whose RTL the patch leaves
-unchanged, and `equiv` proves every point on it, so that row is closed (see
-"Release 1.2"). Every other
-target below is met. The figures come from the layout of commit 54ead51
-and the runs recorded in `runs/release-1.2.rst`, unless a row names another
-source.
+The picture is release 1.3's final placement, drawn by
+`make LEVEL=pnc_compact placement-picture`: the eight SRAM macros along the
+south edge in facing pairs, each pair's pins facing a 10 um channel; the
+logic region above them at 58% final density; the 25 spare groups; the
+symbol ports west, the output ports east and the coefficient, AXI4-Lite and
+clock ports north.
+
+**Status: release 1.3, not signed off.** The whole sign-off of the three
+levels from a clean checkout of commit 554003d gives SIGNOFF OPEN for each,
+with 28 checks passing on `pnc` (release 1.1's layout, rebuilt byte for
+byte), 29 on `pnc_eco1` and 28 on `pnc_compact`. The only open rows are
+`pnc:mutants:all`, `pnc_eco1:mutants:all` and `pnc_compact:mutants:all`,
+whose reasons start with `tool:`: the mutant proofs stop at fixed CPU limits
+that the `patience` key does not raise, at 25 of 30 against a bar of 26,
+with five survivors that the project's proofs and analysis show to change
+no port. Release 1.2's equivalence row is closed: its reference netlist is
+now built incrementally, and `equiv` proves every point (see "Release
+1.2"). Every other target below is met on all three levels. The figures
+come from the layouts of commit 554003d and the runs recorded in
+`runs/release-1.3.rst`, unless a row names another source.
 
 ## Targets and results
 
-Release 1.2 (`pnc_eco1`) beside release 1.1 (`pnc`), both from the release run.
+Release 1.3 (`pnc_compact`) beside release 1.2 (`pnc_eco1`) and release 1.1
+(`pnc`), all three from the release run at 554003d.
 
-| target | limit | release 1.2 | release 1.1 | judged by |
-|---|---|---|---|---|
-| `core_clk` and `ctrl_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 / 56 ps uncertainty | 0 ps slack | +37.7 ps (func); +7.42 ns in shift | +37.7 ps; +7.45 ns | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | 0 ps slack | +7.9 ps at FF, +26.5 ps at SS | +7.9 ps, +25.2 ps | sign-off `slack` |
-| port budgets (`s_sym_` 376 ps, `s_coef_` 470 ps, `m_out_` 423 ps, AXI and `irq` 1,035 ps, shift 2.0 ns) | as locked | met | met | sign-off `sdc`, `slack` |
-| clock skew, port registers, clock slew | 5% or 30 ps; 60 ps slew | 29.6 ps skew, 16.1 ps port skew, 36.7 ps slew | 29.6, 16.0, 36.7 ps | sign-off `clocks` |
-| slew at every pin of the clock networks | 60 ps at TT | 40.9 ps (60.8 ps at SS) | 40.9 ps (60.8 ps) | `make check-eco1-clock`, `make check-clock` |
-| throughput | 9,478 cycles a symbol | 8,177 | 8,177 | sign-off goal `bench_symbol_cycles` |
-| static drop at the workload's activity | 3% per rail | 2.36% VDD, 2.40% VSS (estimate: macro power from Liberty and the locked 2.0 / 3.0 mW) | 2.36%, 2.40% | sign-off `ir` |
-| nothing above M7 | M7 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | the same | sign-off `routing`; `make check-eco1-gds`, `make check-gds` |
-| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock classes; LVS clean (macros as black boxes) | the same | sign-off `drc`, `lvs` |
-| cells | about 50,000 (ceiling 100,000) | 57,012 placed, as in 1.1; the patched RTL synthesizes to 47,745 | 47,756 from synthesis; 57,012 placed | sign-off `size`; `make eco1-synth` |
-| metal-only change | no cell added, removed or moved | 0 added, 0 removed, 0 resized, 0 moved; 72 nets rerouted | (base) | sign-off `frozen` and goals |
-| masks | metal and via layers only | M2 to M7 and V1 to V6 differ; M1 and every layer below unchanged | (base) | `make check-gds-xor` |
-| macro area | 14,012 um2 | 14,012.9 um2 | the same | sign-off goal `macro_area_um2` |
-| SLVT share | at most 35% of cells | 0.8% (466 of 57,012) | the same | `make check-eco1-placement` |
-| M6 and M7 grid tracks | at most 25% each | 14.5% and 20.4% (grid unchanged) | the same | `make check-floorplan` |
-| idle over full-load standard-cell power | at most 15% | 4.33% (0.868 mW over 20.078 mW, TT) | 4.30% (0.863 / 20.071 mW) | `make idle-power-eco1`, `make idle-power` |
-| utilization at start, aspect | 52%, 1.4:1 | 51.98% without spares, 52.31% with them; 1.400 | the same | `make check-floorplan`, `make check-spares` |
-| die area (frozen outline) | 41,934 to 41,935 um2 | 41,934.5 um2 (242.298 x 173.070 um) | the same | sign-off goal `die_area_um2` |
-| spare cells | the planned 25 groups | 28 used (3 flip-flops, 25 gates in g10, g11, g17, g18), 972 unused as planned | 1,000 unused | `make check-eco1-spares`, `make check-spares` |
-| tap turnaround | 20 cycles | 18 cycles in every bench run | 18 | bench, `TURNAROUND` register |
-| coverage | 90% of lines and branches | 100% lines, 99.8% branches (patched RTL) | 100%, 99.8% | sign-off `coverage` |
-| mutants | 26 of 30; 14 of 20 in control | 25 of 30 (open, `tool:` row); 20 of 20 | 25 of 30; 20 of 20 | sign-off `mutants` |
-| equivalence with the synthesized RTL | every point proved | 108 of 5,030 registers undecided (open, `tool:` row); outputs, 4,922 registers, clocks, resets and macro inputs proved | all proved | sign-off `equiv`; `flow/check/eco1_cones.py` |
+| target | limit | release 1.3 | release 1.2 | release 1.1 | judged by |
+|---|---|---|---|---|---|
+| `core_clk` and `ctrl_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 / 56 ps uncertainty | 0 ps slack | +25.8 ps (func); +7.38 ns in shift | +37.7 ps; +7.42 ns | +37.7 ps; +7.45 ns | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | 0 ps slack | +7.8 ps at FF, +18.8 ps at SS | +7.9 ps, +26.5 ps | +7.9 ps, +25.2 ps | sign-off `slack` |
+| port budgets (`s_sym_` 376 ps, `s_coef_` 470 ps, `m_out_` 423 ps, AXI and `irq` 1,035 ps, shift 2.0 ns) | as locked | met | met | met | sign-off `sdc`, `slack` |
+| clock skew, port registers, clock slew | 5% or 30 ps; 60 ps slew | 26.5 ps skew, 15.4 ps port skew, 33.5 ps slew | 29.6, 16.1, 36.7 ps | 29.6, 16.0, 36.7 ps | sign-off `clocks` |
+| slew at every pin of the clock networks | 60 ps at TT | 35.6 ps (52.7 ps at SS) | 40.9 ps (60.8 ps at SS) | 40.9 ps (60.8 ps) | `make check-clock` (with `LEVEL=pnc_compact`), `make check-eco1-clock` |
+| throughput | 9,478 cycles a symbol | 8,177 | 8,177 | 8,177 | sign-off goal `bench_symbol_cycles` |
+| static drop at the workload's activity | 3% per rail | 2.64% VDD, 2.48% VSS (46 and 53 feed points) | 2.36%, 2.40% (76 and 76) | 2.36%, 2.40% | sign-off `ir` |
+| nothing above M7 | M7 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | the same | the same | sign-off `routing`; `make check-gds`, `make check-eco1-gds` |
+| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock classes; LVS clean (macros as black boxes) | the same | the same | sign-off `drc`, `lvs` |
+| cells | about 50,000 (ceiling 100,000) | 47,745 from synthesis; 57,396 placed | 1.1's 57,012 placed; the patched RTL synthesizes to 47,745 | 47,756; 57,012 placed | sign-off `size`; the synthesis's count |
+| metal-only change (1.2) | no cell added, removed or moved | (every mask new) | 0 added, 0 removed, 0 resized, 0 moved; 72 nets rerouted | (base) | sign-off `frozen` and goals |
+| masks | 1.2: metal and via layers only | every mask new | M2 to M7 and V1 to V6 differ; M1 and every layer below unchanged | (base) | `make check-gds-xor` |
+| macro area | 14,012 um2 | 14,012.9 um2 | the same | the same | sign-off goal `macro_area_um2` |
+| SLVT share | at most 35% of cells | 0.8% (459 of 57,396) | 0.8% (466 of 57,012) | the same | `make check-final-placement`, `make check-eco1-placement` |
+| M6 and M7 grid tracks | at most 25% each | 18.7% and 19.9% | 14.5% and 20.4% | the same | `make check-floorplan` |
+| idle over full-load standard-cell power | at most 15% | 4.18% (0.835 mW over 19.989 mW, TT) | 4.33% (0.868 / 20.078 mW) | 4.30% (0.863 / 20.071 mW) | `make idle-power`, `make idle-power-eco1` |
+| utilization at start, aspect | `pnc`: 52%, 1.4:1; `pnc_compact`: 65% or more, 1.4:1 | 65.34% without spares, 65.76% with them; 1.4000 | 51.98%, 52.31%; 1.400 | the same | `make check-floorplan`, `make check-spares` |
+| die area | `pnc`: 41,934 to 41,935 um2; `pnc_compact`: at most 33,547 um2 | 33,509.3 um2 (216.594 x 154.710 um) | 41,934.5 um2 (242.298 x 173.070 um) | the same | sign-off goal `die_area_um2`; `make check-floorplan` |
+| spare cells | the planned 25 groups | 1,000 unused in 25 groups over the new logic region | 28 used (3 flip-flops, 25 gates), 972 unused as planned | 1,000 unused | `make check-spares`, `make check-eco1-spares` |
+| tap turnaround | 20 cycles | 18 cycles in every bench run | 18 | 18 | bench, `TURNAROUND` register |
+| coverage | 90% of lines and branches | 100% lines, 99.8% branches (patched RTL) | the same | 100%, 99.8% | sign-off `coverage` |
+| mutants | 26 of 30; 14 of 20 in control | 25 of 30 (open, `tool:` row); 20 of 20 | the same | the same | sign-off `mutants` |
+| equivalence with the synthesized RTL | every point proved | all proved | all proved against the incremental reference netlist | all proved | sign-off `equiv` |
 
 ### What the sign-off sampled or estimated
 
-- DRC: the deck ran on 90 of the die's 450 windows, as the command samples
-  them. The other 360 windows were not checked by the deck in these runs.
+- DRC: the deck ran on 90 of the die's 450 windows on `pnc` and
+  `pnc_eco1`, and on 71 of 352 on `pnc_compact`, as the command samples
+  them. The other windows were not checked by the deck in these runs.
 - SRAM timing: the fakeram macros have typical views only. Every corner
   times them with the typical tables and a 10% derate, so paths through the
   SRAMs are estimates at SS and FF.
@@ -83,10 +90,52 @@ Release 1.2 (`pnc_eco1`) beside release 1.1 (`pnc`), both from the release run.
 - DRC and LVS take the fakeram macros as black boxes with their LEF pins;
   the kit has no layout for them. LVS traces metal and vias to the cells'
   pins and extracts no device (ASAP7 has no LVS deck).
-- `rtl`: 1,147 compare points rest on 20,000 random cycles rather than a
-  proof, on both levels.
+- `rtl`: 1,147 compare points (1,146 on `pnc_compact`) rest on 20,000
+  random cycles rather than a proof, on every level.
+- Sign-off's own `utilisation_pct` figure on `pnc_compact` (160.8%) counts
+  the cells over the rows alone; the derivative's macro row fills the south
+  edge, so its rows cover only the logic region. The project's floorplan
+  check counts over the core, as the specification does.
 - Power: activity comes from the workload run without cell delays, so
   glitch power is left out.
+
+## Release 1.3
+
+Release 1.3 is the layout of commit 554003d, built by `make signoff` and
+`make handoff` from a clean checkout (`VERSION` holds 1.3) and recorded in
+`runs/release-1.3.rst`. It is the compact derivative, level `pnc_compact`:
+
+- Sources: `rtl/` with release 1.2's patch applied to a copy, synthesized
+  with the base's script (47,745 cells), so `NO_CONVERGE` is ordinary logic
+  and equivalence is against that synthesis. `rtl/`, `tb/` and the patch are
+  unchanged.
+- Flow: `make LEVEL=pnc_compact TARGET` runs the base's stages and checks
+  in `build/pnc_compact/`. `flow/pnc_compact.mk` gives the derivative's
+  settings; each defaults to the base's value, and the base rebuilds to its
+  md5.
+- Outline (specification, "Compact derivative"): 557 rows, die 216.594 x
+  154.710 um (33,509.3 um2, 1.4:1), starting utilization 65.34%. The base's
+  52% cannot hold under the 33,547 um2 ceiling (review row CD-1); `pnc` and
+  `pnc_eco1` keep it.
+- Macros: the base's south row with back gaps of 1.728 um and 10 um pin
+  channels (534, 534, 534 and 1,046 pins); O1 ends 0.18 um inside the core
+  (CD-3). Pins keep the base's sides.
+- Grid and feed: M6 straps widened to 0.416 um (18.7% of the tracks), M7 as
+  the base (19.9%). The bump array keeps its origin at the die's corner: 6
+  bumps a rail, VDD fed at 46 points and VSS at 53. The drop was solved on
+  the first routed trial before the outline was fixed: 2.64% and 2.48%, a
+  margin over 0.3%, so no offset (CD-2).
+- Spares: 1,000 in 25 groups, a lattice of 8 by 3 over the logic region and
+  one group between the register file and the status unit.
+- Closure: the first routed trial met timing with no overflow and no
+  detailed-route violation. Its hand-off model missed the block by 3.24 ps
+  on `s_sym_tuser` inputs whose buffers lay 62 um inside; the routed ECO
+  stage now brings such buffers to their pins (runs compact-01 to
+  compact-03).
+
+Against release 1.2 the die is 20.1% smaller, the logic region holds 58%
+of its area in cells against 36%, the wire is 5.4% longer (421,641 um),
+setup at SS is 11.9 ps tighter and the drop 0.28% higher on VDD.
 
 ## Release 1.2
 
@@ -126,24 +175,25 @@ to 1,595 um; the block's wire grew by 924 um (0.2%). The chains on
 from 79 to 81. Slack is 1.1's at both corners, and hold at SS rose from
 +25.2 to +26.5 ps.
 
-Open on `pnc_eco1` after the release run, in `signoff/pending`:
+Open on `pnc_eco1`, in `signoff/pending`:
 
 - `mutants`: 25 of 30 against 26, the same five survivors as 1.1, none in
   the new logic. A draw with another seed put three mutants in the new
   logic, and the patched bench caught all three.
-- `equiv` (closed after the release run): the resynthesis of the patched
-  RTL built the lane anew (31,617 lane cells against 1.1's 31,485, the
-  lane's RTL unchanged), and sign-off's equivalence check left the tap-2
-  gradient registers' next states undecided between the two syntheses.
-  `make eco1-reference` now builds the level's reference netlist
-  incrementally: every cell of the units that the patch leaves unchanged
-  comes from 1.1's synthesis, and only the register file, the sequencer,
-  the status unit and the top come from the synthesis of the patched RTL.
-  On that netlist `equiv` proves all 5,030 registers, 118 outputs and 1,368
-  macro inputs in 49 s, and `rtl` passes against the patched RTL.
-  `flow/check/eco1_cones.py` stays a project check: it shows that the ECO
-  changed the fan-in cones of exactly the five registers that the change
-  names.
+
+Closed after release 1.2's run: `equiv`. The resynthesis of the patched
+RTL built the lane anew (31,617 lane cells against 1.1's 31,485, the lane's
+RTL unchanged), and sign-off's equivalence check left the tap-2 gradient
+registers' next states undecided between the two syntheses. `make
+eco1-reference` now builds the level's reference netlist incrementally:
+every cell of the units that the patch leaves unchanged comes from 1.1's
+synthesis, found by instance, and only the register file, the sequencer,
+the status unit and the top come from the synthesis of the patched RTL. On
+that netlist `equiv` proves all 5,030 registers, 118 outputs and 1,368
+macro inputs, and `rtl` passes against the patched RTL (release 1.3's run).
+`flow/check/eco1_cones.py` stays a project check: it shows that the ECO
+changed the fan-in cones of exactly the five registers that the change
+names.
 
 ## Release 1.1
 
@@ -188,11 +238,16 @@ The patched RTL of release 1.2 synthesizes to 47,745 cells and 5,030
 flip-flops with the same script (`make eco1-synth`); the layout keeps 1.1's
 cells and adds no cell.
 
+Release 1.3's outline is its own: 557 rows, a core of 212.274 x 150.390 um
+and a die of 216.594 x 154.710 um (33,509.3 um2), where the patched scan
+netlist's 6,847.6 um2 of cells and the macros' 14,012.9 um2 start at 65.34%.
+
 **RTL freeze** is declared at commit 32a0998. The outline fixed there is a die
 of 242.298 x 173.070 um (41,934.5 um2) around a core of 237.978 x 168.750 um.
 After freeze an RTL change needs a reason from a report, a review or a
 failing test, named in its commit message. No change has been made to `rtl/`
-since; release 1.2's RTL change is the patch in `eco/`.
+since; release 1.2's RTL change is the patch in `eco/`, which release 1.3
+applies as it is.
 
 ## What is closed and what is open
 
@@ -215,14 +270,24 @@ Closed:
   review rows ECO-1 to ECO-4), the patch with its model and bench cases, the
   ECO stage on 1.1's routed database with 28 spares, `make check-eco1`, and
   the sign-off of level `pnc_eco1` with `frozen` and its goals passing.
-- Hand-off views of release 1.2 (`make handoff`): GDS, LEF abstract,
+- Release 1.2's equivalence: the incremental reference netlist, on which
+  `equiv` proves every point (review row R12-2).
+- Release 1.3: the compact derivative specified first (specification,
+  "Compact derivative"; review rows CD-1 to CD-3 and R12-1 to R12-4), the
+  level `pnc_compact` on the base's scripts with parameters, three recorded
+  trials (compact-01 to compact-03), the project's checks on its layout
+  (`make LEVEL=pnc_compact check-final`, and `check-floorplan-faults`, seen
+  to fail on a macro past the core and on a die over its bound), and its
+  whole sign-off.
+- Hand-off views of releases 1.2 and 1.3 (`make handoff`): GDS, LEF abstract,
   SS/TT/FF timing models, netlist, SPEF, stand-alone func and shift SDC and
   pin order. The LEF and the pin order equal 1.1's. A trial top level reads
   them: the LEF equals the DEF's pins, the port nets route clean on M1 to
   M7, and the models' setup, hold and clock-to-output lie within 1.28 ps of
-  the block's timing at SS and 1.12 ps at FF. The checks are seen to fail
-  on a LEF without one pin and a model without one arc
-  (`runs/release-1.2.rst`).
+  the block's timing at SS and 1.12 ps at FF for 1.2, and within 0.61 ps
+  and 0.63 ps for 1.3. The checks are seen to fail on a LEF without one pin
+  and a model without one arc (`runs/release-1.3.rst`). 1.3's LEF has its
+  own outline and pins.
 - The project's checks: stack test, floorplan and scan checks, four-state
   reset check, scan flush of every chain, clock tree report, GDS layer scan,
   spare check, Vt share, grid tracks, idle power, and the equivalence proof
@@ -230,7 +295,7 @@ Closed:
 
 Open:
 
-- `mutants`: 25 of 30 against 26 on both levels, in `tool:` rows of
+- `mutants`: 25 of 30 against 26 on all three levels, in `tool:` rows of
   `signoff/pending`.
 - The fakeram macros have no layout or characterized views in the kit. DRC
   and LVS take them as black boxes, and their timing and power are estimates.
@@ -246,26 +311,30 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's unit tests, the stack test, `signoff run --only
 lock,design,bench,coverage,mutants` on `pnc`, `signoff run --only
 lock,design,bench` on `pnc_eco1` (the patched sources), the proofs of
-mutants 6 and 25, the
-four-state reset check, the flow
-through global placement with its floorplan and scan checks, the scan flush,
-`signoff run --early` on the placed DEF, and the equivalence proof of the
-placed netlist against the RTL. The flow through placement includes the
-spare stage. From a clean clone with an empty `HOME` it passed at 54ead51
-(release 1.2) in 10 min 1 s (`THREADS=4`, beside the release run) and at
-31e0d3a (its records) in 6 min 14 s (8 threads); for 1.1
-it passed at 1162aeb in 7 min 23 s (8 threads), and for 1.0 at ec9c0ba in
-9 min 19 s.
+mutants 6 and 25, the four-state reset check, the flow through global
+placement with its floorplan and scan checks, the scan flush, `signoff run
+--early` on the placed DEF, and the equivalence proof of the placed netlist
+against the RTL. The flow through placement includes the spare stage. It
+then does the same for the compact derivative (`make ci-compact`): its
+synthesis and flow through global placement, its floorplan check with the
+two planted faults, the scan flush, `signoff run --early` on its placed DEF
+and the equivalence proof of its placed netlist. From a clean clone with an
+empty `HOME` it passed at a47609a (release 1.3's flow) in 13 min 28 s
+(`THREADS=4`, beside a sign-off run); for 1.2 it passed at 54ead51 in
+10 min 1 s, for 1.1 at 1162aeb in 7 min 23 s (8 threads), and for 1.0 at
+ec9c0ba in 9 min 19 s.
 
-`make signoff` (66 min 44 s on 8 threads for release 1.2) builds release
-1.1's base from a clean checkout to GDS,
+`make signoff` builds release 1.1's base from a clean checkout to GDS,
 runs the project's checks on it (`make check-final`) and its whole
 sign-off as level `pnc` (`make signoff-base`); then it builds the ECO
-(`make eco1`, `make eco1-synth`), runs `make check-eco1` and the whole
-sign-off of level `pnc_eco1` (`make signoff-eco1`). `make handoff` writes
-release 1.2's hand-off views into `build/pnc_eco1/handoff/`, runs the trial
-top level on them and holds the LEF and pin order to 1.1's. Results go
-under `build/`, which may be a link to a folder elsewhere.
+(`make eco1`, `make eco1-reference`), runs `make check-eco1` and the whole
+sign-off of level `pnc_eco1` (`make signoff-eco1`); then it builds the
+compact derivative in `build/pnc_compact/`, runs its checks and the whole
+sign-off of level `pnc_compact` (`make signoff-compact`). `make handoff`
+writes release 1.2's hand-off views into `build/pnc_eco1/handoff/` and
+release 1.3's into `build/pnc_compact/handoff/`, runs the trial top level
+on each and holds 1.2's LEF and pin order to 1.1's. Results go under
+`build/`, which may be a link to a folder elsewhere.
 
 The project needs these tools on the build machine: the sign-off command
 `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the
@@ -283,9 +352,9 @@ seven-layer stack from it.
 | `rtl/` | SystemVerilog, one unit a file |
 | `model/` | bit-exact Python model, signal generator and vector writer |
 | `tb/`, `tests/` | testbench and vectors, scan and reset benches, stack test, mutant proofs |
-| `flow/` | constraints, stack derivation, layout stages, the ECO stage, hand-off and the project's checks |
+| `flow/` | constraints, stack derivation, layout stages, the ECO stage, the compact level's settings (`pnc_compact.mk`), hand-off and the project's checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending items |
 | `runs/` | the table of runs (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something |
 | `eco/` | release 1.2's patch of the RTL, model and bench, its design description and make fragments |
-| `VERSION` | the release, 1.2 |
+| `VERSION` | the release, 1.3 |
