@@ -315,12 +315,14 @@ mutants 6 and 25, the four-state reset check, the flow through global
 placement with its floorplan and scan checks, the scan flush, `signoff run
 --early` on the placed DEF, and the equivalence proof of the placed netlist
 against the RTL. The flow through placement includes the spare stage. It
-then does the same for the compact derivative (`make ci-compact`): its
-synthesis and flow through global placement, its floorplan check with the
-two planted faults, the scan flush, `signoff run --early` on its placed DEF
-and the equivalence proof of its placed netlist. From a clean clone with an
-empty `HOME` it passed at a47609a (release 1.3's flow) in 13 min 28 s
-(`THREADS=4`, beside a sign-off run); for 1.2 it passed at 54ead51 in
+then does the same for the compact derivative (`make ci-compact`): the
+four-state reset check on its patched sources, its synthesis and flow
+through global placement, its floorplan check with the two planted faults,
+the scan flush, `signoff run --early` on its placed DEF and the equivalence
+proof of its placed netlist. From a clean clone with an empty `HOME` it
+passed at a673700 (release 1.3's records) in 8 min 28 s (8 threads), and
+at a47609a in 13 min 28 s (`THREADS=4`, beside a sign-off run, before the
+derivative's reset check joined); for 1.2 it passed at 54ead51 in
 10 min 1 s, for 1.1 at 1162aeb in 7 min 23 s (8 threads), and for 1.0 at
 ec9c0ba in 9 min 19 s.
 
