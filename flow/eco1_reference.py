@@ -45,7 +45,7 @@ class Netlist:
 
 
 def read_netlist(path):
-    """Read a flat netlist of gatesyn: one module, ports, wires and cells."""
+    """Read a flat netlist of the synthesis: one module, ports, wires and cells."""
     text = re.sub(r"/\*.*?\*/", " ", Path(path).read_text(), flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
     tokens = TOKEN.findall(text)

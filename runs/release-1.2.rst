@@ -2,9 +2,10 @@ release-1.2: the release run
 ============================
 
 Release 1.2 is commit 54ead51: release 1.1's base layers with
-``ERRORS[4]`` ``NO_CONVERGE`` added by a metal-only ECO. From a clean clone
-of that commit beside the project's shared folder, with ``build/`` linked to
-an empty folder, the release run was::
+``ERRORS[4]`` ``NO_CONVERGE`` added by a metal-only ECO. The run had the
+locked limits beside the clone, because sign-off's ``lock`` check compares
+the project's copies of the limits with them. From a clean clone of that
+commit, with ``build/`` linked to an empty folder, the release run was::
 
     make signoff THREADS=8     # 66 min 44 s in all: base flow, check-final, sign-off of pnc; ECO, check-eco1, sign-off of pnc_eco1
     make handoff THREADS=6     # 6 min 10 s, started once the ECO's GDS existed, beside the sign-off of pnc_eco1

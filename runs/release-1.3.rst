@@ -3,9 +3,11 @@ release-1.3: the release run
 
 Release 1.3 is commit 554003d: the compact derivative, level
 ``pnc_compact``, with release 1.2's function on a die of 80% of the base's
-area, beside releases 1.1 (``pnc``) and 1.2 (``pnc_eco1``). From a clean
-clone of that commit beside the project's shared folder, with ``build/``
-linked to an empty folder, the release run was::
+area, beside releases 1.1 (``pnc``) and 1.2 (``pnc_eco1``). The run had
+the locked limits beside the clone, because sign-off's ``lock`` check
+compares the project's copies of the limits with them. From a clean clone
+of that commit, with ``build/`` linked to an empty folder, the release run
+was::
 
     make signoff THREADS=8     # 79 min 23 s: base flow, check-final, sign-off of pnc; ECO, eco1-reference, check-eco1, sign-off of pnc_eco1; compact flow, check-final, sign-off of pnc_compact
     make handoff THREADS=8     # 9 min 20 s: release 1.2's views, then release 1.3's
