@@ -305,8 +305,8 @@ plan before the patch was written.
 Findings on release 1.2
 -----------------------
 
-Release 1.3's issue listed four findings on the released 1.2 project. Each
-was fixed before the derivative's first layout.
+The review of release 1.2, as released, gave four findings. Each was fixed
+before the derivative's first layout.
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +401,129 @@ three findings changed the plan before the first layout.
        heat map (compact-02)
      - pass: O1 ends 0.18 um inside the core; 4 facing pairs, channels
        10.01 um; no overflow, 0 detailed-route violations
+
+Findings on release 1.3
+-----------------------
+
+The review of release 1.3, as released, gave three findings. Each was fixed
+or answered before the grade's first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - id
+     - finding
+     - fix
+     - state
+   * - R13-1
+     - The docstring of the netlist reader in ``flow/eco1_reference.py``
+       named the synthesis tool.
+     - It speaks of the synthesis. Tool names stay in ``tools/``.
+     - fixed; the reference netlist is the same (md5 997dee81), and no
+       other file outside ``tools/`` named a tool
+   * - R13-2
+     - The table of findings on release 1.2 gave their source as a
+       document outside the repository, and the release records of 1.2 and
+       1.3 named a folder outside it.
+     - The findings came from the review of release 1.2. The records say
+       that the run had the locked limits beside the clone, for sign-off's
+       ``lock`` check.
+     - fixed; a search of the tree finds no such reference
+   * - R13-3
+     - ``pnc_compact``'s placement has an area of 59.7 x 16.0 um with no
+       logic at the north centre, in front of the coefficient, AXI4-Lite
+       and clock pins. At placement the 10 um columns from x = 90 to
+       140 um hold 308 to 418 cells in the north band, against 737 to
+       1,580 in those from x = 0 to 80 um and from 140 to 210 um.
+     - Its cause is the placement region of the AXI4-Lite output
+       registers, which the placer keeps for its members alone. It is an
+       accident of placement. Release 1.3 is not rebuilt. The grade keeps
+       the base's region. A later derivative makes the region only as deep
+       as its members need, by a parameter that leaves the released levels
+       as they are.
+     - ``runs/compact-hole.rst`` with ``flow/check/density_map.py``: about
+       2.0 mm of port wire (0.5%) and at most 0.18% of drop on VDD and
+       0.17% on VSS, against margins of 0.36% and 0.52%
+
+Review of release 1.4
+---------------------
+
+One review read the requirements, the plan of the 1.2 GHz grade, the
+base's locked limits, the released RTL and constraints, and the timing
+tables of release 1.1's layout at SS and FF. Its four findings changed the
+plan before the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - SG-1
+     - The plan counted 1,239 endpoints under 108 ps of slack. 526 of them
+       start at ``scan_en`` or ``rst_n``, which are timed at half the
+       period and lose only 54 ps, so all of these pass. The failing set is
+       713 register-to-register endpoints (476 lane, 176 PTRS estimator,
+       61 tap update). Three port paths come near zero and were not named:
+       ``m_out_tready`` to the drain's clock-gate enables (+9.0 ps at
+       833 ps), ``scan_en`` to the lane gate's test enable (+1.4 ps) and
+       ``s_coef_tvalid`` to the packer gate's enable register (+31.5 ps).
+     - high
+     - The specification's "1.2 GHz speed grade" section gives the failing
+       endpoints by unit and names the three port paths as budgets watched
+       at every trial.
+     - each ``pnc_fast`` trial record: the failing endpoints by unit and
+       the three port paths' slacks (``flow/check/grade_paths.tcl``);
+       sign-off ``slack`` on ``pnc_fast``
+     - pending the release run
+   * - SG-2
+     - The PTRS estimator has no cycle to spare, so the plan's backstop of
+       one CORDIC iteration a cycle takes 24 cycles against 20. Within the
+       two spare cycles at least four cycles keep two iterations, and the
+       835 ps path stays at -70 ps. Useful skew cannot mend it, because
+       ``x``, ``y``, ``ux`` and ``uy`` reload from themselves every cycle
+       and ``x`` (-63.6 ps) and ``y`` (-70.3 ps) both fail. The tap loop
+       ``taps[0]`` to itself (-11.6 ps) is the same case.
+     - high
+     - The CORDIC stays at two iterations a cycle. SLVT on the loops comes
+       first, and the RTL backstop is a bit-exact restructure within the
+       same 6 cycles that takes the one-hot ``step`` select off the loop.
+       The tap update may spend one of the two spare cycles on its round
+       and saturate, so the turnaround stays at 19 cycles or less.
+     - the bench's turnaround check and bit-exact comparison on the
+       grade's sources; sign-off ``equiv`` of the grade's netlist;
+       sign-off ``slack`` on the CORDIC and tap loops
+     - pending the release run
+   * - SG-3
+     - The base's floorplan check allows 51.5 to 52.5% of the 40,158.8 um2
+       core, which leaves 7,070 um2 for the scan netlist's cells, 3% above
+       release 1.2's 6,861 um2. A synthesis at an 11.5% shorter clock
+       grows by more, so the check fails or the 52% is dropped without a
+       word.
+     - high
+     - The die stays release 1.2's. The grade's floorplan check holds a
+       starting utilization of at most 55% (about 8,070 um2 of scan-netlist
+       cells, 18% above release 1.2) in place of the base's bound.
+     - the floorplan check on ``pnc_fast`` (die, pins equal to release
+       1.2's, starting utilization at most 55%), seen to fail on a netlist
+       over the bound (``make LEVEL=pnc_fast check-floorplan-faults``)
+     - pending the release run
+   * - SG-4
+     - The bench sends a symbol every 9,478 cycles and keeps the lane busy
+       about 85% of the time, against 75% at the 1.2 GHz line rate (8,020
+       of 10,704 cycles). The idle ratio's denominator is too large, so
+       the ratio reads about 4.3% where the line rate gives about 4.9% at
+       release 1.2's figures, still far from 15%.
+     - low
+     - The documents give the idle ratio from the bench and an estimate at
+       the line rate, and say that only power and drop are on the safe
+       side at the bench's load.
+     - the idle power report of ``pnc_fast`` with the bench's ratio and the
+       estimate at the 1.2 GHz line rate (``make LEVEL=pnc_fast
+       idle-power``)
+     - pending the release run

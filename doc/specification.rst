@@ -888,6 +888,434 @@ In the order in which they are most at risk:
 - SLVT share, 35%; cells about 50,000; the eight macros' 14,012 um2: as in
   the base.
 
+1.2 GHz speed grade
+-------------------
+
+Release 1.4 is a faster grade of the block, level ``pnc_fast``, for a modem
+that clocks the FFT, the canceller and the demapper at 1.2 GHz so that
+their links stay synchronous. It has release 1.2's function on release
+1.2's outline and pins, so the integrator can put either grade in the same
+slot of the top level. Releases 1.1 (``pnc``), 1.2 (``pnc_eco1``) and 1.3
+(``pnc_compact``) stay as they are, and ``make signoff`` rebuilds them to
+their recorded DEF md5s beside the grade.
+
+The grade's sources are ``rtl/`` with release 1.2's patch applied to a
+copy, as for ``pnc_compact``, synthesized afresh for the new clock.
+``rtl/``, ``tb/`` and the patch do not change, so the testbench, the
+model's vectors and the function are release 1.2's. Equivalence is against
+the grade's own synthesis. ``signoff/pnc_fast.toml`` includes the locked
+``signoff/pnc_fast.limits.toml``.
+
+Clocks and limits
+~~~~~~~~~~~~~~~~~
+
+The grade changes three limits of this specification and no other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.1 to 1.3
+     - release 1.4
+   * - ``core_clk``
+     - 1.0625 GHz, 941 ps
+     - 1.2 GHz, 833 ps
+   * - ``ctrl_clk`` (``core_clk`` divided by two, synchronous)
+     - 531.25 MHz, 1,882 ps
+     - 600 MHz, 1,666 ps
+   * - macro power in the drop analysis
+     - 2.0 mW a 256x128, 3.0 mW a 256x256
+     - 2.26 mW and 3.39 mW
+
+The ports that are timed at half their clock's period (``rst_n``,
+``scan_en``, ``scan_in`` and ``scan_out``) follow the clock, from 470.5 ps
+to 416.5 ps. The grade's functional constraints are
+``flow/constraints/pnc_fast_func.sdc``, the base's file with these values.
+
+Everything else holds in the same units: the uncertainty (setup 28 ps on
+``core_clk`` and 56 ps on ``ctrl_clk``, hold 8 ps, and the 20 ps between
+the two clock ports), 5% OCV, the corners, scan shift at 100 MHz with its
+2.0 ns port budget, the port budgets in picoseconds, the pin sides, the
+cell ceiling, the eight macros, the die, the drop (3% per rail), SLVT at
+most 35% of cells, the grid's track share, idle power (15%), throughput
+(9,478 cycles a symbol), turnaround (20 cycles) and nothing above M7.
+
+A macro's energy per access does not change, and at 1.2 GHz it is accessed
+1,200 / 1,062.5 = 1.129 times as often a second. The drop analysis
+therefore takes 2.0 x 1.129 = 2.26 mW for each 256x128 macro and
+3.0 x 1.129 = 3.39 mW for each 256x256 macro, 20.3 mW in all against
+18.0 mW.
+
+The port budgets stay in picoseconds because the time outside the block is
+the neighbour's clock-to-output and the wire between the two blocks, and
+neither shrinks with the period. The time left inside the block (the
+period less the time outside and the setup uncertainty) loses the whole
+108 ps on ``core_clk`` and 216 ps on ``ctrl_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside
+     - inside at 941 ps
+     - inside at 833 ps
+   * - ``s_sym_``
+     - 376 ps
+     - 537 ps
+     - 429 ps
+   * - ``s_coef_``
+     - 470 ps
+     - 443 ps
+     - 335 ps
+   * - ``m_out_``
+     - 423 ps
+     - 490 ps
+     - 382 ps
+   * - ``s_axi_`` and ``irq`` (``ctrl_clk``)
+     - 1,035 ps
+     - 791 ps
+     - 575 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - half the period
+     - 442.5 ps
+     - 388.5 ps
+
+The throughput limit stays at 9,478 cycles a symbol. A symbol of the air
+interface lasts 8.92 us, which is 10,704 cycles at 1.2 GHz, so the cycle
+budget is stricter than the line rate needs.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The grade has release 1.2's die, core, rows, macro row, channels, pins,
+grid and feed, read from release 1.2's database or placed by the same
+scripts: a die of 242.298 x 173.070 um (41,934.5 um2), a core of
+237.98 x 168.75 um (40,158.8 um2), the eight macros in the base's south
+row and orientations with their four 10 um pin channels, and the 306
+signal pins on the base's sides and in its order (66 west, 91 east,
+149 north). The grid keeps M6 at 14.5% and M7 at 20.4% of their tracks,
+and each rail keeps its 76 feed points. The 1,000 spares stand in the
+base's 25 groups. The hand-off holds the grade's LEF outline, pins and pin
+order equal to release 1.2's.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's routed layout, timed at SS under the grade's constraints,
+shows where 833 ps is short (review SG-1). Release 1.2 added no cell to
+that layout and rerouted 72 nets, and its worst setup path reads the same
++29.5 ps at 941 ps on the flow's extraction.
+``flow/check/grade_paths.tcl`` reports a stage's setup endpoints at SS by
+unit, split into register-to-register and port paths, the worst path of
+each unit, the three port paths below and the loops of the CORDIC and the
+tap update. It runs in the layout tool with ``PNC_RESULTS``, ``PNC_SDC``, the stage
+in ``PNC_PATHS_STAGE`` and the report in ``PNC_PATHS_OUT``. A routed stage
+is timed on its SPEF, an earlier one on wires estimated from the
+placement. It fails when a unit, pin, port or register that it names is
+not found, or when nothing is timed. On release 1.1's ``6_final`` with the
+flow's extraction it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - endpoints
+     - failing at 833 ps
+     - worst at 833 ps
+     - worst at 941 ps
+     - worst path at 833 ps
+   * - ``u_lane``
+     - 8,857
+     - 561
+     - -73.5 ps
+     - +34.5 ps
+     - ``coef8[5]`` to ``factor_ii[29]``
+   * - ``u_ptrs``
+     - 1,045
+     - 181
+     - -78.5 ps
+     - +29.5 ps
+     - ``step[2]`` to ``y[45]``
+   * - ``u_tapupd``
+     - 838
+     - 80
+     - -50.3 ps
+     - +57.7 ps
+     - ``step_i[2][0]`` to ``taps[68]``
+   * - ``u_seq``
+     - 489
+     - 0
+     - +19.8 ps
+     - +86.2 ps
+     - ``buffer_queued[0]`` to a synthesized gate's ENA
+   * - ``u_drain``
+     - 1,168
+     - 0
+     - +2.5 ps
+     - +77.9 ps
+     - ``m_out_tready`` to ``clockgate$_16/ENA``
+   * - ``u_packer``
+     - 3,025
+     - 0
+     - +23.5 ps
+     - +77.5 ps
+     - ``scan_en`` to a synthesized gate's SE
+   * - ``u_regs``
+     - 237
+     - 0
+     - +12.6 ps
+     - +66.6 ps
+     - ``rst_n`` to ``s_axi_rdata[16]``
+   * - ``u_status``
+     - 270
+     - 0
+     - +19.9 ps
+     - +73.9 ps
+     - ``rst_n`` to ``sym_frame_count[15]``
+   * - top (ports and unit gates)
+     - 140
+     - 0
+     - +3.2 ps
+     - +57.2 ps
+     - ``scan_en`` to ``u_gate_lane.u_icg/SE``
+   * - macros (input pins)
+     - 1,360
+     - 0
+     - +139.1 ps
+     - +247.1 ps
+     - ``u_seq.store_valid`` to ``u_c0`` ``addr_in[5]``
+
+Every one of the 822 failing endpoints is register to register, in the
+lane, the PTRS estimator and the tap update. On ``core_clk`` register
+paths and on ports with budgets in picoseconds the slack moves by exactly
+108 ps between the two runs. At 941 ps, 1,335 endpoints have less than
+108 ps. 513 of them start at ``scan_en`` or ``rst_n``, whose budget is half
+the period, so they lose only 54 ps. Each has at least +57.2 ps at 941 ps
+and passes at 833 ps.
+
+The failing endpoints lie in these register banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - banks (stage)
+     - failing
+   * - lane
+     - ``filter_*`` (3, ICI products), ``filtered`` (4, their sum, round and clamp)
+     - 138, 30
+   * - lane
+     - ``equalize_*`` (5, equalizer products), ``z7_*`` (6, round and clamp)
+     - 58, 30
+   * - lane
+     - ``error8_*`` (7, error), ``factor_*`` (8, eps_k conj(e_k)), ``w10_*`` (9, w_k)
+     - 20, 45, 30
+   * - lane
+     - ``gradient_*`` (10, gradient products), ``accumulator_*`` (11)
+     - 150, 60
+   * - PTRS estimator
+     - ``product_*``, ``sum_*`` (P), ``x`` and ``y``, ``ux`` and ``uy``, ``seed``
+     - 27, 30, 75, 18, 31
+   * - tap update
+     - ``taps``
+     - 80
+
+Sign-off extracts its own parasitics, which are lighter than the flow's:
+the worst path reads +37.7 ps at 941 ps in sign-off (release 1.1's record)
+and +29.5 ps here. Counted on sign-off's timing tables of release 1.1 at
+941 ps, less 108 ps, 713 endpoints fail (476 lane, 176 PTRS estimator,
+61 tap update), all register to register, and the worst reads -70.3 ps.
+The figures of this section are the flow's, the more pessimistic of the
+two by about 8 ps.
+
+Three port paths come near zero and are watched at every trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port path
+     - endpoint
+     - 941 ps
+     - 833 ps
+     - sign-off tables, 941 ps less the loss
+   * - ``m_out_tready`` to the drain's clock-gate enables
+     - ``u_drain.clockgate$_16/ENA``
+     - +110.5 ps
+     - +2.5 ps
+     - +117.0 ps, +9.0 ps
+   * - ``scan_en`` to the lane gate's test enable
+     - ``u_gate_lane.u_icg/SE``
+     - +57.2 ps
+     - +3.2 ps
+     - +55.4 ps, +1.4 ps
+   * - ``s_coef_tvalid`` to the packer gate's enable register
+     - ``u_seq.gate_packer`` D
+     - +136.7 ps
+     - +28.7 ps
+     - +139.5 ps, +31.5 ps
+
+The drain's enables are the ENA pins of the gates that synthesis made
+inside ``u_drain``, whose enable logic takes ``m_out_tready``. The packer
+gate's enable register is found as the start of the path into
+``u_gate_packer.u_icg/ENA``.
+
+The CORDIC's ``x``, ``y``, ``ux`` and ``uy`` and the tap registers reload
+from themselves every cycle (review SG-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - to itself at 833 ps
+     - worst into the bank at 833 ps
+   * - ``u_ptrs.x``
+     - -59.0 ps
+     - -71.4 ps, from ``sum_q[0]``
+   * - ``u_ptrs.y``
+     - -76.6 ps
+     - -78.5 ps, from ``step[2]``
+   * - ``u_ptrs.ux``
+     - -17.8 ps
+     - -43.2 ps, from ``step[0]``
+   * - ``u_ptrs.uy``
+     - -16.2 ps
+     - -52.1 ps, from ``step[4]``
+   * - ``u_tapupd.taps[0]``
+     - -18.3 ps
+     - -18.3 ps, from itself
+
+Useful skew cannot mend a register that feeds itself: a later clock helps
+its capture exactly as much as it hurts its launch. ``x`` and ``y`` fail
+from themselves as well as from the one-hot ``step`` select and the P sums,
+and ``taps[0]`` fails through its round, 20-bit sum and saturate back to
+itself.
+
+The other path classes keep their margin at 833 ps: AXI4-Lite inputs
++34.4 ps (``s_axi_araddr[9]`` to ``s_axi_rdata[5]``) and outputs
++371.9 ps, ``s_sym_`` inputs +94.0 ps, ``m_out_`` outputs +117.5 ps, macro
+reads into their holding registers +344.1 ps, macro inputs +139.1 ps, the
+unit clock-gate enables from the sequencer +330.9 ps, ``ctrl_clk``
+register paths +1,110.6 ps, and the paths between the clocks +300.3 ps
+into ``ctrl_clk`` and +399.8 ps into ``core_clk``.
+
+Turnaround
+~~~~~~~~~~
+
+The tap turnaround stays at 20 cycles or less. The PTRS estimator has no
+cycle to spare: pass 1 already takes ``z_k`` from the lane's stage-2 line,
+and the seed and the LMS update both land 18 cycles after the last read,
+as the bench reads in every run. The CORDIC therefore stays at two
+iterations a cycle, 12 iterations in 6 cycles. At one iteration a cycle the
+seed would land after 24 cycles. Within the two spare cycles, 12
+iterations in 8 cycles still need four cycles of two iterations, so the
+worst path would stay as it is.
+
+The two spare cycles belong to the tap update. It may spend one of them,
+on its round and saturate, so the turnaround stays at 19 cycles or less,
+with one cycle of margin. One more cycle a pass adds at most 5 cycles to a
+symbol of five passes, against the 1,301 cycles between the bench's 8,177
+and the limit of 9,478.
+
+Closure
+~~~~~~~
+
+The grade is closed in this order. Each step is judged at placement or
+global route from the paths, and each trial's record lists the failing
+endpoints by unit and the slack of the three port paths, from
+``flow/check/grade_paths.tcl``.
+
+1. Synthesis for 833 ps, with the SLVT twins offered where synthesis needs
+   them, at most 35% of the cells. The first synthesis gives the cells,
+   the SLVT cells and the scan netlist's area, set beside release 1.2's.
+2. Placement with timing-driven density on the lane and the PTRS
+   estimator, then repair and sizing at placement, with the SLVT share
+   held to 35% by the project's Vt check.
+3. Clock trees with useful skew only where the failing paths are not loops
+   and their neighbours have slack. The ICG enables stay flop-to-gate from
+   the sequencer.
+4. Only if the PTRS estimator, the lane or the tap update still misses
+   after two such runs, an RTL patch in ``eco/``, applied after release
+   1.2's and bit-exact at the ports. In the CORDIC it is a restructure
+   within the same 6 cycles that takes the one-hot ``step`` select off the
+   loop, for example with fixed shifts for each of the two iterations of a
+   cycle. In the lane it moves logic between the existing stages. In the
+   tap update it adds at most one cycle for the round and saturate, so the
+   turnaround stays at 19 cycles or less. The locked bench passes on it
+   unchanged, and the equivalence and four-state checks run on it. Its
+   reason is the failing paths.
+
+Detailed routing starts only with no overflow and setup nearly met at
+placement. The scripted ECO stage fixes the last violations on the routed
+database.
+
+Utilization
+~~~~~~~~~~~
+
+The die is fixed, so the starting utilization follows from the grade's
+netlist (review SG-3). The base's floorplan check allows 51.5% to 52.5% of
+the 40,158.8 um2 core. That leaves at most
+0.525 x 40,158.8 - 14,012.9 = 7,070.5 um2 for the scan netlist's cells,
+3.0% above the base's 6,862.0 um2, and a synthesis at an 11.5% shorter
+clock grows by more. The grade's own bound is a starting utilization of at
+most 55%: 0.55 x 40,158.8 - 14,012.9 = 8,074.4 um2 of cells, 17.7% above
+the base. The grade's floorplan check holds this bound in place of the
+base's band, reports die, pins and starting utilization, and is seen to
+fail on a netlist over the bound. With the base's 1,007.7 um2 of taps,
+clock tree, repair, hold buffers and spares on top (7,869.7 um2 placed
+against 6,862.0 um2), the logic region's 21,606 um2 of rows would hold
+about 9,082 um2 at the end, a density near 42% against 36% in the base.
+
+Budgets
+~~~~~~~
+
+In the order in which they are most at risk:
+
+- Setup at SS, by path class. ``core_clk`` register paths have
+  833 - 28 = 805 ps for clock-to-output, logic and setup time, 108 ps less
+  than the base; on release 1.1's layout 822 endpoints fail and the worst
+  reads -78.5 ps. Paths into ``ctrl_clk`` from ``core_clk`` have
+  833 - 76 = 757 ps and paths into ``core_clk`` from ``ctrl_clk``
+  833 - 48 = 785 ps, with +300.3 ps and +399.8 ps to spare. ``ctrl_clk``
+  register paths have 1,666 - 56 = 1,610 ps, with +1,110.6 ps to spare.
+- Hold at FF, 0 ps with 8 ps uncertainty. Hold does not depend on the
+  period. Releases 1.1 and 1.2 have +7.9 ps at FF in sign-off. On the
+  flow's extraction release 1.1's layout has +8.2 ps, with 3,022 endpoints
+  under 20 ps. Faster cells in the short paths lower it, so the flow
+  repairs hold at FF with its 10 ps margin at the clock tree and 5 ps on
+  the global routes, as in the base.
+- Port paths. The time inside is in the table above. The three watched
+  paths have +2.5 ps, +3.2 ps and +28.7 ps on release 1.1's layout.
+  ``scan_en`` and ``rst_n`` lose 54 ps, every other port 108 ps.
+- AXI4-Lite. Inputs and ``irq`` keep 1,666 - 1,035 - 56 = 575 ps inside
+  the block against 791 ps in the base. The worst input path uses about
+  541 ps of it (+34.4 ps on release 1.1's layout). The outputs leave from
+  registers in the placement region over their pins (+371.9 ps).
+- Static drop, 3% per rail, with the macro power above. Release 1.2 reads
+  2.36% on VDD and 2.40% on VSS. If the whole standard-cell and macro power
+  rose with the clock, by 1.129, the drop would reach about 2.67% and
+  2.71%.
+- SLVT share, at most 35% of cells. Release 1.2 has 0.8% (466 of 57,012
+  placed cells); 35% of 57,012 is 19,954 cells. The grade's first
+  synthesis gives its SLVT count and the project's Vt check on each
+  placement gives the share; the grade's release run records both.
+- Idle over full-load standard-cell power, 15%. Release 1.2 reads 4.33%
+  (0.868 mW idle over 20.078 mW at full load, TT). The bench's full load
+  is a symbol every 9,478 cycles, which keeps the lane busy about 8,030
+  cycles of each (85%). At the 1.2 GHz line rate a symbol lasts 10,704
+  cycles, so the lane is busy 75% of them, and the full load's
+  denominator is overstated. If the active part, 20.078 - 0.868 =
+  19.210 mW, scales with the lane's busy share (9,478 / 10,704 = 0.885),
+  the line rate's full load is 0.868 + 17.010 = 17.878 mW and the ratio
+  0.868 / 17.878 = 4.86%, about 4.9%, against 4.33% from the bench. The
+  faster clock raises idle and full-load power by about the same factor,
+  so it leaves both ratios nearly where they are. The grade's idle power
+  report gives the bench's ratio and this estimate from the same runs.
+  Only the power and the drop are on the safe side with the bench's
+  workload.
+- Throughput, 9,478 cycles a symbol, and turnaround, 20 cycles. Both are
+  counted in cycles and do not change with the clock. The bench reads
+  8,177 cycles and 18 cycles on release 1.2's RTL.
+
 Targets
 -------
 
@@ -957,3 +1385,14 @@ Targets
    * - spare cells (from release 1.1)
      - the 25 planned groups, fixed, tied and open, off the scan chains
      - the project's spare check
+   * - clocks of the 1.2 GHz speed grade (release 1.4, ``pnc_fast``), with
+       the same uncertainty, OCV and corners
+     - ``core_clk`` 833 ps, ``ctrl_clk`` 1,666 ps
+     - sign-off timing
+   * - macro power in the drop analysis of the speed grade
+     - 2.26 mW a 256x128, 3.39 mW a 256x256
+     - sign-off ir
+   * - outline of the speed grade
+     - release 1.2's die (41,934 to 41,935 um2), pins and pin order;
+       starting utilization at most 55%
+     - the project's floorplan script; sign-off goal ``die_area_um2``
