@@ -3,19 +3,22 @@
 include tools/tools.mk
 
 # Level: pnc (releases 1.1 and 1.2) by default; LEVEL=pnc_compact runs the
-# same stages and checks on the compact derivative of release 1.3
+# same stages and checks on the compact derivative of release 1.3, and
+# LEVEL=pnc_fast on the 1.2 GHz speed grade of release 1.4
 LEVEL ?= pnc
 ifeq ($(LEVEL),pnc_compact)
 include flow/pnc_compact.mk
+else ifeq ($(LEVEL),pnc_fast)
+include flow/pnc_fast.mk
 else ifneq ($(LEVEL),pnc)
-$(error LEVEL is pnc or pnc_compact, not $(LEVEL))
+$(error LEVEL is pnc, pnc_compact or pnc_fast, not $(LEVEL))
 endif
 
 BUILD ?= build/pnc
 ECO_BUILD ?= build/pnc_eco1
 KIT_BUILD ?= build/kit
 RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FUNC := flow/constraints/pnc_func.sdc
+SDC_FUNC ?= flow/constraints/pnc_func.sdc
 SDC_SHIFT := flow/constraints/pnc_shift.sdc
 SIGNOFF_CONFIG ?= signoff/pnc.toml
 SIGNOFF_OUT ?= build/signoff-full
@@ -28,7 +31,7 @@ PLACE_DENSITY ?= 0.6
 # A stage reruns only when the content of its inputs changes: its stamp
 # (*.hash) holds their hash and is rewritten only when that moves.
 STAMP = $(PYTHON) flow/stamp.py
-SETUP := flow/setup.tcl
+SETUP = flow/setup.tcl $(SETUP_VALUES)
 STACK := $(addprefix $(KIT_BUILD)/,asap7_tech_7m.lef make_tracks.tcl setRC.tcl rcx_patterns.rules asap7_7m.lyt)
 
 export PNC_KIT := $(KIT)
@@ -45,7 +48,8 @@ export PNC_DENSITY := $(PLACE_DENSITY)
         early check-floorplan check-clock check-gds check-spares check-final signoff test-stack test-model \
         function mutant-proofs xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
         handoff-faults handoff-base function-eco1 ci clean FORCE signoff-level signoff-compact handoff-level \
-        handoff-compact ci-compact check-floorplan-faults
+        handoff-compact ci-compact check-floorplan-faults \
+        signoff-fast handoff-fast ci-fast check-floorplan-grown grade-paths
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -72,7 +76,7 @@ $(STACK) &: $(KIT_BUILD)/stack.hash
 # Synthesis
 $(BUILD)/synth/synth.hash: $(STACK) $(SYNTH_SOURCES) FORCE
 	@test -n "$(RTL)" || { echo "synth: design.json lists no RTL"; exit 1; }
-	@$(STAMP) $@ tools/synth.tcl $(RTL) $(SDC_FUNC) /opt/signoff/sdc.tcl $(STACK)
+	@$(STAMP) $@ tools/synth.tcl $(RTL) $(SDC_FUNC) /opt/signoff/sdc.tcl $(STACK) $(SYNTH_VALUES)
 
 $(BUILD)/synth/pnc.v: $(BUILD)/synth/synth.hash
 	$(SYNTHESIZE) $(BUILD)/synth $(SDC_FUNC) $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
@@ -81,10 +85,19 @@ $(BUILD)/synth/pnc.v: $(BUILD)/synth/synth.hash
 	$(PYTHON) flow/check/cell_count.py $@ --lef $(KIT)/lef | tee $(BUILD)/synth/cell_count.txt
 
 # Floorplan: die, macros, taps, pins, grid
-$(BUILD)/1_floorplan.hash: $(BUILD)/synth/pnc.v FORCE
-	@$(STAMP) $@ flow/floorplan.tcl flow/grid.tcl $(SETUP) $(BUILD)/synth/pnc.v $(SDC_FUNC) $(STACK) $(LEVEL_VALUES)
+# A level with a pin reference takes that layout's pins; the reference is
+# the base's floorplan, which `make floorplan` builds.
+ifneq ($(PIN_REFERENCE),)
+$(PIN_REFERENCE):
+	@echo "floorplan: the pin reference $@ is missing; make floorplan builds it"; exit 1
+endif
+
+$(BUILD)/1_floorplan.hash: $(BUILD)/synth/pnc.v $(PIN_REFERENCE) FORCE
+	@$(STAMP) $@ flow/floorplan.tcl flow/grid.tcl $(SETUP) $(BUILD)/synth/pnc.v $(SDC_FUNC) $(STACK) $(LEVEL_VALUES) \
+	    $(PIN_REFERENCE)
 
 $(BUILD)/1_floorplan.odb $(BUILD)/1_floorplan.def &: $(BUILD)/1_floorplan.hash
+	$(if $(PIN_REFERENCE),$(PYTHON) flow/check/pin_order.py $(PIN_REFERENCE) --place-script $(PNC_PIN_SCRIPT))
 	$(RUN_STAGE) flow/floorplan.tcl > $(BUILD)/1_floorplan.log 2>&1 || { tail -20 $(BUILD)/1_floorplan.log; exit 1; }
 	grep "floorplan:" $(BUILD)/1_floorplan.log
 
@@ -123,7 +136,8 @@ $(BUILD)/3_stitch.odb $(BUILD)/3_stitch.def &: $(BUILD)/3_stitch.hash
 
 # Final timing-driven placement
 $(BUILD)/4_place.hash: $(BUILD)/3_stitch.odb FORCE
-	@$(STAMP) $@ flow/place.tcl flow/fanout.tcl flow/timing.tcl $(SETUP) $(BUILD)/3_stitch.odb $(SDC_FUNC) --value density=$(PLACE_DENSITY)
+	@$(STAMP) $@ flow/place.tcl flow/fanout.tcl flow/timing.tcl $(SETUP) $(BUILD)/3_stitch.odb $(SDC_FUNC) --value density=$(PLACE_DENSITY) \
+	    $(PLACE_VALUES)
 
 $(BUILD)/4_place.odb $(BUILD)/4_place.def &: $(BUILD)/4_place.hash
 	$(RUN_STAGE) flow/place.tcl > $(BUILD)/4_place.log 2>&1 || { tail -20 $(BUILD)/4_place.log; exit 1; }
@@ -248,14 +262,15 @@ check-spares: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/2_1_spares.def
 	        && echo "check-spares: the check failed on the planted fault '$$fault'" || exit 1; \
 	done
 
-# Whole sign-off of the three levels
-# The base (release 1.1) first, then the ECO (release 1.2), then the compact
-# derivative (release 1.3), each after the project's checks on its layout;
-# one sign-off runs at a time. signoff-level signs off the level that LEVEL
-# names.
+# Whole sign-off of the four levels
+# The base (release 1.1) first, then the ECO (release 1.2), the compact
+# derivative (release 1.3) and the speed grade (release 1.4), each after the
+# project's checks on its layout; one sign-off runs at a time. signoff-level
+# signs off the level that LEVEL names.
 COMPACT = $(MAKE) --no-print-directory LEVEL=pnc_compact
+FAST = $(MAKE) --no-print-directory LEVEL=pnc_fast
 
-signoff: signoff-base signoff-eco1 signoff-compact
+signoff: signoff-base signoff-eco1 signoff-compact signoff-fast
 
 signoff-base: signoff-level
 
@@ -265,6 +280,9 @@ signoff-level: $(BUILD)/6_final.gds $(POWER_FEED) check-final
 signoff-compact:
 	$(COMPACT) signoff-level
 
+signoff-fast:
+	$(FAST) signoff-level
+
 signoff-eco1: $(ECO_BUILD)/7_eco1.gds $(ECO_BUILD)/reference/pnc.v signoff/pnc_power.toml check-eco1
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
 
@@ -273,9 +291,12 @@ early: $(BUILD)/4_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def --out $(SIGNOFF_OUT)-early
 
 # The project's own checks on the placed design
-check-floorplan: $(BUILD)/2_scan.odb $(BUILD)/4_place.odb
+# A level with a pin reference (the speed grade) must have the reference's
+# pins, each on its edge, layer and place.
+check-floorplan: $(BUILD)/2_scan.odb $(BUILD)/4_place.odb $(PIN_REFERENCE)
 	$(RUN_STAGE) flow/check/floorplan.tcl
 	$(RUN_STAGE) flow/check/placement.tcl
+	$(if $(PIN_REFERENCE),$(PYTHON) flow/check/pin_order.py $(BUILD)/1_floorplan.def --compare $(PIN_REFERENCE))
 
 # The floorplan check on two faults
 # A copy with the east macro moved 1 um east must fail as past the core,
@@ -297,6 +318,22 @@ check-floorplan-faults: $(BUILD)/2_scan.odb
 	grep "FAIL" $(FLOORPLAN_FAULT)/area.log; \
 	test $$status -eq 1 && grep -qF "FAIL die_area" $(FLOORPLAN_FAULT)/area.log \
 	    && echo "check-floorplan-faults: the check failed on a die-area bound of 1,000 um2"
+	$(if $(PNC_UTILIZATION_MAX),$(MAKE) --no-print-directory check-floorplan-grown)
+
+# A level with an upper utilization bound must fail on a netlist one point
+# over it
+FLOORPLAN_GROWN := $(BUILD)/check/floorplan_grown
+
+check-floorplan-grown: $(BUILD)/2_scan.odb
+	mkdir -p $(FLOORPLAN_GROWN)
+	PNC_FAULT=$(abspath $(FLOORPLAN_GROWN)) PNC_FAULT_UTILIZATION=$(PNC_UTILIZATION_MAX) \
+	    $(RUN_STAGE) flow/check/grow_netlist.tcl > $(FLOORPLAN_GROWN)/grow.log 2>&1 || { tail -5 $(FLOORPLAN_GROWN)/grow.log; exit 1; }
+	grep "^grow_netlist:" $(FLOORPLAN_GROWN)/grow.log
+	status=0; PNC_RESULTS=$(abspath $(FLOORPLAN_GROWN)) $(RUN_STAGE) flow/check/floorplan.tcl \
+	    > $(FLOORPLAN_GROWN)/check.log 2>&1 || status=$$?; \
+	grep "FAIL" $(FLOORPLAN_GROWN)/check.log; \
+	test $$status -eq 1 && grep -qF "FAIL utilization" $(FLOORPLAN_GROWN)/check.log \
+	    && echo "check-floorplan-faults: the check failed on a netlist over the $(PNC_UTILIZATION_MAX)% bound"
 
 # Stack test, failing on a LEF above M7
 test-stack: $(STACK)
@@ -332,10 +369,21 @@ scan-flush: $(BUILD)/4_place.odb
 scan-flush-final: $(BUILD)/6_final.v
 	$(PYTHON) flow/check/scan_flush.py --netlist $(BUILD)/6_final.v --work $(BUILD)/check/scan_flush_final
 
+# Setup paths by unit, the three port paths and the loops of the speed
+# grade's review (SG-1, SG-2) at SS, on the stage that PATHS_STAGE names
+PATHS_STAGE ?= 6_final
+
+grade-paths: $(BUILD)/$(PATHS_STAGE).odb
+	mkdir -p $(BUILD)/check
+	PNC_PATHS_STAGE=$(PATHS_STAGE) PNC_PATHS_OUT=$(abspath $(BUILD))/check/paths_$(PATHS_STAGE).txt \
+	    $(RUN_STAGE) flow/check/grade_paths.tcl > $(BUILD)/check/paths_$(PATHS_STAGE).log 2>&1 \
+	    || { tail -20 $(BUILD)/check/paths_$(PATHS_STAGE).log; exit 1; }
+	grep "^paths:" $(BUILD)/check/paths_$(PATHS_STAGE).log
+
 # Idle over full-load standard-cell power on the final netlist and SPEF
 idle-power: $(BUILD)/6_final.v $(BUILD)/6_final.spef $(STACK)
 	$(PYTHON) flow/check/idle_power.py --netlist $(BUILD)/6_final.v --spef $(BUILD)/6_final.spef \
-	    $(if $(DESIGN_JSON),--design $(DESIGN_JSON)) --work $(BUILD)/check/idle_power
+	    $(if $(DESIGN_JSON),--design $(DESIGN_JSON)) --sdc $(SDC_FUNC) $(IDLE_LINE_RATE) --work $(BUILD)/check/idle_power
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/4_place.odb
@@ -363,13 +411,16 @@ export PNC_SDC_SHIFT := $(abspath $(SDC_SHIFT))
 HANDOFF_RUN = PNC_RESULTS=$(abspath $(HANDOFF_BUILD)) PNC_FINAL_STAGE=$(HANDOFF_STAGE) $(RUN_STAGE)
 
 ifeq ($(LEVEL),pnc)
-handoff: handoff-level handoff-compact
+handoff: handoff-level handoff-compact handoff-fast
 else
 handoff: handoff-level
 endif
 
 handoff-compact:
 	$(COMPACT) handoff-level
+
+handoff-fast:
+	$(FAST) handoff-level
 
 handoff-level: $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).def $(HANDOFF_FINAL).v $(HANDOFF_FINAL).spef $(HANDOFF_FINAL).gds
 	rm -rf $(HANDOFF)
@@ -465,20 +516,23 @@ handoff-trial:
 # The ECO's abstract and pin order against the base's
 # A metal-only ECO leaves the block's outline, pins and blocked layers as
 # they were, so release 1.2's LEF and pin order must equal release 1.1's.
-# The base's are written again from its database into a folder of their own.
-# The compact derivative's outline and pins differ from the base's by design.
+# The speed grade takes release 1.2's slot, so its LEF and pin order must
+# equal them too. The base's are written again from its database into a
+# folder of their own. The compact derivative's outline and pins differ from
+# the base's by design.
 BASE_HANDOFF := $(HANDOFF)/base
 HANDOFF_COMPARE_BASE ?= yes
+HANDOFF_BASE_BUILD ?= $(BUILD)
 
-handoff-base: $(BUILD)/6_final.odb $(BUILD)/6_final.def
+handoff-base: $(HANDOFF_BASE_BUILD)/6_final.odb $(HANDOFF_BASE_BUILD)/6_final.def
 	@if [ "$(HANDOFF_COMPARE_BASE)" = no ]; then echo "handoff-base: level $(LEVEL) has an outline of its own"; exit 0; fi; \
-	if [ "$(HANDOFF_FINAL)" = "$(BUILD)/6_final" ]; then echo "handoff-base: the views are the base's"; exit 0; fi; \
+	if [ "$(HANDOFF_FINAL)" = "$(HANDOFF_BASE_BUILD)/6_final" ]; then echo "handoff-base: the views are the base's"; exit 0; fi; \
 	rm -rf $(BASE_HANDOFF); mkdir -p $(BASE_HANDOFF)/work; \
-	PNC_HANDOFF=$(abspath $(BASE_HANDOFF)) PNC_RESULTS=$(abspath $(BUILD)) PNC_FINAL_STAGE=6_final \
-	    $(RUN_STAGE) flow/handoff.tcl > $(BASE_HANDOFF)/work/handoff.log 2>&1 \
+	PNC_HANDOFF=$(abspath $(BASE_HANDOFF)) PNC_RESULTS=$(abspath $(HANDOFF_BASE_BUILD)) PNC_FINAL_STAGE=6_final \
+	    PNC_SDC=$(abspath flow/constraints/pnc_func.sdc) $(RUN_STAGE) flow/handoff.tcl > $(BASE_HANDOFF)/work/handoff.log 2>&1 \
 	    || { tail -20 $(BASE_HANDOFF)/work/handoff.log; exit 1; }; \
 	rm -f $(BASE_HANDOFF)/pnc.gds $(BASE_HANDOFF)/pnc_*.spef $(BASE_HANDOFF)/pnc.v; \
-	$(PYTHON) flow/check/pin_order.py $(BUILD)/6_final.def --out $(BASE_HANDOFF)/pnc_pins.csv; \
+	$(PYTHON) flow/check/pin_order.py $(HANDOFF_BASE_BUILD)/6_final.def --out $(BASE_HANDOFF)/pnc_pins.csv; \
 	for view in pnc.lef pnc_pins.csv; do \
 	    cmp -s $(HANDOFF)/$$view $(BASE_HANDOFF)/$$view \
 	        && echo "handoff-base: $$view equals release 1.1's" \
@@ -671,14 +725,17 @@ ECO_FUNCTION_OUT ?= build/signoff-function-eco1
 function-eco1: eco-src
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_FUNCTION_OUT) -j $(THREADS)
 
-# The compact derivative: the four-state reset check on its sources, its
-# first placements with their floorplan and scan checks, sign-off's early
-# checks and the placed netlist's proof
+# The compact derivative and the speed grade: the four-state reset check on
+# their sources, their first placements with their floorplan and scan
+# checks, sign-off's early checks and the placed netlist's proof
 ci-compact:
 	$(COMPACT) xcheck place check-floorplan check-floorplan-faults scan-flush early equivalence
 
+ci-fast:
+	$(FAST) xcheck place check-floorplan check-floorplan-faults scan-flush early equivalence
+
 ci: test-model test-stack function function-eco1 mutant-proofs xcheck place check-floorplan scan-flush early \
-    equivalence ci-compact
+    equivalence ci-compact ci-fast
 
 clean:
 	rm -rf $(BUILD) $(KIT_BUILD)

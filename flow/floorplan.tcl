@@ -162,7 +162,23 @@ for {set i 0} {$i < 16} {incr i} {
 }
 set_io_pin_constraint -group -order -pin_names $scan_inputs
 set_io_pin_constraint -group -order -pin_names $scan_outputs
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+# A level that takes another layout's pins (PNC_PIN_SCRIPT, written by
+# flow/check/pin_order.py --place-script) places each at that layout's
+# place instead: place_pins spreads pins by the netlist's connections, so a
+# new netlist would move them.
+set pin_script [level_param PIN_SCRIPT ""]
+if {$pin_script eq ""} {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+} else {
+    source $pin_script
+    set here [list 0.0 0.0 $die_width $die_height]
+    foreach a $pin_source_die b $here {
+        if {abs($a - $b) > 0.0005} {
+            error "floorplan: the pins' source die {$pin_source_die} is not this die {$here}"
+        }
+    }
+    puts "floorplan: [llength [$block getBTerms]] pins taken from $pin_script"
+}
 
 # Build the power grid
 source [file join [file dirname [info script]] grid.tcl]

@@ -6,6 +6,15 @@ read_db $results/3_stitch.odb
 read_sdc $::env(PNC_SDC)
 set_layers
 
+# Let repairs spend more area on speed where the level asks
+# PNC_AREA_PER_PERIOD is the per cent of area that 1% of the period is
+# worth; the setting is stored in the database, so later stages keep it.
+set area_per_period [level_param AREA_PER_PERIOD ""]
+if {$area_per_period ne ""} {
+    set_opt_config -effort high -area_per_period $area_per_period
+    puts "place: repairs at high effort, 1% of the period worth $area_per_period% of area"
+}
+
 # Hold the wide nets apart
 # The placer's own repair strings wide nets (scan_en, the selects of the
 # 128-bit holding registers) into chains of 40 and more inverters, which cost

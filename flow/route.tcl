@@ -9,7 +9,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(PNC_SDC)
-set period 941.0
+set period [get_property [get_clocks core_clk] period]
 
 # Route globally
 # Signals use M2 to M7 and clocks M4 to M7 (set_layers). No overflow is

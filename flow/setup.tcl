@@ -44,11 +44,6 @@ foreach corner $::pnc_corners {
     read_liberty {*}$corner_option $libs/fakeram7_256x256.lib
 }
 
-# Bar cells the flow must not add
-# x1p and xp cells crowd the pins; DFFHQx4 has no scan twin. Repairs add and
-# size in LVT only, so the SLVT share stays what synthesis made (at most 35%).
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_SL}
-
 # Read a layout setting of the level
 # The base's value is the default. A derivative's make include exports its
 # own as PNC_<NAME>, and the stages' stamps hold it, so that a change reruns
@@ -58,6 +53,26 @@ proc level_param {name default} {
         return $::env(PNC_$name)
     }
     return $default
+}
+
+# Bar cells the flow must not add
+# x1p and xp cells crowd the pins; DFFHQx4 has no scan twin. Repairs add and
+# size in LVT only, so the SLVT share stays what synthesis made (at most 35%).
+# A level that repairs into SLVT as well (PNC_REPAIR_SLVT = 1) still bars
+# SLVT flops and clock gates, which stay LVT as in synthesis; its placement
+# check holds the share.
+if {[level_param REPAIR_SLVT 0]} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL
+                  ICG*_ASAP7_75t_SL}
+} else {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_SL}
+}
+
+# Bar the cells that a level names besides (PNC_BAR_CELLS); its make include
+# gives the reason.
+set bar_cells [level_param BAR_CELLS ""]
+if {$bar_cells ne ""} {
+    set_dont_use $bar_cells
 }
 
 # Write a stage's database and DEF

@@ -11,7 +11,8 @@ def main():
     parser.add_argument("stamp", type=Path)
     parser.add_argument("inputs", nargs="*", type=Path)
     parser.add_argument("--value", action="append", default=[], help="NAME=VALUE that the stage depends on")
-    args = parser.parse_args()
+    # Settings may stand between the inputs, as a stage's file lists give them
+    args = parser.parse_intermixed_args()
 
     # Hash the inputs' contents and the settings
     digest = hashlib.sha256()

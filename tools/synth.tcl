@@ -51,7 +51,18 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L
 set_keep_hierarchy -all -across
 
 # Weigh SLVT against area and leakage
-set_layout_estimate -figures {leak_price 0.3}
+# A level that needs more speed gives a lower price (PNC_LEAK_PRICE).
+set leak_price 0.3
+if {[info exists ::env(PNC_LEAK_PRICE)] && $::env(PNC_LEAK_PRICE) ne ""} {
+    set leak_price $::env(PNC_LEAK_PRICE)
+}
+# A level may add figures of the estimate (PNC_SYNTH_FIGURES, name and value
+# pairs); its make include gives each one's reason.
+set figures [list leak_price $leak_price]
+if {[info exists ::env(PNC_SYNTH_FIGURES)]} {
+    lappend figures {*}$::env(PNC_SYNTH_FIGURES)
+}
+set_layout_estimate -figures $figures
 
 set_thread_count $::env(PNC_THREADS)
 
@@ -64,7 +75,12 @@ read_sdc -read_dir /opt/signoff $sdc
 # The stages guide the proof and leave the netlist as it is. The folder is
 # emptied first so that no stage of an earlier run stays behind.
 file delete -force $out_dir/hints
-synthesize -effort medium -stages $out_dir/hints
+# A level that needs more speed asks for more effort (PNC_SYNTH_EFFORT).
+set effort medium
+if {[info exists ::env(PNC_SYNTH_EFFORT)] && $::env(PNC_SYNTH_EFFORT) ne ""} {
+    set effort $::env(PNC_SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out_dir/hints
 report_results
 report_cell_usage
 report_checks -path_count 10 -format end

@@ -11,8 +11,6 @@ read_db $results/$stage.odb
 set_layers
 set block [ord::get_db_block]
 set corner $::pnc_corners
-set period(core_clk) 941.0
-set period(ctrl_clk) 1882.0
 set slew_limit 60.0
 
 # Read the wires
@@ -26,6 +24,9 @@ if {[file exists $results/$stage.spef]} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(PNC_SDC)
+foreach clock {core_clk ctrl_clk} {
+    set period($clock) [get_property [get_clocks $clock] period]
+}
 
 # Mid arrival of a pin's rising clock edge
 # Midway between the early and the late arrival, as sign-off counts it.

@@ -102,7 +102,7 @@ def measure_power(activity, arguments, netlist, work, name):
     """Report standard-cell power for one activity with the layout tool."""
     environment = dict(os.environ,
                        POWER_LIB_DIR=arguments.lib_dir, POWER_KIT=arguments.kit,
-                       POWER_STACK=str(Path(arguments.stack).resolve()), POWER_SDC=str(SDC),
+                       POWER_STACK=str(Path(arguments.stack).resolve()), POWER_SDC=str(Path(arguments.sdc).resolve()),
                        POWER_DB=str(Path(arguments.db).resolve()) if arguments.db else "",
                        POWER_CLOCK_TREE="1" if arguments.clock_tree else "0",
                        POWER_NETLIST=str(netlist), POWER_SPEF=str(Path(arguments.spef).resolve()) if arguments.spef else "",
@@ -153,6 +153,9 @@ def main():
                         help="design description whose bench and runs give the activity (default: design.json)")
     parser.add_argument("--kit", default=os.environ.get("PNC_KIT", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--lib-dir", default=os.environ.get("PNC_LIB_DIR", "/opt/orfs/flow/platforms/asap7/lib/NLDM"))
+    parser.add_argument("--sdc", default=str(SDC), help="functional constraints, for the clock periods")
+    parser.add_argument("--line-rate", nargs=2, type=int, metavar=("BENCH_CYCLES", "LINE_CYCLES"),
+                        help="also estimate the ratio at a line rate: cycles a symbol on the bench and at the line")
     arguments = parser.parse_args()
     if arguments.netlist and not arguments.spef:
         parser.error("--netlist needs --spef; a placed design is given by --db")
@@ -208,6 +211,26 @@ def main():
         return 1
     ratio = 100.0 * power["idle"]["standard_cells_w"] / full_load
     print(f"idle_power: idle over full load {ratio:.2f}% (limit {RATIO_LIMIT_PCT:.0f}%)")
+
+    # Estimate the ratio at the line rate
+    # The bench feeds a symbol every BENCH_CYCLES; at the line rate one comes
+    # every LINE_CYCLES. The power above idle follows the symbol rate, so the
+    # full load at the line rate is idle plus that share of the bench's excess.
+    if arguments.line_rate:
+        bench_cycles, line_cycles = arguments.line_rate
+        if not 0 < bench_cycles <= line_cycles:
+            print(f"idle_power: the line rate's {line_cycles} cycles a symbol must be at least the bench's "
+                  f"{bench_cycles}")
+            print("IDLE POWER FAIL")
+            return 1
+        idle = power["idle"]["standard_cells_w"]
+        line_load = idle + (full_load - idle) * bench_cycles / line_cycles
+        line_ratio = 100.0 * idle / line_load
+        print(f"idle_power: estimate at the line rate ({line_cycles} cycles a symbol against the bench's "
+              f"{bench_cycles}): full load {1e3 * line_load:.3f} mW, idle over full load {line_ratio:.2f}% "
+              f"(limit {RATIO_LIMIT_PCT:.0f}%)")
+        if line_ratio > RATIO_LIMIT_PCT:
+            failures += 1
     if arguments.db and not arguments.clock_tree:
         print("idle_power: note: a placed design has no clock tree yet, so its clocks are ideal and the nets "
               "that the clock ports drive count no switching power")

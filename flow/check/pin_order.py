@@ -85,11 +85,78 @@ def edge_of(box, die):
     return touched
 
 
+def pin_shapes(path):
+    """Die box in microns and each signal pin's layer and box in microns."""
+    units, die, pins = read_pins(path)
+    shapes = {}
+    for pin in pins:
+        if pin["use"] in ("power", "ground"):
+            continue
+        if pin["placement"] is None or len(pin["shapes"]) != 1:
+            sys.exit(f"pin_order: {pin['name']} in {path} is unplaced or has {len(pin['shapes'])} shapes")
+        x, y, orientation = pin["placement"]
+        layer, offset = pin["shapes"][0]
+        if orientation != "N":
+            sys.exit(f"pin_order: {pin['name']} in {path} has orientation {orientation}")
+        shapes[pin["name"]] = (pin["direction"], layer,
+                               tuple(round(value / units, 4) for value in
+                                     (x + offset[0], y + offset[1], x + offset[2], y + offset[3])))
+    return tuple(round(value / units, 4) for value in die), shapes
+
+
+def compare(path, reference):
+    """Compare the signal pins of a DEF with a reference DEF's."""
+    die, shapes = pin_shapes(path)
+    reference_die, reference_shapes = pin_shapes(reference)
+    print(f"pin_order: {len(shapes)} signal pins in {path}, {len(reference_shapes)} in {reference}")
+    faults = []
+    if die != reference_die:
+        faults.append(f"die {die} against {reference_die}")
+    for name in sorted(set(shapes) ^ set(reference_shapes)):
+        faults.append(f"{name} only in {path if name in shapes else reference}")
+    for name in sorted(set(shapes) & set(reference_shapes)):
+        if shapes[name] != reference_shapes[name]:
+            faults.append(f"{name} {shapes[name]} against {reference_shapes[name]}")
+    if not shapes:
+        faults.append(f"no signal pin in {path}")
+    for fault in faults[:20]:
+        print(f"pin_order: FAIL {fault}")
+    if faults:
+        print(f"pin_order: FAIL {len(faults)} difference(s) from the reference's pins")
+        return 1
+    print(f"pin_order: PASS die and all {len(shapes)} signal pins equal the reference's")
+    return 0
+
+
+def place_script(path, out):
+    """Write one place_pin command for each signal pin of a DEF, at its centre and size."""
+    die, shapes = pin_shapes(path)
+    with open(out, "w") as stream:
+        stream.write(f"# Signal pins of {path}, written by flow/check/pin_order.py --place-script\n")
+        stream.write(f"set pin_source_die {{{' '.join(f'{value:.4f}' for value in die)}}}\n")
+        for name, (direction, layer, box) in sorted(shapes.items()):
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            size = (box[2] - box[0], box[3] - box[1])
+            stream.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{centre[0]:.4f} {centre[1]:.4f}}} "
+                         f"-pin_size {{{size[0]:.4f} {size[1]:.4f}}} -placed_status\n")
+    print(f"pin_order: wrote place_pin commands for {len(shapes)} signal pins of {path} to {out}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--out", required=True)
+    target = parser.add_mutually_exclusive_group(required=True)
+    target.add_argument("--out", help="write the pin order as CSV")
+    target.add_argument("--compare", metavar="REFERENCE_DEF",
+                        help="fail unless the die and every signal pin's edge, layer and shape equal the reference's")
+    target.add_argument("--place-script", metavar="TCL",
+                        help="write place_pin commands that give a layout the DEF's signal pins")
     arguments = parser.parse_args()
+    if arguments.compare:
+        return compare(arguments.def_file, arguments.compare)
+    if arguments.place_script:
+        return place_script(arguments.def_file, arguments.place_script)
 
     units, die, pins = read_pins(arguments.def_file)
     print(f"pin_order: {len(pins)} pins in {arguments.def_file}")
@@ -143,4 +210,4 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
