@@ -145,7 +145,7 @@ $(BUILD)/4_place.odb $(BUILD)/4_place.def &: $(BUILD)/4_place.hash
 
 # Clock trees, SRAM clocks, setup and hold repair
 $(BUILD)/5_cts.hash: $(BUILD)/4_place.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/timing.tcl $(SETUP) $(BUILD)/4_place.odb $(SDC_FUNC)
+	@$(STAMP) $@ flow/cts.tcl flow/timing.tcl $(SETUP) $(BUILD)/4_place.odb $(SDC_FUNC) $(CTS_VALUES)
 
 $(BUILD)/5_cts.odb $(BUILD)/5_cts.def &: $(BUILD)/5_cts.hash
 	$(RUN_STAGE) flow/cts.tcl > $(BUILD)/5_cts.log 2>&1 || { tail -20 $(BUILD)/5_cts.log; exit 1; }
@@ -299,21 +299,23 @@ check-floorplan: $(BUILD)/2_scan.odb $(BUILD)/4_place.odb $(PIN_REFERENCE)
 	$(if $(PIN_REFERENCE),$(PYTHON) flow/check/pin_order.py $(BUILD)/1_floorplan.def --compare $(PIN_REFERENCE))
 
 # The floorplan check on two faults
-# A copy with the east macro moved 1 um east must fail as past the core,
+# A copy with the east macro moved FAULT_SHIFT um east (1 um past the core's
+# east edge where the level closes its row there) must fail as past the core,
 # and the level's own floorplan with a die-area bound under its die must
 # fail the die-area check.
 FLOORPLAN_FAULT := $(BUILD)/check/floorplan_fault
 FAULT_MACRO := u_o1.u_ram
+FAULT_SHIFT ?= 1.0
 
 check-floorplan-faults: $(BUILD)/2_scan.odb
 	mkdir -p $(FLOORPLAN_FAULT)
-	PNC_FAULT=$(abspath $(FLOORPLAN_FAULT)) PNC_FAULT_MACRO=$(FAULT_MACRO) PNC_FAULT_SHIFT=1.0 \
+	PNC_FAULT=$(abspath $(FLOORPLAN_FAULT)) PNC_FAULT_MACRO=$(FAULT_MACRO) PNC_FAULT_SHIFT=$(FAULT_SHIFT) \
 	    $(RUN_STAGE) flow/check/move_macro.tcl > $(FLOORPLAN_FAULT)/move.log 2>&1 || { tail -5 $(FLOORPLAN_FAULT)/move.log; exit 1; }
 	status=0; PNC_RESULTS=$(abspath $(FLOORPLAN_FAULT)) $(RUN_STAGE) flow/check/floorplan.tcl \
 	    > $(FLOORPLAN_FAULT)/moved.log 2>&1 || status=$$?; \
 	grep "FAIL" $(FLOORPLAN_FAULT)/moved.log; \
 	test $$status -eq 1 && grep -qF "$(FAULT_MACRO) reaches past the core" $(FLOORPLAN_FAULT)/moved.log \
-	    && echo "check-floorplan-faults: the check failed on $(FAULT_MACRO) moved 1 um east"
+	    && echo "check-floorplan-faults: the check failed on $(FAULT_MACRO) moved $(FAULT_SHIFT) um east"
 	status=0; PNC_DIE_AREA_MAX=1000.0 $(RUN_STAGE) flow/check/floorplan.tcl > $(FLOORPLAN_FAULT)/area.log 2>&1 || status=$$?; \
 	grep "FAIL" $(FLOORPLAN_FAULT)/area.log; \
 	test $$status -eq 1 && grep -qF "FAIL die_area" $(FLOORPLAN_FAULT)/area.log \

@@ -11,9 +11,11 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view of release 1.2 from a clean checkout
-into ``build/pnc_eco1/handoff/``, and every view of release 1.3 into
-``build/pnc_compact/handoff/`` (``make handoff-compact`` alone), then reads
-each set into a trial top level (see "Trial top level" below). It fails
+into ``build/pnc_eco1/handoff/``, every view of release 1.3 into
+``build/pnc_compact/handoff/`` (``make handoff-compact`` alone) and every
+view of release 1.4 into ``build/pnc_fast/handoff/`` (``make handoff-fast``
+alone), then reads each set into a trial top level (see "Trial top level"
+below). It fails
 when a view is missing or a step reports a violation. ``make handoff HANDOFF_BUILD=build/pnc
 HANDOFF_STAGE=6_final`` builds release 1.1's views into
 ``build/pnc/handoff/``.

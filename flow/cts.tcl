@@ -140,13 +140,16 @@ estimate_parasitics -placement
 # the mean arrival. The trunks get no non-default rule: its DEF entry names
 # only M1 to M7, which sign-off's reader, on the kit's nine-layer LEF,
 # refuses.
+# A level may hold clusters and wires shorter (PNC_CTS_CLUSTER_DIAMETER,
+# PNC_CTS_BUFFER_DISTANCE, in um), so that the builder, not the guard
+# below, mends far slow pins and balances what it adds.
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_slew 50 \
     -max_skew 40 \
-    -sink_clustering_max_diameter 40 \
-    -distance_between_buffers 50 \
+    -sink_clustering_max_diameter [level_param CTS_CLUSTER_DIAMETER 40] \
+    -distance_between_buffers [level_param CTS_BUFFER_DISTANCE 50] \
     -apply_ndr none
 
 # Find the far clock pins whose edge is slower than an aim, at SS

@@ -77,6 +77,19 @@ export PNC_PIN_SCRIPT := $(abspath $(BUILD))/1_floorplan_pins.tcl
 # (runs/fast-01.rst).
 export PNC_BAR_CELLS := ICGx*DC_ASAP7_75t_L
 
+# Clock sink clusters at most 30 um across (the base's 40 um)
+# With 40 um the builder left one lane leaf net with far pins over the
+# guard's 65 ps aim at SS; the guard's repeater put 55 registers 47 ps
+# after the mean arrival at SS, over sign-off's port-skew bound of 5% of
+# the period, 41.65 ps (runs/fast-03.rst). At 30 um the builder mends them
+# itself and the registers lie within +16.2 and -8.5 ps of the mean.
+export PNC_CTS_CLUSTER_DIAMETER := 30
+CTS_VALUES := --value cts_cluster_diameter=$(PNC_CTS_CLUSTER_DIAMETER)
+
+# The floorplan fault moves the east macro 26.72 um east, 1 um past the
+# core: the base's row leaves 25.72 um of the south edge east of O1
+FAULT_SHIFT := 26.72
+
 # Stamps: every setting above that a layout stage reads
 SETUP_VALUES := --value repair_slvt=$(PNC_REPAIR_SLVT) --value "bar_cells=$(PNC_BAR_CELLS)"
 

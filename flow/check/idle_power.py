@@ -56,12 +56,15 @@ def bench_of(design_path):
     """The bench files and each run's plusargs from a design description."""
     design = json.loads(Path(design_path).read_text())
     files = [ROOT / name for name in design["bench"]["files"]]
+    # The bench clocks core_clk at the first clock's period, as sign-off's
+    # bench runs do, so that the activity has the design's clock rate
+    period = f"+period_ns={design['clocks'][0]['period_ns']}"
     runs = {}
     for entry in design["bench"]["plusargs"]:
         words = entry.split()
         match = re.match(r"^\+test=(\w+)$", words[0])
         if match:
-            runs[match.group(1)] = words
+            runs[match.group(1)] = words + [period]
     missing = [run for run in RUNS if run not in runs]
     if missing:
         raise RuntimeError(f"{design_path} has no run {', '.join(missing)}")
