@@ -158,6 +158,9 @@ level's tree builder made that balance from the models alone.
    * - models
      - input hold at SS
      - input hold at FF
+   * - release 1.4 (``pnc_fast``)
+     - 82.7 to 204.5 ps
+     - 57.7 to 124.5 ps
    * - release 1.3 (``pnc_compact``)
      - 17.5 to 162.6 ps
      - 26.1 to 99.5 ps
@@ -172,7 +175,8 @@ Each row is read from that release's ``pnc_ss.lib`` and ``pnc_ff.lib`` at the
 slews that its trial top level gives the block's pins, and agrees with the
 trial's own timing within 0.001 ps. The shortest and the longest hold are
 both on AXI4-Lite inputs (``s_axi_awaddr[11]``, and ``s_axi_awvalid`` or
-``s_axi_wdata[10]``; in 1.3 ``s_axi_awaddr[10]`` and ``s_axi_wdata[19]``).
+``s_axi_wdata[10]``; in 1.3 ``s_axi_awaddr[10]`` and ``s_axi_wdata[19]``; in
+1.4 ``s_axi_awaddr[3]`` and ``s_axi_rready``).
 ``make handoff`` writes each range to ``trial/hold_range_ss.txt`` and
 ``hold_range_ff.txt`` beside the views. To read them from a set of views,
 run::
@@ -418,6 +422,54 @@ them and the fault runs fail as required. The models match the block
 within 0.61 ps at SS and 0.63 ps at FF. Release 1.3's spares are its own
 1,000 cells in 25 groups (``build/pnc_compact/check/spares.txt``); an ECO
 of 1.3 uses those, not 1.2's.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1.2 GHz speed grade, level ``pnc_fast``: release 1.2's
+function on release 1.2's outline, pins and feed, closed for a faster
+clock. Every mask is new. Either grade fits the same slot of the top level.
+
+Clocks
+~~~~~~
+
+``core_clk`` runs at 1.2 GHz (833 ps) and ``ctrl_clk`` at 600 MHz
+(1,666 ps), ``core_clk`` divided by two and synchronous, as in release 1.2.
+The uncertainty, the 5% OCV, the corners and scan shift at 100 MHz are
+release 1.2's. Every port budget keeps its value in picoseconds; ``rst_n``,
+``scan_en``, ``scan_in`` and ``scan_out`` keep half the period, 416.5 ps.
+The grade's constraints are ``pnc_func.sdc`` and ``pnc_shift.sdc`` in
+``build/pnc_fast/handoff/``. Release 1.4 parts must not be clocked above
+1.2 GHz; release 1.2 parts must not be clocked above 1.0625 GHz.
+
+The same slot
+~~~~~~~~~~~~~
+
+The die is release 1.2's, 242.298 x 173.070 um. The grade's ``pnc.lef`` and
+``pnc_pins.csv`` equal release 1.2's byte for byte (``make handoff`` checks
+both against the base's), so every pin has release 1.2's name, edge, layer
+and place. The grid and the M7 straps are release 1.2's: place the instance
+with its lower-left corner on a bump centre, as for 1.2; VDD and VSS are
+fed at 76 points each. The grade draws more current: its static drop is
+given in the README from the release run, within the same 3% per rail.
+
+What differs for the top level is timing. The grade's models are its own
+(``pnc_ss.lib``, ``pnc_tt.lib``, ``pnc_ff.lib``), and its input hold
+range at the block's pins is 82.7 to 204.5 ps at SS and 57.7 to 124.5 ps
+at FF (table above), against 59.7 to 173.6 ps and 49.6 to 108.7 ps for
+release 1.2. A top level that holds release 1.2's inputs in time holds the
+grade's only if its own early arrivals clear these larger figures; read
+them from the grade's models, not from release 1.2's.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2's function, with ``NO_CONVERGE`` (``ERRORS[4]``) and
+``IRQ_ENABLE[4]``. The RTL is release 1.2's, so ``ID`` reads 0x504E4301 and
+software cannot tell a 1.4 part from a 1.2 part by its registers. Every
+count the registers give is in cycles, so a 1.4 part runs the same
+software; times in seconds (a symbol's processing, the turnaround) are
+shorter by 1,062.5 / 1,200.
 
 Streams
 -------

@@ -433,7 +433,10 @@ placement region over their pins: 12 um either side of the pins' span and
 placement leaves them where the register file's logic pulls them. Release
 1.1's first layout put them 55 to 70 um from their pins, which added 100 ps
 to their clock-to-output and left the timing model up to 6 ps off the
-block on the long output wires.
+block on the long output wires. The placer keeps the region for its
+members alone, so its 16 um by about 50 to 60 um stays nearly empty of
+other logic: a cost of about 2 mm of port wire and no timing or drop limit
+(runs/compact-hole.rst).
 
 The outline at RTL freeze follows from the synthesis at ``N_TAPS`` = 3. The
 scan netlist holds 6,862.0 um2 of cells (every flip-flop counted at its
@@ -1247,6 +1250,17 @@ endpoints by unit and the slack of the three port paths, from
 Detailed routing starts only with no overflow and setup nearly met at
 placement. The scripted ECO stage fixes the last violations on the routed
 database.
+
+Steps 1 to 3 closed the grade; step 4 was not taken, and the grade has no
+RTL patch of its own (runs fast-01 to fast-04). Synthesis at high effort,
+with the SLVT twins at a leak price of 0.1 and the layout estimate taking
+no clock tree on port paths, gave 47,072 cells (14.9% SLVT) and a scan
+netlist of 6,886.8 um2, 52.04% of the core at start. Repairs at an area
+weight of 20 and free to use SLVT brought the placed worst path from
+-71.2 ps to -41.3 ps; with the DC clock gates barred, whose test-enable
+setup is 81 ps, every endpoint met at placement. Sink clusters of 30 um
+kept the slew guard from adding a late branch, so every register lies
+within sign-off's port-skew bound of 41.65 ps.
 
 Utilization
 ~~~~~~~~~~~

@@ -15,7 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 # they lay 55 to 70 um from their pins on the north edge: clock-to-output
 # grew by 100 ps, and the timing model missed the block by up to 6 ps on
 # the long output wires. A region over the pins holds the registers that
-# drive the s_axi_ outputs and irq; other cells may share it.
+# drive the s_axi_ outputs and irq. The placer keeps an INCLUSIVE region
+# for its members, so the region stays nearly empty (runs/compact-hole.rst).
 set axi_registers {}
 set pin_xs {}
 foreach bterm [$block getBTerms] {

@@ -5,7 +5,8 @@ fast-02's settings with the DC clock gates barred
 (``PNC_BAR_CELLS`` = ``ICGx*DC_ASAP7_75t_L`` in ``flow/pnc_fast.mk``), so
 that repairs size a gate within ICGx1 to ICGx5. ``make LEVEL=pnc_fast gds``
 with THREADS=8, run twice into two folders: the final DEF has md5
-6783376ce7de0287113042ec52dd1991 both times.
+6783376ce7de0287113042ec52dd1991 both times. At commit 0f6b0e4 the same
+layout comes from ``make LEVEL=pnc_fast PNC_CTS_CLUSTER_DIAMETER=40 gds``.
 
 Placement and clock trees
 -------------------------

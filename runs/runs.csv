@@ -10,3 +10,7 @@ compact-01,b3fd9f4,3,placement,-12.8,-127.5,29.5,-9.1,,,,216.6 x 154.7
 compact-02,b3fd9f4,3,sign-off,25.8,0,,7.6,0,0,7875.4,216.6 x 154.7
 compact-03,8a8a061,3,sign-off,25.8,0,,7.8,0,0,7875.4,216.6 x 154.7
 release-1.3,554003d,3,sign-off,25.8,0,,7.8,0,0,7875.4,216.6 x 154.7
+fast-01,8b3ad22,3,placement,-71.2,-6853.4,33.0,-7.5,,,,242.3 x 173.1
+fast-02,8b3ad22,3,clock tree,-13.7,-18.6,20.9,10.0,,,,242.3 x 173.1
+fast-03,0f6b0e4,3,sign-off,41.5,0,,7.4,0,0,7928.0,242.3 x 173.1
+fast-04,0f6b0e4,3,sign-off,44.1,0,,6.3,0,0,7841.3,242.3 x 173.1

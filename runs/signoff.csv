@@ -44,3 +44,18 @@ pnc_eco1,setup_slack_ns,0.037745
 pnc_eco1,synth_cells,47745
 pnc_eco1,timed_endpoints,29418
 pnc_eco1,wire_length_um,400129
+pnc_fast,bench_symbol_cycles,8177
+pnc_fast,bench_window_end_ns,49482
+pnc_fast,bench_window_start_ns,1340
+pnc_fast,cell_area_um2,7841.28
+pnc_fast,core_area_um2,40158.8
+pnc_fast,die_area_um2,41934.5
+pnc_fast,excepted_endpoints,0
+pnc_fast,exceptions,1
+pnc_fast,hold_slack_ns,0.00634
+pnc_fast,period_ns,0.833
+pnc_fast,power_mw,69.7398
+pnc_fast,setup_slack_ns,0.044053
+pnc_fast,synth_cells,47072
+pnc_fast,timed_endpoints,29418
+pnc_fast,wire_length_um,395361
