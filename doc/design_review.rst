@@ -480,7 +480,10 @@ plan before the first layout.
      - each ``pnc_fast`` trial record: the failing endpoints by unit and
        the three port paths' slacks (``flow/check/grade_paths.tcl``);
        sign-off ``slack`` on ``pnc_fast``
-     - pending the release run
+     - closed: each record of fast-01 to fast-04 lists the failing
+       endpoints by unit and the three port paths; on the final layout
+       they read +102.6, +49.0 and +142.6 ps (flow's extraction) and
+       sign-off ``slack`` passes at +44.1 ps (release-1.4)
    * - SG-2
      - The PTRS estimator has no cycle to spare, so the plan's backstop of
        one CORDIC iteration a cycle takes 24 cycles against 20. Within the
@@ -498,7 +501,10 @@ plan before the first layout.
      - the bench's turnaround check and bit-exact comparison on the
        grade's sources; sign-off ``equiv`` of the grade's netlist;
        sign-off ``slack`` on the CORDIC and tap loops
-     - pending the release run
+     - closed without an RTL patch: steps 1 to 3 met the loops (``x``
+       and ``y`` to themselves +60.9 and +57.5 ps, ``taps[0]`` +76.6 ps);
+       the bench's 12 runs pass at 833 ps with an 18-cycle turnaround,
+       ``equiv`` proves every point, ``slack`` passes (release-1.4)
    * - SG-3
      - The base's floorplan check allows 51.5 to 52.5% of the 40,158.8 um2
        core, which leaves 7,070 um2 for the scan netlist's cells, 3% above
@@ -512,7 +518,8 @@ plan before the first layout.
      - the floorplan check on ``pnc_fast`` (die, pins equal to release
        1.2's, starting utilization at most 55%), seen to fail on a netlist
        over the bound (``make LEVEL=pnc_fast check-floorplan-faults``)
-     - pending the release run
+     - closed: 52.04% at start (release-1.4); the check fails at
+       56.00% on a copy with 15,572 buffers added (``make ci-fast``)
    * - SG-4
      - The bench sends a symbol every 9,478 cycles and keeps the lane busy
        about 85% of the time, against 75% at the 1.2 GHz line rate (8,020
@@ -526,4 +533,5 @@ plan before the first layout.
      - the idle power report of ``pnc_fast`` with the bench's ratio and the
        estimate at the 1.2 GHz line rate (``make LEVEL=pnc_fast
        idle-power``)
-     - pending the release run
+     - closed: 4.84% on the bench, 5.43% estimated at the line rate
+       (release-1.4)

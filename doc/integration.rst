@@ -450,8 +450,11 @@ The die is release 1.2's, 242.298 x 173.070 um. The grade's ``pnc.lef`` and
 both against the base's), so every pin has release 1.2's name, edge, layer
 and place. The grid and the M7 straps are release 1.2's: place the instance
 with its lower-left corner on a bump centre, as for 1.2; VDD and VSS are
-fed at 76 points each. The grade draws more current: its static drop is
-given in the README from the release run, within the same 3% per rail.
+fed at 76 points each. The grade draws more current: 69.74 mW at TT on
+the workload against 61.66 mW, and its static drop from these points is
+2.67% on VDD and 2.71% on VSS against 2.36% and 2.40% (release-1.4),
+within the same 3% per rail. The top's bump current budget must allow for
+the 13% more.
 
 What differs for the top level is timing. The grade's models are its own
 (``pnc_ss.lib``, ``pnc_tt.lib``, ``pnc_ff.lib``), and its input hold

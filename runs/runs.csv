@@ -14,3 +14,4 @@ fast-01,8b3ad22,3,placement,-71.2,-6853.4,33.0,-7.5,,,,242.3 x 173.1
 fast-02,8b3ad22,3,clock tree,-13.7,-18.6,20.9,10.0,,,,242.3 x 173.1
 fast-03,0f6b0e4,3,sign-off,41.5,0,,7.4,0,0,7928.0,242.3 x 173.1
 fast-04,0f6b0e4,3,sign-off,44.1,0,,6.3,0,0,7841.3,242.3 x 173.1
+release-1.4,de66def,3,sign-off,44.1,0,,6.3,0,0,7841.3,242.3 x 173.1

@@ -8,10 +8,11 @@ symbol. A first pass seeds the phase from the PTRS subcarriers. Later passes
 take the 256-QAM decisions as pilots and adapt a three-tap ICI filter by block
 LMS, up to five passes a symbol. The block is one flat level on ASAP7 with a
 seven-layer metal stack (M1 to M7). It runs `core_clk` at 1.0625 GHz and
-`ctrl_clk` at half that, and holds eight SRAM macros, 47,756 cells from
-synthesis and, from release 1.1, 1,000 spare cells in 25 groups.
+`ctrl_clk` at half that, 1.2 GHz and 600 MHz in the speed grade, and holds
+eight SRAM macros, 47,756 cells from synthesis and, from release 1.1, 1,000
+spare cells in 25 groups.
 
-The project holds three sign-off levels:
+The project holds four sign-off levels:
 
 - `pnc`, release 1.1: the base, with 1,000 spare cells, on a die of
   242.298 x 173.070 um sized for 52% starting utilization.
@@ -21,83 +22,122 @@ The project holds three sign-off levels:
   derivative of 216.594 x 154.710 um, 80% of the base's area, at 65.3%
   starting utilization. The modem carries four instances, so the area saved
   counts four times. Every mask is new.
+- `pnc_fast`, release 1.4: release 1.2's function closed at 1.2 GHz
+  (`core_clk` 833 ps, `ctrl_clk` 1,666 ps) on release 1.2's outline, pins
+  and feed, so that either grade fits the same slot. Every mask is new.
 
-<img src="runs/img/release-1.3-placement.png" width="560" alt="release 1.3's placement: eight SRAM macros along the south edge in facing pairs with four pin channels, the logic region above them with 25 spare-cell groups, symbol ports west, output ports east, coefficient, AXI4-Lite and clock ports north">
+<img src="runs/img/fast-04-placement.png" width="560" alt="release 1.4's placement: eight SRAM macros along the south edge in facing pairs with four pin channels, the logic region above them with 25 spare-cell groups, symbol ports west, output ports east, coefficient, AXI4-Lite and clock ports north">
 
-The picture is release 1.3's final placement, drawn by
-`make LEVEL=pnc_compact placement-picture`: the eight SRAM macros along the
+The picture is release 1.4's final placement (fast-04's layout, which the
+release run rebuilt byte for byte), drawn by
+`make LEVEL=pnc_fast placement-picture`: the eight SRAM macros along the
 south edge in facing pairs, each pair's pins facing a 10 um channel; the
-logic region above them at 58% final density; the 25 spare groups; the
-symbol ports west, the output ports east and the coefficient, AXI4-Lite and
-clock ports north.
+logic region above them; the 25 spare groups; the symbol ports west, the
+output ports east and the coefficient, AXI4-Lite and clock ports north. The
+empty band at the north centre is the AXI4-Lite output registers' placement
+region, which the placer keeps for its 40 members (`runs/compact-hole.rst`).
 
-**Status: release 1.3, not signed off.** The whole sign-off of the three
-levels from a clean checkout of commit 554003d gives SIGNOFF OPEN for each,
+**Status: release 1.4, not signed off.** The whole sign-off of the four
+levels from a clean checkout of commit de66def gives SIGNOFF OPEN for each,
 with 28 checks passing on `pnc` (release 1.1's layout, rebuilt byte for
-byte), 29 on `pnc_eco1` and 28 on `pnc_compact`. The only open rows are
-`pnc:mutants:all`, `pnc_eco1:mutants:all` and `pnc_compact:mutants:all`,
-whose reasons start with `tool:`: the mutant proofs stop at fixed CPU limits
-that the `patience` key does not raise, at 25 of 30 against a bar of 26,
-with five survivors that the project's proofs and analysis show to change
-no port. Release 1.2's equivalence row is closed: its reference netlist is
-now built incrementally, and `equiv` proves every point (see "Release
-1.2"). Every other target below is met on all three levels. The figures
-come from the layouts of commit 554003d and the runs recorded in
-`runs/release-1.3.rst`, unless a row names another source.
+byte), 29 on `pnc_eco1`, 28 on `pnc_compact` and 28 on `pnc_fast`, the
+1.2 GHz grade. The only open rows are `pnc:mutants:all`,
+`pnc_eco1:mutants:all`, `pnc_compact:mutants:all` and
+`pnc_fast:mutants:all`, whose reasons start with `tool:`: the mutant proofs
+stop at fixed CPU limits that the `patience` key does not raise, at 25 of
+30 against a bar of 26, with five survivors that the project's proofs and
+analysis show to change no port. Every other target below is met on all
+four levels. The figures come from the layouts of commit de66def and the
+runs recorded in `runs/release-1.4.rst`, unless a row names another source.
 
 ## Targets and results
 
-Release 1.3 (`pnc_compact`) beside release 1.2 (`pnc_eco1`) and release 1.1
-(`pnc`), all three from the release run at 554003d.
+Release 1.4 (`pnc_fast`) beside release 1.3 (`pnc_compact`), release 1.2
+(`pnc_eco1`) and release 1.1 (`pnc`), all four from the release run at
+de66def.
 
-| target | limit | release 1.3 | release 1.2 | release 1.1 | judged by |
-|---|---|---|---|---|---|
-| `core_clk` and `ctrl_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 / 56 ps uncertainty | 0 ps slack | +25.8 ps (func); +7.38 ns in shift | +37.7 ps; +7.42 ns | +37.7 ps; +7.45 ns | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | 0 ps slack | +7.8 ps at FF, +18.8 ps at SS | +7.9 ps, +26.5 ps | +7.9 ps, +25.2 ps | sign-off `slack` |
-| port budgets (`s_sym_` 376 ps, `s_coef_` 470 ps, `m_out_` 423 ps, AXI and `irq` 1,035 ps, shift 2.0 ns) | as locked | met | met | met | sign-off `sdc`, `slack` |
-| clock skew, port registers, clock slew | 5% or 30 ps; 60 ps slew | 26.5 ps skew, 15.4 ps port skew, 33.5 ps slew | 29.6, 16.1, 36.7 ps | 29.6, 16.0, 36.7 ps | sign-off `clocks` |
-| slew at every pin of the clock networks | 60 ps at TT | 35.6 ps (52.7 ps at SS) | 40.9 ps (60.8 ps at SS) | 40.9 ps (60.8 ps) | `make check-clock` (with `LEVEL=pnc_compact`), `make check-eco1-clock` |
-| throughput | 9,478 cycles a symbol | 8,177 | 8,177 | 8,177 | sign-off goal `bench_symbol_cycles` |
-| static drop at the workload's activity | 3% per rail | 2.64% VDD, 2.48% VSS (46 and 53 feed points) | 2.36%, 2.40% (76 and 76) | 2.36%, 2.40% | sign-off `ir` |
-| nothing above M7 | M7 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | the same | the same | sign-off `routing`; `make check-gds`, `make check-eco1-gds` |
-| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock classes; LVS clean (macros as black boxes) | the same | the same | sign-off `drc`, `lvs` |
-| cells | about 50,000 (ceiling 100,000) | 47,745 from synthesis; 57,396 placed | 1.1's 57,012 placed; the patched RTL synthesizes to 47,745 | 47,756; 57,012 placed | sign-off `size`; the synthesis's count |
-| metal-only change (1.2) | no cell added, removed or moved | (every mask new) | 0 added, 0 removed, 0 resized, 0 moved; 72 nets rerouted | (base) | sign-off `frozen` and goals |
-| masks | 1.2: metal and via layers only | every mask new | M2 to M7 and V1 to V6 differ; M1 and every layer below unchanged | (base) | `make check-gds-xor` |
-| macro area | 14,012 um2 | 14,012.9 um2 | the same | the same | sign-off goal `macro_area_um2` |
-| SLVT share | at most 35% of cells | 0.8% (459 of 57,396) | 0.8% (466 of 57,012) | the same | `make check-final-placement`, `make check-eco1-placement` |
-| M6 and M7 grid tracks | at most 25% each | 18.7% and 19.9% | 14.5% and 20.4% | the same | `make check-floorplan` |
-| idle over full-load standard-cell power | at most 15% | 4.18% (0.835 mW over 19.989 mW, TT) | 4.33% (0.868 / 20.078 mW) | 4.30% (0.863 / 20.071 mW) | `make idle-power`, `make idle-power-eco1` |
-| utilization at start, aspect | `pnc`: 52%, 1.4:1; `pnc_compact`: 65% or more, 1.4:1 | 65.34% without spares, 65.76% with them; 1.4000 | 51.98%, 52.31%; 1.400 | the same | `make check-floorplan`, `make check-spares` |
-| die area | `pnc`: 41,934 to 41,935 um2; `pnc_compact`: at most 33,547 um2 | 33,509.3 um2 (216.594 x 154.710 um) | 41,934.5 um2 (242.298 x 173.070 um) | the same | sign-off goal `die_area_um2`; `make check-floorplan` |
-| spare cells | the planned 25 groups | 1,000 unused in 25 groups over the new logic region | 28 used (3 flip-flops, 25 gates), 972 unused as planned | 1,000 unused | `make check-spares`, `make check-eco1-spares` |
-| tap turnaround | 20 cycles | 18 cycles in every bench run | 18 | 18 | bench, `TURNAROUND` register |
-| coverage | 90% of lines and branches | 100% lines, 99.8% branches (patched RTL) | the same | 100%, 99.8% | sign-off `coverage` |
-| mutants | 26 of 30; 14 of 20 in control | 25 of 30 (open, `tool:` row); 20 of 20 | the same | the same | sign-off `mutants` |
-| equivalence with the synthesized RTL | every point proved | all proved | all proved against the incremental reference netlist | all proved | sign-off `equiv` |
+| target | limit | release 1.4 | release 1.3 | release 1.2 | release 1.1 | judged by |
+|---|---|---|---|---|---|---|
+| `core_clk` and `ctrl_clk` periods | 1.1 to 1.3: 941 and 1,882 ps; 1.4: 833 and 1,666 ps | 833 ps, 1,666 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | sign-off `sdc`, bench `clock` |
+| `core_clk` and `ctrl_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 / 56 ps uncertainty | 0 ps slack | +44.1 ps at 833 ps (func); +7.53 ns in shift | +25.8 ps (func); +7.38 ns in shift | +37.7 ps; +7.42 ns | +37.7 ps; +7.45 ns | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | 0 ps slack | +6.3 ps at FF, +18.4 ps at SS | +7.8 ps at FF, +18.8 ps at SS | +7.9 ps, +26.5 ps | +7.9 ps, +25.2 ps | sign-off `slack` |
+| port budgets (`s_sym_` 376 ps, `s_coef_` 470 ps, `m_out_` 423 ps, AXI and `irq` 1,035 ps, shift 2.0 ns) | as locked | met | met | met | met | sign-off `sdc`, `slack` |
+| clock skew, port registers, clock slew | port registers within 5% of the period (47.05 ps; 41.65 ps at 833 ps); 60 ps slew | 24.8 ps skew, 16.0 ps port skew (bound 41.65 ps), 35.4 ps slew | 26.5 ps skew, 15.4 ps port skew, 33.5 ps slew | 29.6, 16.1, 36.7 ps | 29.6, 16.0, 36.7 ps | sign-off `clocks` |
+| slew at every pin of the clock networks | 60 ps at TT | 42.6 ps (55.7 ps at SS) | 35.6 ps (52.7 ps at SS) | 40.9 ps (60.8 ps at SS) | 40.9 ps (60.8 ps) | `make check-clock` (with `LEVEL=pnc_fast` or `LEVEL=pnc_compact`), `make check-eco1-clock` |
+| throughput | 9,478 cycles a symbol | 8,177 | 8,177 | 8,177 | 8,177 | sign-off goal `bench_symbol_cycles` |
+| static drop at the workload's activity | 3% per rail | 2.67% VDD, 2.71% VSS (76 and 76 feed points) | 2.64% VDD, 2.48% VSS (46 and 53 feed points) | 2.36%, 2.40% (76 and 76) | 2.36%, 2.40% | sign-off `ir` |
+| nothing above M7 | M7 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | the same | the same | sign-off `routing`; `make check-gds`, `make check-eco1-gds` |
+| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock classes; LVS clean (macros as black boxes) | 0 markers beyond stock classes; LVS clean (macros as black boxes) | the same | the same | sign-off `drc`, `lvs` |
+| cells | about 50,000 (ceiling 100,000) | 47,072 from synthesis; 56,287 placed | 47,745 from synthesis; 57,396 placed | 1.1's 57,012 placed; the patched RTL synthesizes to 47,745 | 47,756; 57,012 placed | sign-off `size`; the synthesis's count |
+| metal-only change (1.2) | no cell added, removed or moved | (every mask new) | (every mask new) | 0 added, 0 removed, 0 resized, 0 moved; 72 nets rerouted | (base) | sign-off `frozen` and goals |
+| masks | 1.2: metal and via layers only | every mask new | every mask new | M2 to M7 and V1 to V6 differ; M1 and every layer below unchanged | (base) | `make check-gds-xor` |
+| macro area | 14,012 um2 | 14,012.9 um2 | 14,012.9 um2 | the same | the same | sign-off goal `macro_area_um2` |
+| SLVT share | at most 35% of cells | 20.6% (11,588 of 56,287) | 0.8% (459 of 57,396) | 0.8% (466 of 57,012) | the same | `make check-final-placement`, `make check-eco1-placement` |
+| M6 and M7 grid tracks | at most 25% each | 14.5% and 20.4% | 18.7% and 19.9% | 14.5% and 20.4% | the same | `make check-floorplan` |
+| idle over full-load standard-cell power | at most 15% | 4.84% on the bench (1.108 mW over 22.900 mW, TT, at 833 ps); 5.43% estimated at the line rate | 4.18% (0.835 mW over 19.989 mW, TT) | 4.33% (0.868 / 20.078 mW) | 4.30% (0.863 / 20.071 mW) | `make idle-power` (with `LEVEL=`), `make idle-power-eco1` |
+| utilization at start, aspect | `pnc`: 52%, 1.4:1; `pnc_compact`: 65% or more, 1.4:1; `pnc_fast`: at most 55%, 1.4:1 | 52.04% without spares, 52.37% with them; 1.4000 | 65.34% without spares, 65.76% with them; 1.4000 | 51.98%, 52.31%; 1.400 | the same | `make check-floorplan`, `make check-spares` |
+| die area | `pnc` and `pnc_fast`: 41,934 to 41,935 um2; `pnc_compact`: at most 33,547 um2 | 41,934.5 um2 (242.298 x 173.070 um), release 1.2's | 33,509.3 um2 (216.594 x 154.710 um) | 41,934.5 um2 (242.298 x 173.070 um) | the same | sign-off goal `die_area_um2`; `make check-floorplan` |
+| spare cells | the planned 25 groups | 1,000 unused in the base's 25 groups | 1,000 unused in 25 groups over the new logic region | 28 used (3 flip-flops, 25 gates), 972 unused as planned | 1,000 unused | `make check-spares`, `make check-eco1-spares` |
+| tap turnaround | 20 cycles | 18 cycles in every bench run, at 833 ps | 18 cycles in every bench run | 18 | 18 | bench, `TURNAROUND` register |
+| coverage | 90% of lines and branches | 100% lines, 99.8% branches (patched RTL) | 100% lines, 99.8% branches (patched RTL) | the same | 100%, 99.8% | sign-off `coverage` |
+| mutants | 26 of 30; 14 of 20 in control | 25 of 30 (open, `tool:` row); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | the same | the same | sign-off `mutants` |
+| equivalence with the synthesized RTL | every point proved | all proved against the grade's synthesis | all proved | all proved against the incremental reference netlist | all proved | sign-off `equiv` |
 
 ### What the sign-off sampled or estimated
 
-- DRC: the deck ran on 90 of the die's 450 windows on `pnc` and
-  `pnc_eco1`, and on 71 of 352 on `pnc_compact`, as the command samples
+- DRC: the deck ran on 90 of the die's 450 windows on `pnc`, `pnc_eco1`
+  and `pnc_fast`, and on 71 of 352 on `pnc_compact`, as the command samples
   them. The other windows were not checked by the deck in these runs.
 - SRAM timing: the fakeram macros have typical views only. Every corner
   times them with the typical tables and a 10% derate, so paths through the
   SRAMs are estimates at SS and FF.
 - SRAM power and drop: the macro power is the specification's 2.0 mW per
-  256x128 macro and 3.0 mW per 256x256 macro, so `power` and `ir` are
-  estimates.
+  256x128 macro and 3.0 mW per 256x256 macro (2.26 and 3.39 mW in the
+  1.2 GHz grade), so `power` and `ir` are estimates.
 - DRC and LVS take the fakeram macros as black boxes with their LEF pins;
   the kit has no layout for them. LVS traces metal and vias to the cells'
   pins and extracts no device (ASAP7 has no LVS deck).
-- `rtl`: 1,147 compare points (1,146 on `pnc_compact`) rest on 20,000
-  random cycles rather than a proof, on every level.
+- `rtl`: 1,147 compare points (1,146 on `pnc_compact`, 1,148 on
+  `pnc_fast`) rest on 20,000 random cycles rather than a proof, on every
+  level.
 - Sign-off's own `utilisation_pct` figure on `pnc_compact` (160.8%) counts
   the cells over the rows alone; the derivative's macro row fills the south
   edge, so its rows cover only the logic region. The project's floorplan
   check counts over the core, as the specification does.
 - Power: activity comes from the workload run without cell delays, so
   glitch power is left out.
+
+## Release 1.4
+
+Release 1.4 is the layout of commit de66def, built by `make signoff` and
+`make handoff` from a clean checkout (`VERSION` holds 1.4) and recorded in
+`runs/release-1.4.rst`. It is the 1.2 GHz speed grade, level `pnc_fast`:
+
+- Clocks: `core_clk` 833 ps and `ctrl_clk` 1,666 ps at SS with 5% OCV;
+  every port budget keeps its picoseconds, and the ports timed at half a
+  period get 416.5 ps (`flow/constraints/pnc_fast_func.sdc`). The macro
+  power of the drop analysis is 2.26 and 3.39 mW.
+- Sources: `rtl/` with release 1.2's patch applied to a copy, synthesized
+  afresh for 833 ps at high effort with the SLVT twins at a leak price of
+  0.1 (47,072 cells, 14.9% SLVT); equivalence is against that synthesis.
+  `rtl/`, `tb/` and the patch are unchanged, and the grade has no RTL patch
+  of its own.
+- Outline and pins: release 1.2's die, core, macro row, channels, grid and
+  feed, by its 625 core rows; the pins are placed at the base floorplan's
+  places, and the LEF and pin order equal release 1.2's. Starting
+  utilization 52.04%, against the grade's bound of 55%.
+- Closure (runs fast-01 to fast-04): synthesis for the clock; repairs free
+  to use SLVT and weighing 1% of the period at 20% of area; no DC clock
+  gates, whose 81 ps test-enable setup failed `scan_en` into the lane gate
+  after the tree; sink clusters of 30 um, so that no late branch breaks the
+  port-skew bound of 41.65 ps. Every endpoint met at placement; the
+  routed ECO stage had no violation to mend (+37.3 ps setup before its
+  repair and +37.2 ps after, on the flow's extraction).
+
+Against release 1.2 the grade's setup at SS is +44.1 ps at 833 ps against
++37.7 ps at 941 ps, hold at FF +6.3 ps against +7.9 ps, SLVT 20.6% of cells
+against 0.8%, cell area 7,841.3 um2 against 7,869.7 um2, the drop 2.67% and
+2.71% against 2.36% and 2.40%, and power at TT 69.74 mW against 61.66 mW.
 
 ## Release 1.3
 
@@ -242,6 +282,11 @@ Release 1.3's outline is its own: 557 rows, a core of 212.274 x 150.390 um
 and a die of 216.594 x 154.710 um (33,509.3 um2), where the patched scan
 netlist's 6,847.6 um2 of cells and the macros' 14,012.9 um2 start at 65.34%.
 
+Release 1.4 keeps release 1.2's outline (625 core rows). Its synthesis for
+833 ps gives 47,072 cells, 7,033 of them SLVT (14.9%), and a scan netlist
+of 6,886.8 um2, 0.4% above release 1.2's 6,862.0 um2: 52.04% at start,
+against the grade's bound of 55%.
+
 **RTL freeze** is declared at commit 32a0998. The outline fixed there is a die
 of 242.298 x 173.070 um (41,934.5 um2) around a core of 237.978 x 168.750 um.
 After freeze an RTL change needs a reason from a report, a review or a
@@ -279,15 +324,24 @@ Closed:
   (`make LEVEL=pnc_compact check-final`, and `check-floorplan-faults`, seen
   to fail on a macro past the core and on a die over its bound), and its
   whole sign-off.
-- Hand-off views of releases 1.2 and 1.3 (`make handoff`): GDS, LEF abstract,
+- Release 1.4: the speed grade specified first (specification, "1.2 GHz
+  speed grade"; review rows SG-1 to SG-4 and R13-1 to R13-3), the level
+  `pnc_fast` on the base's scripts with parameters, four recorded trials
+  (fast-01 to fast-04) that closed it without an RTL change, the project's
+  checks on its layout (`make LEVEL=pnc_fast check-final`, pins equal to
+  the base's, and `check-floorplan-faults`, seen to fail on a netlist over
+  the 55% bound), its hand-off views with the LEF and pin order equal to
+  release 1.2's, and its whole sign-off.
+- Hand-off views of releases 1.2, 1.3 and 1.4 (`make handoff`): GDS, LEF abstract,
   SS/TT/FF timing models, netlist, SPEF, stand-alone func and shift SDC and
   pin order. The LEF and the pin order equal 1.1's. A trial top level reads
   them: the LEF equals the DEF's pins, the port nets route clean on M1 to
   M7, and the models' setup, hold and clock-to-output lie within 1.28 ps of
-  the block's timing at SS and 1.12 ps at FF for 1.2, and within 0.61 ps
-  and 0.63 ps for 1.3. The checks are seen to fail on a LEF without one pin
-  and a model without one arc (`runs/release-1.3.rst`). 1.3's LEF has its
-  own outline and pins.
+  the block's timing at SS and 1.12 ps at FF for 1.2, within 0.61 ps
+  and 0.63 ps for 1.3, and within 0.75 ps and 0.45 ps for 1.4. The checks
+  are seen to fail on a LEF without one pin and a model without one arc
+  (`runs/release-1.4.rst`). 1.3's LEF has its own outline and pins; 1.4's
+  equals 1.2's.
 - The project's checks: stack test, floorplan and scan checks, four-state
   reset check, scan flush of every chain, clock tree report, GDS layer scan,
   spare check, Vt share, grid tracks, idle power, and the equivalence proof
@@ -295,7 +349,7 @@ Closed:
 
 Open:
 
-- `mutants`: 25 of 30 against 26 on all three levels, in `tool:` rows of
+- `mutants`: 25 of 30 against 26 on all four levels, in `tool:` rows of
   `signoff/pending`.
 - The fakeram macros have no layout or characterized views in the kit. DRC
   and LVS take them as black boxes, and their timing and power are estimates.
@@ -319,8 +373,12 @@ then does the same for the compact derivative (`make ci-compact`): the
 four-state reset check on its patched sources, its synthesis and flow
 through global placement, its floorplan check with the two planted faults,
 the scan flush, `signoff run --early` on its placed DEF and the equivalence
-proof of its placed netlist. From a clean clone with an empty `HOME` it
-passed at a673700 (release 1.3's records) in 8 min 28 s (8 threads), and
+proof of its placed netlist; and the same for the speed grade
+(`make ci-fast`), whose floorplan faults add a netlist over its 55% bound.
+From a clean clone with an empty `HOME` it
+passed at de66def (release 1.4's commit) in 13 min 42 s (8 threads, beside
+the release run's sign-off), at a673700 (release 1.3's records) in
+8 min 28 s (8 threads), and
 at a47609a in 13 min 28 s (`THREADS=4`, beside a sign-off run, before the
 derivative's reset check joined); for 1.2 it passed at 54ead51 in
 10 min 1 s, for 1.1 at 1162aeb in 7 min 23 s (8 threads), and for 1.0 at
@@ -332,10 +390,12 @@ sign-off as level `pnc` (`make signoff-base`); then it builds the ECO
 (`make eco1`, `make eco1-reference`), runs `make check-eco1` and the whole
 sign-off of level `pnc_eco1` (`make signoff-eco1`); then it builds the
 compact derivative in `build/pnc_compact/`, runs its checks and the whole
-sign-off of level `pnc_compact` (`make signoff-compact`). `make handoff`
-writes release 1.2's hand-off views into `build/pnc_eco1/handoff/` and
-release 1.3's into `build/pnc_compact/handoff/`, runs the trial top level
-on each and holds 1.2's LEF and pin order to 1.1's. Results go under
+sign-off of level `pnc_compact` (`make signoff-compact`); then the speed
+grade in `build/pnc_fast/` (`make signoff-fast`). `make handoff` writes
+release 1.2's hand-off views into `build/pnc_eco1/handoff/`, release 1.3's
+into `build/pnc_compact/handoff/` and release 1.4's into
+`build/pnc_fast/handoff/`, runs the trial top level on each and holds 1.2's
+and 1.4's LEF and pin order to 1.1's. Results go under
 `build/`, which may be a link to a folder elsewhere.
 
 The project needs these tools on the build machine: the sign-off command
@@ -354,7 +414,7 @@ seven-layer stack from it.
 | `rtl/` | SystemVerilog, one unit a file |
 | `model/` | bit-exact Python model, signal generator and vector writer |
 | `tb/`, `tests/` | testbench and vectors, scan and reset benches, stack test, mutant proofs |
-| `flow/` | constraints, stack derivation, layout stages, the ECO stage, the compact level's settings (`pnc_compact.mk`), hand-off and the project's checks |
+| `flow/` | constraints, stack derivation, layout stages, the ECO stage, the compact level's and the speed grade's settings (`pnc_compact.mk`, `pnc_fast.mk`), hand-off and the project's checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending items |
 | `runs/` | the table of runs (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something |
