@@ -535,3 +535,121 @@ plan before the first layout.
        idle-power``)
      - closed: 4.84% on the bench, 5.43% estimated at the line rate
        (release-1.4)
+
+Findings on release 1.4
+-----------------------
+
+The review of release 1.4, as released, gave two findings. Both are
+answered in release 1.5's work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - id
+     - finding
+     - fix
+     - state
+   * - R14-1
+     - In run fast-03's record, barring the DC clock gates moved the PTRS
+       estimator's CORDIC loop at placement from -41.3 ps to +3.5 ps,
+       though those gates sit on no register path. The record leaves the
+       cause to the repair's course, so a closure that moved by 45 ps for
+       an unknown reason may move back at the next netlist.
+     - The two placements, fast-02 at commit 8b3ad22 and fast-03's
+       settings, are rebuilt at THREADS=8, at most two placement runs, and
+       release 1.4 is not rebuilt. The loop's worst path is compared in
+       each (cells, sizes, Vt, placement and wire), and so are the
+       repair's rounds. An addendum to fast-03's record gives the cause,
+       or what was compared and what the repair's sensitivity means for
+       the grade's margin.
+     - open
+   * - R14-2
+     - The record of release 1.3 gives release 1.2 297 clock buffers and
+       the record of release 1.4 gives it 303, by two rules.
+     - One stated rule counts clock buffers in every release record from
+       release 1.5 on, and release 1.5's record gives release 1.2's figure
+       by it. In release 1.2's power table the 297 are the buffers that
+       the tree builder named ``clkbuf_*`` (134 BUFx4, 125 BUFx12f,
+       38 BUFx8). The 303 add the six buffers that the clock-tree stage
+       inserts itself, the SRAM tree's root
+       (``sram_clock_root``, BUFx12f), its delay buffer
+       (``sram_clock_delay*``, BUFx4) and the four ``ctrl_clk_delay*``
+       buffers (BUFx4).
+     - open; the cause of the difference is found
+
+Review of release 1.5
+---------------------
+
+One review read the requirements, the plan of the low-power build, its
+limits, the released RTL, constraints and clock-tree scripts, the kit's
+SRAM Liberty and the power report of release 1.1's layout. Its four
+findings changed the plan before the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - LP-1
+     - A macro gate at the root of the SRAM branch takes the clock about
+       120 ps before the registers' mean. On the shared ``scan_en`` tree,
+       whose worst holding-register test enable has +84.8 ps, its test
+       enable would miss setup in ``func`` by up to about 37 ps. The unit
+       gates pass only because the clock-tree stage feeds them a line of
+       their own from the port.
+     - high
+     - Each macro gate's test enable is fed from the unit gates' line,
+       and its enable is the macro's own ``ce``, with no copy a cycle
+       ahead.
+     - the clock check's enable and test-enable slack at all twelve
+       gates; sign-off ``slack`` on ``pnc_lp`` in ``func`` and ``shift``
+     - open
+   * - LP-2
+     - The base's clock-tree stage disconnects every macro's ``clk`` pin
+       and hangs it on the SRAM tree from the ungated ``core_clk``. On the
+       patched netlist it would bypass the gates, leave the macros
+       ungated (``power_mw`` near 61.5 mW) and fail equivalence on the
+       macros' clock.
+     - high
+     - In this level the stage hangs the eight gates' clock pins on the
+       SRAM tree in place of the macros' pins and balances the tree at
+       the macro pins through the gates. Only the branch after each gate
+       stops. With each gate beside its macro that saves about 0.08 mW,
+       not the 0.14 mW first counted, and the specification says so.
+     - sign-off ``equiv`` on ``pnc_lp`` (each macro clocked through its
+       gate); the macros' Liberty power in sign-off ``power``
+     - open
+   * - LP-3
+     - A mutant in logic that only saves power shows at no port: a macro
+       gate's test enable inverted, an isolation hold stuck open, a
+       valid-bit enable stuck at 1. The locked bench cannot catch it, and
+       the level starts from release 1.2's 25 of 30 against a bar of 26.
+     - medium
+     - No cycle-ahead copy of ``ce``. The level's figure is expected at or
+       below 25 of 30, and each survivor in the new logic is analysed in
+       the level's pending row, as release 1.2's five are.
+     - sign-off ``mutants`` on ``pnc_lp``, with each survivor's analysis
+       in the run record
+     - open
+   * - LP-4
+     - The plan took the output macros as the quietest. Counting a read
+       and a write every 8 subcarriers and the drain's reads gives about
+       11.5% of cycles, so the gated clock pins draw about 2.0 mW, not
+       1.6 mW.
+     - low
+     - The specification's "Low-power build" section gives each macro's
+       accesses, counted from release 1.2's workload activity, and the
+       power at those counts. The eight macros take 39,276 accesses in
+       60,022 cycles (8.18% on average, O0 the busiest at 16.49%), so the
+       gated clock pins draw 1.87 mW on the run and 1.94 mW at the line
+       rate. Pass 1 reads no old output word, so an output macro takes
+       10.45% of cycles a symbol, not 11.5%.
+     - the macros' Liberty power per instance in sign-off ``power`` of
+       ``pnc_lp``, set against those counts
+     - open

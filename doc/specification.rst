@@ -1330,6 +1330,688 @@ In the order in which they are most at risk:
   counted in cycles and do not change with the clock. The bench reads
   8,177 cycles and 18 cycles on release 1.2's RTL.
 
+Low-power build
+---------------
+
+Release 1.5 is a low-power build of release 1.2, level ``pnc_lp``. The
+phone idles most of each slot and the modem carries four instances, so the
+block's power sets battery life. The build has release 1.2's function,
+exact at every port in every cycle, and release 1.2's outline, pins, pin
+order, feed and clocks, so it replaces release 1.2 in the same slot of the
+top level. Releases 1.1 (``pnc``), 1.2 (``pnc_eco1``), 1.3
+(``pnc_compact``) and 1.4 (``pnc_fast``) stay as they are, and
+``make signoff`` rebuilds them to their recorded DEF md5s beside it.
+
+The build's sources are ``rtl/`` with release 1.2's patch and then
+``eco/pnc_lp.patch`` applied to a copy, as for the other levels. Make fails
+if either patch does not apply cleanly. ``rtl/``, ``tb/`` and release 1.2's
+patch do not change, so the locked testbench, the model's vectors and the
+four-state reset check run on the copy unchanged, and the registers of the
+interface document read as in release 1.2. Equivalence is against the
+level's own synthesis. ``signoff/pnc_lp.toml`` includes the locked
+``signoff/pnc_lp.limits.toml``. Each change in the patch has a measured
+saving as its reason.
+
+Goals and limits
+~~~~~~~~~~~~~~~~
+
+Every limit of this specification holds unchanged: the clocks (941 ps and
+1,882 ps), the uncertainty, 5% OCV, the corners, both modes, every port
+budget, the pin sides, the cell ceiling, the eight macros, release 1.2's
+die (41,934 to 41,935 um2), the drop (3% per rail, with the assumed 2.0 mW
+and 3.0 mW a macro), SLVT at most 35% of cells, the grid's track share,
+throughput (9,478 cycles a symbol), turnaround (20 cycles), the idle ratio
+(15%) and nothing above M7. The floorplan check holds the starting
+utilization at 51% to 53%. The build adds two goals on sign-off's power at
+TT on the workload and one idle target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.5
+     - judged by
+   * - ``power_mw``
+     - 61.66 mW
+     - at most 46.2 mW (0.75 x 61.66 = 46.24)
+     - sign-off goal ``power_mw``
+   * - standard cells, ``power_mw - macro_power_mw``
+     - 19.38 mW
+     - at most 18.4 mW (0.95 x 19.38 = 18.41)
+     - sign-off goal ``std_cell_power_mw``
+   * - idle power of standard cells and macros together
+     - 0.868 + 23.900 = 24.768 mW
+     - at most 2.5 mW, about a tenth
+     - the project's idle power script
+   * - idle over full-load standard-cell power
+     - 4.33%
+     - at most 15%
+     - the project's idle power script
+
+``power_mw`` includes the assumed 18.00 mW of the macros (6 x 2.0 mW +
+2 x 3.0 mW), which no change moves. The goal therefore leaves
+46.2 - 18.0 = 28.2 mW for the macros' Liberty power and the standard
+cells. With the standard cells at their goal of 18.4 mW, the macros'
+Liberty power may reach 9.8 mW.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures of this section come from sign-off's power check of release
+1.2 (level ``pnc_eco1``) in release 1.4's release run at commit de66def:
+its report, its power of each instance and the activity that it applied.
+Power is at TT. The activity is the workload run over its whole length,
+56,480.7 ns or 60,022 ``core_clk`` cycles, in which six symbols pass at
+five passes each.
+
+By part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+     - what it is
+   * - macros, assumed
+     - 18.00
+     - the specification's 2.0 mW for each 256x128 and 3.0 mW for each
+       256x256, added for the drop and fixed
+   * - macros, Liberty
+     - 24.28
+     - clock pins 22.87 (8 x 2 x 1.345 pJ / 0.941 ns), other pins 0.02,
+       read data switching 0.35, leakage 1.03 (8 x 128.9 uW)
+   * - standard cells
+     - 19.38
+     - ``power_mw - macro_power_mw``
+   * - total
+     - 61.66
+     - ``power_mw``
+
+By kind, from the report, with the split into internal, switching and
+leakage power summed from the power of each instance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - standard cells (mW)
+     - macros on Liberty (mW)
+   * - clock (tree buffers and clock gates)
+     - 2.360
+     -
+   * - sequential
+     - 4.767
+     -
+   * - combinational
+     - 12.255
+     -
+   * - macro
+     -
+     - 24.277
+   * - of these, internal
+     - 10.920
+     - 22.892
+   * - of these, switching
+     - 8.387
+     - 0.355
+   * - of these, leakage
+     - 0.075
+     - 1.031
+
+By unit, with each instance of the power table taken by the first
+component of its name. Cells at the top level have no unit, so they are
+grouped by the name that the flow gave them: clock trees (``clkbuf_*``,
+``sram_clock_*``, ``ctrl_clk_delay*``), timing repair (``rebuffer*``,
+``fanout_*``, ``remap*``, ``load_slew*``), hold buffers (``hold*``), port
+buffers, spares, and the rest of the top's logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - clock (mW)
+     - sequential (mW)
+     - combinational (mW)
+     - total (mW)
+     - share
+   * - ``u_lane``
+     - 30,652
+     - 0.237
+     - 4.332
+     - 9.585
+     - 14.154
+     - 73.0%
+   * - clock trees
+     - 303
+     - 2.031
+     -
+     -
+     - 2.031
+     - 10.5%
+   * - timing repair
+     - 5,801
+     -
+     -
+     - 1.632
+     - 1.632
+     - 8.4%
+   * - ``u_ptrs``
+     - 6,741
+     - 0.003
+     - 0.038
+     - 0.552
+     - 0.594
+     - 3.1%
+   * - ``u_packer``
+     - 2,702
+     - 0.037
+     - 0.166
+     - 0.041
+     - 0.244
+     - 1.3%
+   * - hold buffers
+     - 4,106
+     -
+     -
+     - 0.235
+     - 0.235
+     - 1.2%
+   * - ``u_drain``
+     - 925
+     - 0.010
+     - 0.047
+     - 0.057
+     - 0.114
+     - 0.6%
+   * - top-level logic
+     - 912
+     -
+     -
+     - 0.087
+     - 0.087
+     - 0.5%
+   * - ``u_status``
+     - 344
+     - 0.002
+     - 0.072
+     - 0.000
+     - 0.075
+     - 0.4%
+   * - ``u_tapupd``
+     - 2,448
+     - 0.015
+     - 0.007
+     - 0.045
+     - 0.067
+     - 0.3%
+   * - ``u_seq``
+     - 385
+     - 0.010
+     - 0.046
+     - 0.000
+     - 0.057
+     - 0.3%
+   * - ``u_regs``
+     - 366
+     -
+     - 0.055
+     -
+     - 0.055
+     - 0.3%
+   * - port buffers, unit clock gates, macro wrappers, spares
+     - 1,327
+     - 0.014
+     - 0.003
+     - 0.020
+     - 0.037
+     - 0.2%
+   * - standard cells
+     - 57,012
+     - 2.360
+     - 4.767
+     - 12.255
+     - 19.381
+     - 100%
+
+The clock trees split into the ``core_clk`` register tree (267 buffers,
+1.710 mW), the SRAM tree (14 buffers, 0.222 mW, of which the eight leaf
+buffers take 0.157 mW) and the ``ctrl_clk`` tree with its delay chain
+(22 buffers, 0.099 mW). The 125 BUFx12f of the tree builder carry
+1.156 mW. The timing repair's ``rebuffer*`` cells take 0.833 mW, its
+``fanout_*`` buffers 0.513 mW and its ``remap*`` cells 0.281 mW.
+
+The lane's power lies in its multipliers. Each register bank's share below
+is its own registers and the combinational cells of its D cone in the
+routed netlist, repair buffers included; a cell in several cones is split
+equally among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane banks (stage)
+     - combinational (mW)
+     - registers (mW)
+     - taken by
+   * - ``filter_*`` (3, ICI products)
+     - 3.050
+     - 0.767
+     - the filter sum, from pass 2 on
+   * - ``filtered`` (4, filter sum)
+     - 0.454
+     - 0.066
+     - the equalizer, from pass 2 on
+   * - ``equalize_*`` (5, equalizer products)
+     - 1.267
+     - 0.264
+     - every pass
+   * - ``factor_*`` (8), ``w10_*`` (9)
+     - 1.193
+     - 0.362
+     - the gradient, from pass 2 on
+   * - ``gradient_*`` (10, gradient products)
+     - 3.904
+     - 0.789
+     - the accumulators, from pass 2 on
+   * - ``accumulator_*`` (11)
+     - 0.620
+     - 0.321
+     - the tap update, from pass 2 on
+   * - ``sample_line``, ``coef_line``
+     - 0.225
+     - 0.960
+     - every pass
+
+In pass 1 no sum or register that reaches a port takes the filter, factor,
+``w_k`` or gradient products. Stage 5 takes ``y_k`` from the sample line in
+pass 1, and ``valid4`` and ``valid8`` exclude pass 1, so the accumulators
+do not load. Those banks hold 10.59 mW with their cones, one fifth of it in
+pass 1 if pass 1 toggles them as much as the later passes.
+
+Macro access rates
+~~~~~~~~~~~~~~~~~~
+
+The kit's SRAM models charge 1.345 pJ at each clock edge, rising and
+falling, whether ``ce`` is high or not (the ``clk`` pin's internal power in
+the macros' Liberty). In release 1.2 every macro is clocked by the ungated
+``core_clk``, so each draws 2 x 1.345 pJ / 0.941 ns = 2.859 mW at its clock
+pin whatever it does, 22.87 mW for the eight.
+
+The accesses were counted from the activity that sign-off's power check
+applied to the workload run. For each macro's ``ce_in`` pin it gives the
+toggle rate and the fraction of time high over the whole run, 0 to
+56,480.7 ns. ``ce`` comes from registers and changes only at a rising edge
+in the simulation, which has no delays, so the fraction high times the
+60,022 cycles is the number of cycles with ``ce`` high, which is the number
+of accesses. ``we_in`` gives the writes the same way. SA0's ``ce``
+toggles 7,170 times in 3,690 cycles high, so a few of its accesses come in
+pairs of adjacent cycles. The count is therefore of cycles, not of
+toggles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - accesses
+     - writes
+     - reads
+     - cycles with ``ce`` high
+     - clock pin, gated (mW)
+   * - SA0, SB0
+     - 3,690 each
+     - 615
+     - 3,075
+     - 6.15%
+     - 0.176 each
+   * - SA1, SB1
+     - 3,672 each
+     - 612
+     - 3,060
+     - 6.12%
+     - 0.175 each
+   * - C0, C1
+     - 6,336 each
+     - 396
+     - 5,940
+     - 10.56%
+     - 0.302 each
+   * - O0
+     - 9,900
+     - 4,950
+     - 4,950
+     - 16.49%
+     - 0.471
+   * - O1
+     - 1,980
+     - 990
+     - 990
+     - 3.30%
+     - 0.094
+   * - all eight
+     - 39,276
+     -
+     -
+     - 8.18% on average
+     - 1.871
+
+With the gate, a macro sees a rising and a falling edge only in a cycle
+with ``ce`` high. Each figure of the last column is therefore
+2 x accesses x 1.345 pJ / 56,480.7 ns.
+
+The counts follow the function. A symbol takes 409 word writes into its
+buffer (396 data words and 13 bitmap words) and 409 reads in each of its
+five passes, over the two macros of the buffer. Each
+coefficient macro takes 198 reads a pass, and the run loads two coefficient
+sets. An output buffer takes 198 writes a pass, 198 reads of the old word
+in each pass from pass 2 on (``valid4`` excludes pass 1) and 198 reads by
+the drain, 1,980 accesses a symbol. The sequencer gives the lane O0
+whenever O0 is free (``out_lane[!out_free[0]]`` in ``pnc_seq``), so O0 took
+five of the six symbols and O1 one. O0 is the busiest macro.
+
+At the line rate, a symbol every 9,478 cycles and one coefficient set in
+each slot of 14 symbols, the rates per macro are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - accesses a symbol, per macro
+     - cycles with ``ce`` high
+   * - symbol (4 macros, 2 a buffer)
+     - (409 + 5 x 409) / 4 = 613.5
+     - 6.47%
+   * - coefficient (2)
+     - 5 x 198 + 198 / 14 = 1,004.1
+     - 10.59%
+   * - output (2, mean of the pair)
+     - (990 + 792 + 198) / 2 = 990
+     - 10.45%
+
+The mean over the eight macros is then 8.50% of cycles, and the clock pins
+draw 0.0850 x 22.87 = 1.94 mW. The workload run reads lower, 8.18% and
+1.87 mW, because it spans 10,004 cycles a symbol (60,022 for six) against
+9,478. At the line rate the eight macros take 6,442.3 accesses a symbol.
+The run's six symbols take 6 x 6,442.3 = 38,653.7, and its two coefficient
+sets, against 6/14 of a set at the line rate, add 622.3, which gives the
+39,276 counted. Sign-off measures the run, so 1.87 mW is the figure that
+the build's sign-off is expected to show (review LP-4). Each macro's
+internal power in ``pnc_lp``'s sign-off, which is its clock pin's and a few
+microwatts at its other pins, is set against the last column of the table
+of counts.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each macro's clock goes through a clock gate of its own inside its
+wrapper. ``pnc_sram_256x128`` and ``pnc_sram_256x256`` instantiate
+``pnc_clock_gate`` as ``u_gate`` between the wrapper's ``clk`` and the
+macro's ``clk`` pin. The gate's enable is the wrapper's ``ce``, the net
+that drives the macro's ``ce_in``. No copy of ``ce`` is formed a cycle
+ahead, so that the bench sees every fault in the enable. A gate that
+missed the edge of a cycle with ``ce`` high would lose a read or a write,
+and a gate that passed the edge of a cycle with ``ce`` low would change
+only the power. The gate's test enable is the wrapper's ``test_en`` port,
+which the top ties to ``scan_en``.
+
+``ce`` is formed at the top from the packer's, the lane's and the drain's
+chip enables and the buffer selects, all registers. It has +400.9 ps of
+setup at the macros in release 1.2. The gate takes its clock before the
+macro pin, by the gate's own delay, so the enable keeps far more than the
+latch needs.
+
+The test enable is the risk (review LP-1). A macro gate takes the clock
+before its macro, whose arrival is balanced to the registers' mean. At the
+root of the SRAM branch a gate would take it 122.1 ps earlier, and on the
+shared ``scan_en`` tree, whose worst holding-register test enable has
++84.8 ps, it would miss setup in ``func`` by up to about 37 ps. Beside its
+macro, as in this level, a gate takes the clock earlier by its own delay
+only, which narrows the case without removing it. The four unit gates
+meet their test-enable setup only because the clock-tree stage feeds them
+a line of buffers of their own from the ``scan_en`` port. The clock-tree
+stage therefore connects each macro gate's test enable to a branch of that
+line, never to the shared tree. The clock check reports the
+enable and test-enable slack of all twelve gates (four unit gates and
+eight macro gates), and the slew at every pin of the trees, the macro gates
+included, at SS, TT and FF.
+
+The clock tree (review LP-2). The base's clock-tree stage takes the macros'
+clock pins off the clock, builds the register tree, and then hangs the
+eight pins on an SRAM tree of its own, whose root it feeds from a free net
+of the register tree and delays until the mean arrival at the macro pins
+equals the registers' mean. Run as it stands on the patched netlist it
+would connect the macros' pins straight to that tree, bypass the gates,
+and fail equivalence on the macros' clock. In this level the stage keeps
+each macro's pin on its gate's output and takes the gate's clock pin off
+the clock instead. The SRAM tree then drives the eight gates' clock pins,
+and it is balanced at the macro pins through the gates: the arrival that
+is matched to the registers' mean is still read at each macro's ``clk``.
+Each gate stands beside its macro's clock pin, so the gated net is a short
+stub. The stage is a level setting whose default leaves the four released
+levels as they were.
+
+Only the branch after a gate stops with ``ce`` low. The SRAM tree's trunk
+feeds all eight gates and keeps running. In release 1.2 each of the eight
+leaf buffers drives one macro pin of 0.025 pF, and of their 0.157 mW,
+0.107 mW is the switching of those leaf nets (13.4 uW a leaf). With the gate
+beside the pin the leaf drives the gate's clock pin (2.27 fF) instead, and
+the stub into the macro pin switches in 8.2% of cycles. The gates draw
+about 1 uW each when mostly closed, as ``u_gate_ptrs`` does (0.93 uW in
+release 1.2). The branch therefore saves about
+8 x (13.4 - 1.6 - 1.1 - 1.0) uW = 0.08 mW. The 0.14 mW of Hemipode-PNC
+architecture, section 15, counted the leaf buffers' whole power.
+
+Read data. A gated macro sees no edge in a cycle with ``ce`` low, so its
+``rd_out`` holds the last word read, where the bench's model (and the
+kit's) drives it unknown. Nothing takes read data in such a cycle. Every
+read word goes into a holding register in the cycle after its read, and
+only then:
+
+- in ``pnc_lane``, ``sym_hold`` and ``coef_hold`` load on ``return_data``
+  and ``bitmap_hold`` on ``return_bitmap``, which are the lane's
+  ``sym_ce`` a cycle late;
+- in ``pnc_lane``, ``old_decisions`` loads on ``return_old``, which is
+  ``out_ce`` of a read (``out_we`` low) a cycle late;
+- in ``pnc_drain``, ``hold`` loads on ``hold_take``, which needs
+  ``landing``, the drain's ``out_ce`` a cycle late.
+
+A word read while the drain's holding register is full is dropped and read
+again, as in release 1.2. The function at the ports is therefore release
+1.2's in every cycle, and the bench runs in four states as before.
+
+Reset and random starts. The chip enables of the packer, the lane and the
+drain reset to 0 while their unit gates are open, so every macro gate is
+closed from the end of reset until the first access. The macros hold no
+state that reset must clear.
+
+Scan shift. With ``scan_en`` high every macro gate is open, so the macros
+see every edge of the shift clock, as in release 1.2. A chip enable that
+the shifted data happens to set may write a macro, as in release 1.2. No
+capture mode is required. The scan flush of every chain runs on the level
+as on the others.
+
+Standard-cell measures
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the SRAM gates the standard cells stand at about
+19.38 - 0.08 = 19.30 mW, and the goal is 18.4 mW, so about 0.9 mW must come
+from the standard cells themselves. The measures below are tried in this
+order, one trial for each measure or each group with one reason, on a
+routed layout at TT on the workload. A measure is kept only where its
+trial measures a saving. Each must leave the function at the ports exact in
+every cycle, and the reason is given beside it. The last two columns are
+filled in from the trials' records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - release 1.2's power where it acts
+     - expected saving
+     - why the ports see no change
+     - kept
+     - measured
+   * - operand isolation in the lane, which holds the multiplier inputs
+       in cycles whose products no sum or register takes (the filter,
+       factor and gradient products in pass 1, and the side-tap filter
+       products while those taps are zero)
+     - 10.59 mW in the banks that pass 1 does not use, and two thirds of
+       the filter products' 3.82 mW, about 2.55 mW, in the side taps
+     - up to one fifth of 10.59 mW in pass 1, and at most one fifth of
+       2.55 mW more from the side taps in pass 2, less where a zero tap
+       already holds the adder tree still
+     - A held product is taken by no sum or register that reaches a
+       port. A product with a zero tap is zero whatever the other input
+       holds. The hold must release by the cycle in which pass 2's first
+       sample reaches the multiplier, which the stage's valid bit gives.
+     - open
+     - open
+   * - clock trees for power, with fewer and smaller buffers, and with
+       sink clusters and buffer sizes chosen against the 60 ps slew limit
+       rather than far below it
+     - 1.710 mW in the register tree, and 1.156 mW in the tree
+       builder's 125 BUFx12f over all three trees
+     - part of the 0.9 mW, with the clock check and sign-off's skew,
+       slew and hold judging what is given up
+     - The tree carries no logic, and every register keeps its clock.
+     - open
+     - open
+   * - enables from the valid bit on registers that load every cycle
+       whatever it is, so that synthesis gates the bank
+     - 3.685 mW in the lane's registers without an enable, of which
+       1.151 mW in the factor, ``w_k`` and gradient registers, idle in
+       pass 1
+     - at most one fifth of 1.151 mW in pass 1, with a little in the
+       gaps between passes
+     - A register with its valid bit low holds a value that nothing takes
+       until the valid bit is high again.
+     - open
+     - open
+   * - repair for power, with sizing and area weight set for power where
+       the paths have slack
+     - 0.833 mW in ``rebuffer*`` and 0.235 mW in ``hold*`` cells
+     - part of the 1.07 mW
+     - Buffers and sizes change no function, and equivalence of the
+       placed netlist proves it.
+     - open
+     - open
+
+Timing is then closed at 941 ps in the base's order, with the base's
+checks, and the last violations are fixed by the scripted ECO stage on the
+routed database.
+
+Expected power
+~~~~~~~~~~~~~~
+
+With the gates alone, at the workload run's access counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.2 (mW)
+     - SRAM gates (mW)
+   * - macros, assumed
+     - 18.00
+     - 18.00
+   * - macros, Liberty
+     - 24.28
+     - 1.87 + 0.02 + 0.35 + 1.03 = 3.28
+   * - standard cells
+     - 19.38
+     - 19.30
+   * - ``power_mw``
+     - 61.66
+     - 40.6
+
+The read data's switching (0.35 mW) is kept at release 1.2's figure. It
+falls in fact, since gated read data no longer changes in idle cycles.
+With every macro at 25% of cycles the clock pins would draw
+0.25 x 22.87 = 5.72 mW, the Liberty power 7.13 mW and ``power_mw``
+18.00 + 7.13 + 19.30 = 44.4 mW, still under 46.2 mW. The goal on
+``power_mw`` is therefore expected to be met by the gates alone, and the
+goal on the standard cells only by the measures above.
+
+Idle power
+~~~~~~~~~~
+
+The project's idle measurement of release 1.2 reads 0.868 mW of standard
+cells (clock 0.602, sequential 0.192, combinational 0.074) and 23.900 mW
+of macros, which are the clock pins' 22.87 mW and the leakage of 1.03 mW.
+In idle no macro's ``ce`` rises, so every macro gate stays closed and the
+macros draw their leakage alone. The SRAM branch saves about 0.09 mW in
+idle, with no access to pay for. The idle power is then about
+0.868 - 0.09 + 1.031 = 1.81 mW of standard cells and macros together,
+0.69 mW under the 2.5 mW target. The standard-cell measures save little in
+idle, since the lane's gate is closed there.
+
+The idle ratio compares standard cells alone. The project's measurement
+reads 20.078 mW at full load in release 1.2 (its window is the bench's,
+shorter than sign-off's whole run). If the standard cells fall by the
+goal's 5% there and idle stays at 0.868 mW, the ratio is
+0.868 / (0.95 x 20.078) = 4.55%, against 4.33% and the limit of 15%.
+
+The idle power script holds both the ratio and the 2.5 mW target. It must
+fail the target on a layout with one macro gate's enable tied high, where
+that macro's clock pin alone adds 2.86 mW (about 1.81 + 2.86 = 4.67 mW in
+all), and the level's run record shows that run.
+
+Mutants
+~~~~~~~
+
+Logic that only saves power shows at no port when it fails open, so
+sign-off's mutants in it are expected to survive (review LP-3):
+
+- A macro gate's test enable inverted or stuck at 1 leaves the gate open
+  in ``func``, so the macro runs as in release 1.2.
+- A macro gate's enable stuck at 1 does the same.
+- An isolation hold stuck open forms the products as in release 1.2, and
+  nothing takes them.
+- An enable from a valid bit stuck at 1 loads the bank every cycle as in
+  release 1.2, with values that nothing takes.
+
+Faults in the other direction are caught. A gate's enable stuck at 0 stops
+its macro, and a hold stuck closed or a valid-bit enable stuck at 0 freezes
+products that later passes take. A copy of ``ce`` formed a cycle
+ahead would add one more place where a mutant shows at no port, which is
+one reason for taking ``ce`` itself. Sign-off sets aside a mutant that
+changes only a RAM's pins while idle or shows only through a clock gate's
+test pin, and replaces one that a proof shows to change no output, but on
+this design those proofs stop at their CPU limits, as the pending rows of
+the other levels record. The level's figure is therefore expected at or
+below release 1.2's 25 of 30. Each survivor in the new logic is analysed in
+the run record and in the level's pending row, as release 1.2's five are.
+
+The SRAM models
+~~~~~~~~~~~~~~~
+
+The macro saving rests on the kit's SRAM models, whose clock pins draw
+1.345 pJ at every edge with ``ce`` low as with ``ce`` high. A compiled
+SRAM that gates its own clock with ``ce`` already saves most of that power
+inside the macro, so an external gate saves less on it. The macro figures
+of this section are therefore estimates, as every power and drop figure of
+the macros is.
+
+Budgets
+~~~~~~~
+
+In the order in which they are most at risk:
+
+- The standard-cell goal of 18.4 mW, with about 0.9 mW to find after the
+  SRAM branch's 0.08 mW.
+- Setup of the macro gates' test enables in ``func``, on the unit gates'
+  line (review LP-1).
+- Hold into the macros, +13.1 ps at FF in release 1.2, with the clock now
+  arriving through a gate.
+- The macro reads into the lane (clock to output 218 ps, release 1.2's
+  worst path +37.7 ps at SS), which need the SRAM tree balanced at the
+  macro pins through the gates.
+- The idle target, 2.5 mW, of which the macros' leakage alone is 1.03 mW.
+- The idle ratio, 15%, whose full-load denominator falls with the
+  standard-cell power.
+- The mutant figure. The bar is 26 of 30, and the level is expected at
+  or below release 1.2's 25.
+
 Targets
 -------
 
@@ -1409,4 +2091,16 @@ Targets
    * - outline of the speed grade
      - release 1.2's die (41,934 to 41,935 um2), pins and pin order;
        starting utilization at most 55%
+     - the project's floorplan script; sign-off goal ``die_area_um2``
+   * - power of the low-power build (release 1.5, ``pnc_lp``) at TT on
+       the workload
+     - ``power_mw`` at most 46.2 mW; standard cells
+       (``power_mw - macro_power_mw``) at most 18.4 mW
+     - sign-off goals ``power_mw`` and ``std_cell_power_mw``
+   * - idle power of the low-power build
+     - standard cells and macros together at most 2.5 mW
+     - the project's power script
+   * - outline of the low-power build
+     - release 1.2's die (41,934 to 41,935 um2), pins and pin order;
+       starting utilization 51% to 53%
      - the project's floorplan script; sign-off goal ``die_area_um2``
