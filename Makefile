@@ -4,14 +4,17 @@ include tools/tools.mk
 
 # Level: pnc (releases 1.1 and 1.2) by default; LEVEL=pnc_compact runs the
 # same stages and checks on the compact derivative of release 1.3, and
-# LEVEL=pnc_fast on the 1.2 GHz speed grade of release 1.4
+# LEVEL=pnc_fast on the 1.2 GHz speed grade of release 1.4, LEVEL=pnc_lp on
+# the low-power build of release 1.5
 LEVEL ?= pnc
 ifeq ($(LEVEL),pnc_compact)
 include flow/pnc_compact.mk
 else ifeq ($(LEVEL),pnc_fast)
 include flow/pnc_fast.mk
+else ifeq ($(LEVEL),pnc_lp)
+include flow/pnc_lp.mk
 else ifneq ($(LEVEL),pnc)
-$(error LEVEL is pnc, pnc_compact or pnc_fast, not $(LEVEL))
+$(error LEVEL is pnc, pnc_compact, pnc_fast or pnc_lp, not $(LEVEL))
 endif
 
 BUILD ?= build/pnc
@@ -49,7 +52,8 @@ export PNC_DENSITY := $(PLACE_DENSITY)
         function mutant-proofs xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
         handoff-faults handoff-base function-eco1 ci clean FORCE signoff-level signoff-compact handoff-level \
         handoff-compact ci-compact check-floorplan-faults \
-        signoff-fast handoff-fast ci-fast check-floorplan-grown grade-paths
+        signoff-fast handoff-fast ci-fast check-floorplan-grown grade-paths \
+        signoff-lp handoff-lp ci-lp
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -269,8 +273,9 @@ check-spares: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/2_1_spares.def
 # signs off the level that LEVEL names.
 COMPACT = $(MAKE) --no-print-directory LEVEL=pnc_compact
 FAST = $(MAKE) --no-print-directory LEVEL=pnc_fast
+LP = $(MAKE) --no-print-directory LEVEL=pnc_lp
 
-signoff: signoff-base signoff-eco1 signoff-compact signoff-fast
+signoff: signoff-base signoff-eco1 signoff-compact signoff-fast signoff-lp
 
 signoff-base: signoff-level
 
@@ -282,6 +287,9 @@ signoff-compact:
 
 signoff-fast:
 	$(FAST) signoff-level
+
+signoff-lp:
+	$(LP) signoff-level
 
 signoff-eco1: $(ECO_BUILD)/7_eco1.gds $(ECO_BUILD)/reference/pnc.v signoff/pnc_power.toml check-eco1
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
@@ -385,7 +393,7 @@ grade-paths: $(BUILD)/$(PATHS_STAGE).odb
 # Idle over full-load standard-cell power on the final netlist and SPEF
 idle-power: $(BUILD)/6_final.v $(BUILD)/6_final.spef $(STACK)
 	$(PYTHON) flow/check/idle_power.py --netlist $(BUILD)/6_final.v --spef $(BUILD)/6_final.spef \
-	    $(if $(DESIGN_JSON),--design $(DESIGN_JSON)) --sdc $(SDC_FUNC) $(IDLE_LINE_RATE) --work $(BUILD)/check/idle_power
+	    $(if $(DESIGN_JSON),--design $(DESIGN_JSON)) --sdc $(SDC_FUNC) $(IDLE_LINE_RATE) $(IDLE_TARGET) --work $(BUILD)/check/idle_power
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/4_place.odb
@@ -413,7 +421,7 @@ export PNC_SDC_SHIFT := $(abspath $(SDC_SHIFT))
 HANDOFF_RUN = PNC_RESULTS=$(abspath $(HANDOFF_BUILD)) PNC_FINAL_STAGE=$(HANDOFF_STAGE) $(RUN_STAGE)
 
 ifeq ($(LEVEL),pnc)
-handoff: handoff-level handoff-compact handoff-fast
+handoff: handoff-level handoff-compact handoff-fast handoff-lp
 else
 handoff: handoff-level
 endif
@@ -423,6 +431,9 @@ handoff-compact:
 
 handoff-fast:
 	$(FAST) handoff-level
+
+handoff-lp:
+	$(LP) handoff-level
 
 handoff-level: $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).def $(HANDOFF_FINAL).v $(HANDOFF_FINAL).spef $(HANDOFF_FINAL).gds
 	rm -rf $(HANDOFF)
@@ -584,6 +595,9 @@ ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(EC
 ECO_SIGNOFF_CONFIG ?= signoff/pnc_eco1.toml
 ECO_SIGNOFF_OUT ?= build/signoff-eco1
 include eco/eco.mk
+LP_DESIGN := flow/pnc_lp_design.json
+LP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
+include eco/lp.mk
 include eco/eco1_reference.mk
 include eco/gds_xor.mk
 
@@ -736,8 +750,11 @@ ci-compact:
 ci-fast:
 	$(FAST) xcheck place check-floorplan check-floorplan-faults scan-flush early equivalence
 
+ci-lp:
+	$(LP) xcheck place check-floorplan check-floorplan-faults scan-flush early equivalence
+
 ci: test-model test-stack function function-eco1 mutant-proofs xcheck place check-floorplan scan-flush early \
-    equivalence ci-compact ci-fast
+    equivalence ci-compact ci-fast ci-lp
 
 clean:
 	rm -rf $(BUILD) $(KIT_BUILD)

@@ -107,20 +107,77 @@ foreach cells $gate_cells {
     $enable disconnect
     $enable connect $feed
 }
+# The macro gates' branch leaves the line after its first buffer, at the
+# west port, and runs east along the top of the macro row, where the gates
+# stand; repair buffers it further if its setup needs it.
+if {[level_param SRAM_GATES 0]} {
+    set macro_top 0
+    set macro_west [[$block getCoreArea] xMax]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+        set macro_west [expr {min($macro_west, [[$inst getBBox] xMin])}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master scan_en_sram_buffer]
+    set sram_test_net [odb::dbNet_create $block scan_en_sram]
+    [$buffer findITerm A] connect [$block findNet scan_en_gate_0]
+    [$buffer findITerm Y] connect $sram_test_net
+    $buffer setLocation [expr {max($macro_west, [[$block getCoreArea] xMin])}] [expr {$macro_top + int(1.0 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+}
 detailed_placement
 
 # Take the SRAM clock pins off the clock
 # The tree builder would give the macros a tree of their own, clocked well
 # before the registers that talk to them. They are hung on the register
 # tree once it is built.
+# A level whose macros each have a clock gate in their wrapper
+# (PNC_SRAM_GATES = 1) keeps each macro on its gate and takes the gate's
+# clock pin off the clock instead; the SRAM tree then drives the gates and
+# is balanced at the macro pins through them. Each gate stands beside its
+# macro's clock pin, so that the gated net is a stub, and its test enable
+# joins the unit gates' scan_en line: the gate takes the clock before the
+# registers do, and the shared scan_en tree would miss its setup.
+set sram_gates [level_param SRAM_GATES 0]
 set sram_pins {}
+set sram_sinks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    $pin disconnect
+    if {$sram_gates} {
+        set gated [$pin getNet]
+        set gate [[$gated getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [$inst getName]/clk is driven by [$gate getName], not by a clock gate"
+        }
+        $gated setSigType CLOCK
+        lassign [$pin getAvgXY] ok pin_x pin_y
+        set box [$inst getBBox]
+        set width [[$gate getMaster] getWidth]
+        if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+            set x [expr {[$box xMin] - $width - int(1.0 * $dbu)}]
+        } else {
+            set x [expr {[$box xMax] + int(1.0 * $dbu)}]
+        }
+        $gate setLocation $x $pin_y
+        $gate setPlacementStatus PLACED
+        set sink [$gate findITerm CLK]
+        set test [$gate findITerm SE]
+        $test disconnect
+        $test connect $sram_test_net
+    } else {
+        set sink $pin
+    }
+    $sink disconnect
     lappend sram_pins $pin
+    lappend sram_sinks $sink
 }
-puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock"
+if {$sram_gates} {
+    detailed_placement
+    puts "cts: [llength $sram_sinks] SRAM clock gates taken off the clock, beside their macros"
+} else {
+    puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock"
+}
 
 # Estimate clock wires on M5
 # The platform's default of 51 ohm/um is the lower layers'; trunks run on
@@ -143,10 +200,14 @@ estimate_parasitics -placement
 # A level may hold clusters and wires shorter (PNC_CTS_CLUSTER_DIAMETER,
 # PNC_CTS_BUFFER_DISTANCE, in um), so that the builder, not the guard
 # below, mends far slow pins and balances what it adds.
+# A level built for power may give the builder smaller buffers
+# (PNC_CTS_BUFFERS) and an aim nearer the limit (PNC_CTS_MAX_SLEW, ps at
+# SS): a buffer's own power grows with its size, and the tree's buffers
+# drive about five sinks each.
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_slew 50 \
+    -buf_list [level_param CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}] \
+    -max_slew [level_param CTS_MAX_SLEW 50] \
     -max_skew 40 \
     -sink_clustering_max_diameter [level_param CTS_CLUSTER_DIAMETER 40] \
     -distance_between_buffers [level_param CTS_BUFFER_DISTANCE 50] \
@@ -247,7 +308,9 @@ proc repair_clock_slew {aim label} {
     set left [slow_clock_pins $aim]
     puts "cts: $label: $added clock repeaters in $round rounds, [llength $left] nets with far pins over $aim ps at SS"
 }
-repair_clock_slew 65.0 "register trees"
+# The guard's aim stands 15 ps above the builder's (65 ps at the base's 50)
+set slew_guard [expr {[level_param CTS_MAX_SLEW 50] + 15.0}]
+repair_clock_slew $slew_guard "register trees"
 report_cts
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -328,8 +391,8 @@ $sram_net setSigType CLOCK
 [$root findITerm Y] connect $sram_net
 set xs {}
 set macro_top 0
-foreach pin $sram_pins {
-    $pin connect $sram_net
+foreach pin $sram_pins sink $sram_sinks {
+    $sink connect $sram_net
     lappend xs [lindex [$pin getAvgXY] 1]
     set macro_top [expr {max($macro_top, [[[$pin getInst] getBBox] yMax])}]
 }
@@ -454,7 +517,7 @@ foreach sram_pin $sram_pins {
     puts [format "cts: %s at %.1f ps, slew %.1f ps, registers' mean %.1f ps" $name \
               [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise] $target]
 }
-repair_clock_slew 65.0 "SRAM tree"
+repair_clock_slew $slew_guard "SRAM tree"
 
 # Delay the ctrl_clk tree to the core_clk tree's insertion
 # Both ports come from one source, and paths between the domains are
@@ -474,7 +537,7 @@ while {[mean_latency ctrl_clk] < [mean_latency core_clk] - 12.0 && $chain < 16} 
 }
 
 
-repair_clock_slew 65.0 "ctrl_clk delay"
+repair_clock_slew $slew_guard "ctrl_clk delay"
 puts [format "cts: %d buffers ahead of the ctrl_clk tree, mean arrival %.1f ps against core_clk's %.1f ps" \
           $chain [mean_latency ctrl_clk] [mean_latency core_clk]]
 global_connect

@@ -141,17 +141,30 @@ foreach clock {core_clk ctrl_clk} {
         [format "farthest %+.1f ps from the mean (%s), limit %.1f ps" $worst $worst_name $bound]
 }
 
-# Report the unit gates' enable slack
-# The gates sit at the root, so their enables meet the earliest clock.
-foreach unit {u_gate_lane u_gate_ptrs u_gate_packer u_gate_drain} {
-    set enable [get_pins $unit.u_icg/ENA]
-    set test [get_pins $unit.u_icg/SE]
-    set gate_clock [arrival [get_pins $unit.u_icg/CLK]]
+# Report the instantiated clock gates' enable and test-enable slack
+# These are the pnc_clock_gate cells (u_icg): the four unit gates, which
+# sit at the root, and in a level with SRAM gates (PNC_SRAM_GATES) the
+# eight gates ahead of the macros. Their enables meet an early clock. The
+# test enables come from scan_en, which is free in function mode and meets
+# the same early clock. The gates that synthesis infers inside the units
+# take the units' gated clocks and are timed like registers.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_icg [$inst getName]]} {
+        lappend gates [$inst getName]
+    }
+}
+set gates [lsort $gates]
+check clock_gates [expr {[llength $gates] > 0}] "[llength $gates] clock gates"
+foreach gate $gates {
+    set enable [get_pins $gate/ENA]
+    set test [get_pins $gate/SE]
+    set slacks [list [get_property $enable slack_max] [get_property $enable slack_min] \
+                    [get_property $test slack_max] [get_property $test slack_min]]
     puts [format "clock: %s at %.1f ps, enable setup %.1f ps, hold %.1f ps; test enable setup %.1f ps, hold %.1f ps" \
-              $unit $gate_clock [get_property $enable slack_max] [get_property $enable slack_min] \
-              [get_property $test slack_max] [get_property $test slack_min]]
-    check ${unit}_enable [expr {[get_property $enable slack_max] >= 0 && [get_property $enable slack_min] >= 0}] \
-        [format "enable slack %.1f ps setup, %.1f ps hold" [get_property $enable slack_max] [get_property $enable slack_min]]
+              $gate [arrival [get_pins $gate/CLK]] {*}$slacks]
+    check ${gate}_enable [expr {[tcl::mathfunc::min {*}$slacks] >= 0}] \
+        [format "enable slack %.1f ps setup, %.1f ps hold; test enable %.1f ps setup, %.1f ps hold" {*}$slacks]
 }
 
 # Measure the slew at every pin of the clock networks

@@ -159,6 +159,8 @@ def main():
     parser.add_argument("--sdc", default=str(SDC), help="functional constraints, for the clock periods")
     parser.add_argument("--line-rate", nargs=2, type=int, metavar=("BENCH_CYCLES", "LINE_CYCLES"),
                         help="also estimate the ratio at a line rate: cycles a symbol on the bench and at the line")
+    parser.add_argument("--idle-limit-mw", type=float,
+                        help="also hold the idle power of standard cells and macros together to this limit, in mW")
     arguments = parser.parse_args()
     if arguments.netlist and not arguments.spef:
         parser.error("--netlist needs --spef; a placed design is given by --db")
@@ -233,6 +235,15 @@ def main():
               f"{bench_cycles}): full load {1e3 * line_load:.3f} mW, idle over full load {line_ratio:.2f}% "
               f"(limit {RATIO_LIMIT_PCT:.0f}%)")
         if line_ratio > RATIO_LIMIT_PCT:
+            failures += 1
+    # Judge the idle power of the whole block against a level's target
+    # The standard cells and the macros count together, since gating the
+    # macros' clocks is what brings the idle power down.
+    if arguments.idle_limit_mw is not None:
+        idle_total = 1e3 * (power["idle"]["standard_cells_w"] + power["idle"]["macros_w"])
+        print(f"idle_power: idle power of standard cells and macros {idle_total:.3f} mW "
+              f"(limit {arguments.idle_limit_mw:.2f} mW)")
+        if idle_total > arguments.idle_limit_mw:
             failures += 1
     if arguments.db and not arguments.clock_tree:
         print("idle_power: note: a placed design has no clock tree yet, so its clocks are ideal and the nets "
