@@ -53,7 +53,7 @@ export PNC_DENSITY := $(PLACE_DENSITY)
         handoff-faults handoff-base function-eco1 ci clean FORCE signoff-level signoff-compact handoff-level \
         handoff-compact ci-compact check-floorplan-faults \
         signoff-fast handoff-fast ci-fast check-floorplan-grown grade-paths \
-        signoff-lp handoff-lp ci-lp
+        signoff-lp handoff-lp ci-lp clock-buffers
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -733,7 +733,18 @@ check-eco1: check-eco1-placement check-eco1-clock check-eco1-gds check-eco1-spar
 check-final-placement: $(BUILD)/6_final.odb
 	PNC_CHECK_STAGE=6_final $(RUN_STAGE) flow/check/placement.tcl
 
-check-final: check-floorplan check-final-placement check-clock check-gds check-spares scan-flush-final idle-power
+# Clock buffers and gates of the final layout, counted by one rule for
+# every release record (flow/check/clock_buffers.py)
+# The count must fail on the same DEF with its USE CLOCK marks taken off.
+clock-buffers: $(BUILD)/6_final.def
+	$(PYTHON) flow/check/clock_buffers.py $(BUILD)/6_final.def --lef $(KIT)/lef
+	mkdir -p $(BUILD)/check
+	sed 's/+ USE CLOCK/+ USE SIGNAL/' $(BUILD)/6_final.def > $(BUILD)/check/no_clock_use.def
+	! $(PYTHON) flow/check/clock_buffers.py $(BUILD)/check/no_clock_use.def --lef $(KIT)/lef \
+	    && echo "clock-buffers: the count failed on the DEF without USE CLOCK marks"
+
+check-final: check-floorplan check-final-placement check-clock check-gds check-spares scan-flush-final idle-power \
+    clock-buffers
 
 # Sign-off's lock, design and bench checks on the ECO level's patched
 # sources, for CI

@@ -563,7 +563,14 @@ answered in release 1.5's work.
        repair's rounds. An addendum to fast-03's record gives the cause,
        or what was compared and what the repair's sensitivity means for
        the grade's margin.
-     - open
+     - closed: both placements rebuilt (fast-02 at 8b3ad22 with
+       ``PNC_BAR_CELLS`` empty, fast-03 at 0f6b0e4; the latter equals
+       release 1.4's placed DEF). The bar acts on the setup repair alone:
+       ``repair_design`` gives one netlist with or without it, while
+       ``repair_timing`` takes another course (118 of the 128 loop
+       registers made SDFHx4 against 4; 43 cones rebuilt against 149). The
+       loop registers' sizes account for 23 to 31 ps. Addendum in run
+       fast-03's record
    * - R14-2
      - The record of release 1.3 gives release 1.2 297 clock buffers and
        the record of release 1.4 gives it 303, by two rules.
@@ -576,7 +583,10 @@ answered in release 1.5's work.
        (``sram_clock_root``, BUFx12f), its delay buffer
        (``sram_clock_delay*``, BUFx4) and the four ``ctrl_clk_delay*``
        buffers (BUFx4).
-     - open; the cause of the difference is found
+     - closed: ``make clock-buffers`` (``flow/check/clock_buffers.py``)
+       counts by one rule, which fails on a DEF without clock nets, with
+       a cut component line or with no buffer; release 1.2 has 303 by it,
+       and the records of releases 1.3 and 1.4 carry a note
 
 Review of release 1.5
 ---------------------

@@ -48,7 +48,7 @@ export PNC_REPAIR_SLVT := 1
 # Repairs spend area on speed: 1% of the period is worth 20% of area, at
 # high effort. The base's repair stopped where 1% was worth 1.8% with 194%
 # of the cells' area free; at 20 the placed worst slack went from -71 to
-# -41 ps (runs/fast-01.rst).
+# -41 ps (runs/fast-02.rst).
 export PNC_AREA_PER_PERIOD := 20
 PLACE_VALUES := --value area_per_period=$(PNC_AREA_PER_PERIOD)
 
@@ -74,12 +74,12 @@ export PNC_PIN_SCRIPT := $(abspath $(BUILD))/1_floorplan_pins.tcl
 # setup at SS is 81 ps against 50 ps for ICGx5; scan_en reaches them at half
 # the period, from the mean clock arrival, while their own clock arrives
 # about 220 ps before it, so the path missed by 13.7 ps after the tree
-# (runs/fast-01.rst).
+# (runs/fast-02.rst).
 export PNC_BAR_CELLS := ICGx*DC_ASAP7_75t_L
 
 # Clock sink clusters at most 30 um across (the base's 40 um)
 # With 40 um the builder left one lane leaf net with far pins over the
-# guard's 65 ps aim at SS; the guard's repeater put 55 registers 47 ps
+# guard's 65 ps aim at SS; the guard's repeater put 67 registers 47 ps
 # after the mean arrival at SS, over sign-off's port-skew bound of 5% of
 # the period, 41.65 ps (runs/fast-03.rst). At 30 um the builder mends them
 # itself and the registers lie within +16.2 and -8.5 ps of the mean.

@@ -6,7 +6,10 @@ with one change: the repairs run at high effort and take 1% of the period
 to be worth 20% of area (``PNC_AREA_PER_PERIOD`` = 20 in
 ``flow/pnc_fast.mk``; with the default weight the repairs of fast-01
 stopped where it was worth 1.4 to 1.8%). This is
-commit 8b3ad22 as it stands, ``make LEVEL=pnc_fast route`` with THREADS=8.
+commit 8b3ad22 with ``PNC_BAR_CELLS`` empty, ``make LEVEL=pnc_fast route``
+with THREADS=8. (The commit's ``flow/pnc_fast.mk`` already bars the DC
+clock gates, a setting that this run did not have; fast-03 adds it. The
+placement was rebuilt so in release 1.5's work and gives these figures.)
 
 Placement
 ---------

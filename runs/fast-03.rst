@@ -84,3 +84,29 @@ Decision
 Hold the builder's sink clusters to 30 um (``PNC_CTS_CLUSTER_DIAMETER``),
 so that the builder mends far slow pins itself and balances what it adds
 (fast-04).
+
+Addendum (release 1.5): the CORDIC's 45 ps
+------------------------------------------
+
+Both placements were built again with THREADS=8: fast-02 at 8b3ad22 with ``PNC_BAR_CELLS=``
+(8b3ad22 already bars the DC gates), fast-03 at 0f6b0e4. Each gives its record's figures, and
+fast-03's ``4_place.def`` equals release 1.4's. Up to ``3_stitch`` the runs are byte-identical,
+and both placed netlists keep synthesis's 428 ICGx1. The worst paths at SS, as graded::
+
+    ps, cells, nets   fast-02                                   fast-03
+    into the loop     -41.3 step[0] -> y[43], 26 cells, 159 um  +3.5 step[1] -> x[42], 27 cells, 137 um
+    y to itself       -34.7 y[27] -> y[42], 24 cells, 101 um    +23.1 y[44] -> y[42], 21 cells, 71 um
+    loop registers    79 SDFHx1, 45 SDFHx2, 4 SDFHx4            10 SDFHx1, 118 SDFHx4
+
+``u_ptrs`` stands in the same place (0.28 um apart at the median); the setup repair took another
+course. fast-02 resized 24,447 cells and rebuilt 149 cones, fast-03 20,832 and 43. Of the 128
+loop registers, all SDFHx1 before the repair, fast-02 made 45 SDFHx2 and 4 SDFHx4, fast-03 118
+SDFHx4 (of all registers, 137 and 875 went from SDFHx1 to SDFHx4). The bar acts on the repair
+alone: on the same stitched database ``repair_design`` gives one netlist with or without it,
+while ``repair_timing`` starts from other figures (worst -25,199.5 against -25,207.7 ps, 6,481
+against 6,482 failing endpoints) and ends in another netlist. Barring ICGx8DC alone also changes
+it; barring ICGx4DC, ICGx5 or AO333x2 does not. The loop registers' sizes, swapped in place,
+account for 23 to 31 ps of the loops to themselves; the rebuilt logic for the rest. A setting
+that touches no register path moved the loop by 45 ps, as much as release 1.4's +44.1 ps at SS
+after routing. That margin belongs to this netlist; another may take the loop back to -41 ps, so
+each grade record gives its slack at placement.

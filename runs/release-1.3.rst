@@ -84,6 +84,14 @@ check-final`` with ``LEVEL=pnc_compact``, ``make check-eco1``) and the
 clock buffers counted as the drivers of the clock-tree nets in each final
 DEF.
 
+Note added in release 1.5: this count took only the tree builder's
+``clkbuf_*`` cells. By the rule that every release record uses from
+release 1.5 on (``make clock-buffers``, ``flow/check/clock_buffers.py``:
+buffers and inverters on the network traced from the clock ports through
+the clock gates), release 1.2 has 303 clock buffers and release 1.3 has
+320. The rule adds the ``ctrl_clk`` delay buffers, the SRAM tree's root
+and delay buffers and the slew guard's repeaters.
+
 .. list-table::
    :header-rows: 1
 

@@ -64,6 +64,13 @@ check-final`` with ``LEVEL=pnc_fast``, ``make check-eco1``), the cell
 counts of the synthesis, and the clock buffers counted as the BUF cells
 that drive a net the final DEF marks ``USE CLOCK``.
 
+Note added in release 1.5: on these layouts this count equals that of the
+rule that every release record uses from release 1.5 on (``make
+clock-buffers``, ``flow/check/clock_buffers.py``: buffers and inverters on
+the network traced from the clock ports through the clock gates), 303 for
+release 1.2 and 319 for release 1.4. Release 1.3's record counted the
+builder's ``clkbuf_*`` cells alone (297 for release 1.2).
+
 .. list-table::
    :header-rows: 1
 
