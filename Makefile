@@ -53,7 +53,7 @@ export PNC_DENSITY := $(PLACE_DENSITY)
         handoff-faults handoff-base function-eco1 ci clean FORCE signoff-level signoff-compact handoff-level \
         handoff-compact ci-compact check-floorplan-faults \
         signoff-fast handoff-fast ci-fast check-floorplan-grown grade-paths \
-        signoff-lp handoff-lp ci-lp clock-buffers
+        signoff-lp handoff-lp ci-lp clock-buffers idle-power-faults
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -394,6 +394,23 @@ grade-paths: $(BUILD)/$(PATHS_STAGE).odb
 idle-power: $(BUILD)/6_final.v $(BUILD)/6_final.spef $(STACK)
 	$(PYTHON) flow/check/idle_power.py --netlist $(BUILD)/6_final.v --spef $(BUILD)/6_final.spef \
 	    $(if $(DESIGN_JSON),--design $(DESIGN_JSON)) --sdc $(SDC_FUNC) $(IDLE_LINE_RATE) $(IDLE_TARGET) --work $(BUILD)/check/idle_power
+
+# The idle target must fail on the final netlist with one macro gate's
+# enable tied high: that macro's clock pin then draws at every edge. Only a
+# level with an idle target (IDLE_TARGET) runs it.
+IDLE_FAULT_GATE ?= u_o0.u_gate.u_icg
+
+idle-power-faults: $(BUILD)/6_final.v $(BUILD)/6_final.spef $(STACK)
+	@test -n "$(IDLE_TARGET)" || { echo "idle-power-faults: level $(LEVEL) has no idle target"; exit 1; }
+	mkdir -p $(BUILD)/check/idle_power_fault
+	$(PYTHON) flow/check/tie_enable.py $(BUILD)/6_final.v '$(IDLE_FAULT_GATE)' > $(BUILD)/check/idle_power_fault/pnc.v
+	! $(PYTHON) flow/check/idle_power.py --netlist $(BUILD)/check/idle_power_fault/pnc.v --spef $(BUILD)/6_final.spef \
+	    $(if $(DESIGN_JSON),--design $(DESIGN_JSON)) --sdc $(SDC_FUNC) $(IDLE_TARGET) \
+	    --work $(BUILD)/check/idle_power_fault > $(BUILD)/check/idle_power_fault/check.log 2>&1
+	grep -E "^idle_power: (idle |  *idle )" $(BUILD)/check/idle_power_fault/check.log
+	grep -q "^IDLE POWER FAIL" $(BUILD)/check/idle_power_fault/check.log \
+	    && grep -qE "^idle_power: idle power of standard cells and macros .* \(limit" $(BUILD)/check/idle_power_fault/check.log \
+	    && echo "idle-power-faults: the idle target failed with $(IDLE_FAULT_GATE)'s enable tied high"
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/4_place.odb
@@ -744,7 +761,7 @@ clock-buffers: $(BUILD)/6_final.def
 	    && echo "clock-buffers: the count failed on the DEF without USE CLOCK marks"
 
 check-final: check-floorplan check-final-placement check-clock check-gds check-spares scan-flush-final idle-power \
-    clock-buffers
+    clock-buffers $(if $(IDLE_TARGET),idle-power-faults)
 
 # Sign-off's lock, design and bench checks on the ECO level's patched
 # sources, for CI
