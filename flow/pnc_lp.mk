@@ -51,6 +51,14 @@ export PNC_CTS_MAX_SLEW := 60
 CTS_VALUES := --value sram_gates=$(PNC_SRAM_GATES) --value "cts_buffers=$(PNC_CTS_BUFFERS)" \
     --value cts_max_slew=$(PNC_CTS_MAX_SLEW)
 
+# No DC clock gates
+# The tree builder sized 369 of the 489 gates to the DC family, whose clock
+# pins draw more and delay more, and then balanced the lane's free
+# registers against them with 325 buffers under the lane's gate, against
+# 117 on the netlist without the lane's holds (runs/lp-03.rst).
+export PNC_BAR_CELLS := ICGx*DC_ASAP7_75t_L
+SETUP_VALUES := --value "bar_cells=$(PNC_BAR_CELLS)"
+
 # The floorplan fault moves the east macro 26.72 um east, 1 um past the
 # core: the base's row leaves 25.72 um of the south edge east of O1
 FAULT_SHIFT := 26.72
