@@ -619,7 +619,11 @@ findings changed the plan before the first layout.
        ahead.
      - the clock check's enable and test-enable slack at all twelve
        gates; sign-off ``slack`` on ``pnc_lp`` in ``func`` and ``shift``
-     - open
+     - closed: the twelve gates' enables have +359.8 ps or more of setup
+       at SS and the test enables +50.7 ps (the lane's unit gate) and
+       +84.4 ps or more (the macro gates) in ``make LEVEL=pnc_lp
+       check-clock`` (lp-02's layout); sign-off ``slack`` passes in both
+       modes at every corner (release-1.5)
    * - LP-2
      - The base's clock-tree stage disconnects every macro's ``clk`` pin
        and hangs it on the SRAM tree from the ungated ``core_clk``. On the
@@ -634,7 +638,11 @@ findings changed the plan before the first layout.
        not the 0.14 mW first counted, and the specification says so.
      - sign-off ``equiv`` on ``pnc_lp`` (each macro clocked through its
        gate); the macros' Liberty power in sign-off ``power``
-     - open
+     - closed: sign-off ``equiv`` proves every register's clock and each
+       macro's 1,368 inputs equal to the level's synthesis, in which each
+       macro is clocked through its gate; the macros' Liberty power falls
+       from 24.28 to 3.08 mW (lp-01). The gates and the SRAM tree draw
+       0.03 mW more than the ungated branch, not 0.08 mW less (lp-01)
    * - LP-3
      - A mutant in logic that only saves power shows at no port: a macro
        gate's test enable inverted, an isolation hold stuck open, a
@@ -646,7 +654,10 @@ findings changed the plan before the first layout.
        the level's pending row, as release 1.2's five are.
      - sign-off ``mutants`` on ``pnc_lp``, with each survivor's analysis
        in the run record
-     - open
+     - closed: 26 of 30 (pass). The one mutant drawn in the new logic, a
+       macro gate's test enable stuck at 0, was set aside by sign-off's
+       rule for scan-mode faults; the four survivors are faults that
+       survive on release 1.2 too (release-1.5)
    * - LP-4
      - The plan took the output macros as the quietest. Counting a read
        and a write every 8 subcarriers and the drain's reads gives about
@@ -662,4 +673,9 @@ findings changed the plan before the first layout.
        10.45% of cycles a symbol, not 11.5%.
      - the macros' Liberty power per instance in sign-off ``power`` of
        ``pnc_lp``, set against those counts
-     - open
+     - closed: each macro's Liberty power in sign-off ``power`` of
+       ``pnc_lp`` is its gated clock pin at the counted accesses, its
+       leakage of 0.129 mW and 0.012 to 0.067 mW at its other pins: O0
+       0.667 mW against 0.471 + 0.129, O1 0.235 against 0.094 + 0.129, C0
+       and C1 0.449 against 0.302 + 0.129, the symbol macros 0.320 against
+       0.176 + 0.129 (lp-01)

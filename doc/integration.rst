@@ -474,6 +474,87 @@ count the registers give is in cycles, so a 1.4 part runs the same
 software; times in seconds (a symbol's processing, the turnaround) are
 shorter by 1,062.5 / 1,200.
 
+Release 1.5
+-----------
+
+Release 1.5 is the low-power build, level ``pnc_lp``: release 1.2's
+function, clocks, outline, pins and feed with less power at full load and
+far less in idle. It drops into release 1.2's slot. Every mask is new.
+
+The same slot
+~~~~~~~~~~~~~
+
+``core_clk`` runs at 1.0625 GHz (941 ps) and ``ctrl_clk`` at half that, as
+in release 1.2, with the same uncertainty, OCV, corners, scan shift and
+port budgets; the constraints are release 1.2's (``pnc_func.sdc`` and
+``pnc_shift.sdc`` in ``build/pnc_lp/handoff/``). The die is release 1.2's,
+242.298 x 173.070 um. The build's ``pnc.lef`` and ``pnc_pins.csv`` equal
+release 1.2's byte for byte (``make handoff`` checks both against the
+base's), so every pin has release 1.2's name, edge, layer and place. The
+grid and the M7 straps are release 1.2's: place the instance with its
+lower-left corner on a bump centre, as for 1.2; VDD and VSS are fed at 76
+points each. The static drop from these points is 1.46% on VDD and 1.51%
+on VSS against 2.36% and 2.40% for release 1.2 (run lp-04), within the
+same 3% per rail; the analysis still charges each macro the assumed 2.0 or
+3.0 mW.
+
+What the top reads is the build's own timing models (``pnc_ss.lib``,
+``pnc_tt.lib``, ``pnc_ff.lib``). The input hold range at the block's pins
+is 59.0 to 221.0 ps at SS and 46.0 to 131.6 ps at FF, against 59.7 to
+173.6 ps and 49.6 to 108.7 ps for release 1.2: the longest, on
+``s_axi_wvalid``, is 47.4 ps longer at SS than release 1.2's longest. A top level that holds release
+1.2's inputs in time holds the build's only if its own early arrivals
+clear these figures; read them from the build's models.
+
+Power
+~~~~~
+
+Sign-off's power at TT on the workload, with the specification's assumed
+2.0 and 3.0 mW a macro for the drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.2 (mW)
+     - release 1.5 (mW)
+   * - macros, assumed for the drop
+     - 18.00
+     - 18.00
+   * - macros, Liberty
+     - 24.28
+     - 3.08
+   * - standard cells
+     - 19.38
+     - 16.01
+   * - ``power_mw``
+     - 61.66
+     - 37.09
+   * - idle, standard cells and macros (the project's measurement)
+     - 0.868 + 23.9 = 24.8
+     - 0.671 + 1.031 = 1.70
+
+Each macro's clock runs through a clock gate enabled by the macro's own
+``ce``, so a macro sees clock edges only in the cycles in which it is
+accessed; in idle the macros draw their leakage alone. The lane's
+multipliers hold their operands in cycles whose products nothing takes.
+The drop analysis still charges each macro the assumed 2.0 or 3.0 mW, so
+the drop figures are those of full macro activity.
+
+The macro saving rests on the kit's SRAM models, whose clock pins draw
+1.345 pJ at every edge whether ``ce`` is high or not. A compiled SRAM that
+gates its own clock with ``ce`` already saves most of that power inside the
+macro, so the external gate saves less on it: the macro figures are
+estimates, as every power and drop figure of the macros is.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2's function, exact at every port in every cycle: the locked
+bench passes on the build unchanged, and ``ID`` reads 0x504E4301 as in
+release 1.2. Software cannot tell a 1.5 part from a 1.2 part by its
+registers.
+
 Streams
 -------
 

@@ -1864,8 +1864,12 @@ filled in from the trials' records.
        port. A product with a zero tap is zero whatever the other input
        holds. The hold must release by the cycle in which pass 2's first
        sample reaches the multiplier, which the stage's valid bit gives.
-     - open
-     - open
+     - kept (lp-03): the sample line past tap 0 and tap 0's sample in
+       pass 1, the side taps' samples while zero, the gradient's and the
+       PTRS estimator's operands outside their valid bits
+     - -1.57 mW of standard cells in lp-03 (combinational -2.53 mW,
+       sequential -0.44 mW, clock +1.40 mW); with the DC gates barred
+       (lp-04) the standard cells stand at 16.01 mW
    * - clock trees for power, with fewer and smaller buffers, and with
        sink clusters and buffer sizes chosen against the 60 ps slew limit
        rather than far below it
@@ -1874,8 +1878,11 @@ filled in from the trials' records.
      - part of the 0.9 mW, with the clock check and sign-off's skew,
        slew and hold judging what is given up
      - The tree carries no logic, and every register keeps its clock.
-     - open
-     - open
+     - kept (lp-02): buffers of x4 to x8 and an aim of 60 ps at SS;
+       lp-04 also bars the DC clock gates, which the builder had sized up
+       and balanced with 208 more buffers in lp-03
+     - -0.26 mW of clock power, -0.18 mW of standard cells (lp-02);
+       -1.40 mW of clock power against lp-03 (lp-04)
    * - enables from the valid bit on registers that load every cycle
        whatever it is, so that synthesis gates the bank
      - 3.685 mW in the lane's registers without an enable, of which
@@ -1885,16 +1892,21 @@ filled in from the trials' records.
        gaps between passes
      - A register with its valid bit low holds a value that nothing takes
        until the valid bit is high again.
-     - open
-     - open
+     - kept where the register feeds a multiplier (``error8``, ``coef8``,
+       ``ptrs_z``, ``ptrs_q``, in lp-03's trial); enables on the product
+       registers and the coefficient line dropped
+     - in lp-03's figure; the dropped enables measured -0.18 mW for 148
+       more clock gates in a gate-level model of the lane without clock
+       tree or wires, too little to carry their tree
    * - repair for power, with sizing and area weight set for power where
        the paths have slack
      - 0.833 mW in ``rebuffer*`` and 0.235 mW in ``hold*`` cells
      - part of the 1.07 mW
      - Buffers and sizes change no function, and equivalence of the
        placed netlist proves it.
-     - open
-     - open
+     - not tried
+     - the goals hold with 2.39 mW in hand after lp-04, and the repair's
+       setup margin at 941 ps is the level's thinnest figure
 
 Timing is then closed at 941 ps in the base's order, with the base's
 checks, and the last violations are fixed by the scripted ECO stage on the
@@ -2011,6 +2023,27 @@ In the order in which they are most at risk:
   standard-cell power.
 - The mutant figure. The bar is 26 of 30, and the level is expected at
   or below release 1.2's 25.
+
+Result
+~~~~~~
+
+Four routed trials (runs lp-01 to lp-04) built the level, and sign-off
+passes on the last (SIGNOFF PASS, 28 checks). The SRAM gates alone took
+``power_mw`` from 61.66 to 40.09 mW and the macros' Liberty power from
+24.28 to 3.08 mW, but the standard cells only to 19.01 mW. Clock trees for
+power gave 0.18 mW; the lane's operand isolation gave 2.97 mW in the
+combinational and sequential cells, of which the clock tree took back
+1.40 mW until the DC clock gates were barred. The level stands at
+37.09 mW, with the standard cells at 16.01 mW and the macros' Liberty
+power at 3.08 mW. Idle, the standard cells and macros draw 1.70 mW
+together, and the idle ratio is 3.98%. Setup at SS is +22.6 ps and hold at
+FF +5.3 ps. The level's mutant figure is 26 of 30: the one mutant drawn in
+the new logic, a macro gate's test enable stuck at 0, was set aside by
+sign-off's rule for scan-mode faults. The four survivors are faults that
+survive on release 1.2 too (bit 14 of the output rounding, the drain's
+reset, bit 1 of the largest turnaround, bit 9 of the tap update's
+comparison with -32,768), whose analysis the base's row of the pending
+list gives.
 
 Targets
 -------

@@ -46,8 +46,10 @@ class Design:
         self.rows = []
         self.components = {}
         self.nets = {}
+        self.net_uses = {}
 
 
+USE = re.compile(r"\+ USE (\w+)")
 COMPONENT = re.compile(
     r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)?(?: \+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+))?"
     r"(?: \+ REGION \S+)?\s*;?\s*$")
@@ -111,6 +113,8 @@ def read_def(path, nets=True):
                 head = match.group(2).split(" + ")[0]
                 design.nets[unescape(match.group(1))] = [
                     (unescape(inst), pin) for inst, pin in CONNECTION.findall(head)]
+                use = USE.search(match.group(2))
+                design.net_uses[unescape(match.group(1))] = use.group(1) if use else "SIGNAL"
     if design.units is None or design.die is None:
         raise DefError(f"{path} lacks UNITS or DIEAREA")
     if not design.rows or not design.components:

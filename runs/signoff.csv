@@ -59,3 +59,19 @@ pnc_fast,setup_slack_ns,0.044053
 pnc_fast,synth_cells,47072
 pnc_fast,timed_endpoints,29418
 pnc_fast,wire_length_um,395361
+pnc_lp,bench_symbol_cycles,8177
+pnc_lp,bench_window_end_ns,55897
+pnc_lp,bench_window_start_ns,1514
+pnc_lp,cell_area_um2,8017.26
+pnc_lp,core_area_um2,40158.8
+pnc_lp,die_area_um2,41934.5
+pnc_lp,excepted_endpoints,0
+pnc_lp,exceptions,1
+pnc_lp,hold_slack_ns,0.005254
+pnc_lp,period_ns,0.941
+pnc_lp,power_mw,37.0865
+pnc_lp,setup_slack_ns,0.02263
+pnc_lp,std_cell_power_mw,16.0071
+pnc_lp,synth_cells,47523
+pnc_lp,timed_endpoints,29611
+pnc_lp,wire_length_um,406936

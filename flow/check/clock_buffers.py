@@ -25,7 +25,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
-from def_file import CONNECTION, NET_START, DefError, read_def, read_lef, unescape  # noqa: E402
+from def_file import DefError, read_def, read_lef  # noqa: E402
 
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -36,43 +36,6 @@ MACRO = re.compile(r"^fake(ram|regfile)")
 
 class ClockError(Exception):
     pass
-
-
-def read_nets(path):
-    """Each net's connections and its USE, from the NETS section.
-
-    def_file.read_def keeps the connections alone; the USE mark is needed
-    here to set the trace beside the marks.
-    """
-    nets = {}
-    uses = {}
-    section = False
-    statement = ""
-    with open(path) as stream:
-        for number, line in enumerate(stream, 1):
-            words = line.split()
-            if not words:
-                continue
-            if not section:
-                section = words[0] == "NETS"
-                continue
-            if words[0] == "END" and len(words) > 1 and words[1] == "NETS":
-                break
-            statement = statement + " " + line.strip() if statement else line.rstrip("\n")
-            if not statement.rstrip().endswith(";"):
-                continue
-            text, statement = statement, ""
-            match = NET_START.match(text)
-            if not match:
-                raise DefError(f"{path}:{number}: unparsed net: {text.strip()}")
-            name = unescape(match.group(1))
-            head = match.group(2).split(" + ")[0]
-            nets[name] = [(unescape(inst), pin) for inst, pin in CONNECTION.findall(head)]
-            use = re.search(r"\+ USE (\w+)", match.group(2))
-            uses[name] = use.group(1) if use else "SIGNAL"
-    if not nets:
-        raise DefError(f"{path} has no NETS section")
-    return nets, uses
 
 
 def kind_of(master):
@@ -162,8 +125,10 @@ def main():
             masters.update(read_lef([lef]))
         if not masters:
             raise ClockError(f"no macro in {args.lef}/*.lef")
-        design = read_def(args.def_file, nets=False)
-        nets, uses = read_nets(args.def_file)
+        design = read_def(args.def_file)
+        if not design.nets:
+            raise DefError(f"{args.def_file} has no NETS section")
+        nets, uses = design.nets, design.net_uses
         marked = {name for name, use in uses.items() if use == "CLOCK"}
         if not marked:
             raise ClockError(f"{args.def_file} has no net marked USE CLOCK")

@@ -12,7 +12,7 @@ seven-layer metal stack (M1 to M7). It runs `core_clk` at 1.0625 GHz and
 eight SRAM macros, 47,756 cells from synthesis and, from release 1.1, 1,000
 spare cells in 25 groups.
 
-The project holds four sign-off levels:
+The project holds five sign-off levels:
 
 - `pnc`, release 1.1: the base, with 1,000 spare cells, on a die of
   242.298 x 173.070 um sized for 52% starting utilization.
@@ -25,68 +25,80 @@ The project holds four sign-off levels:
 - `pnc_fast`, release 1.4: release 1.2's function closed at 1.2 GHz
   (`core_clk` 833 ps, `ctrl_clk` 1,666 ps) on release 1.2's outline, pins
   and feed, so that either grade fits the same slot. Every mask is new.
+- `pnc_lp`, release 1.5: release 1.2's function, clocks, outline, pins and
+  feed with less power: a clock gate for each SRAM macro, enabled by the
+  macro's own `ce`, operand isolation in the lane and clock trees built for
+  power. 37.09 mW at TT on the workload against 61.66 mW, and 1.70 mW in
+  idle against 24.8 mW. It drops into release 1.2's slot. Every mask is
+  new.
 
-<img src="runs/img/fast-04-placement.png" width="560" alt="release 1.4's placement: eight SRAM macros along the south edge in facing pairs with four pin channels, the logic region above them with 25 spare-cell groups, symbol ports west, output ports east, coefficient, AXI4-Lite and clock ports north">
+<img src="runs/img/lp-04-placement.png" width="560" alt="release 1.5's placement: eight SRAM macros along the south edge in facing pairs with four pin channels, the logic region above them with 25 spare-cell groups, symbol ports west, output ports east, coefficient, AXI4-Lite and clock ports north">
 
-The picture is release 1.4's final placement (fast-04's layout, which the
-release run rebuilt byte for byte), drawn by
-`make LEVEL=pnc_fast placement-picture`: the eight SRAM macros along the
+The picture is release 1.5's final placement (lp-04's layout), drawn by
+`make LEVEL=pnc_lp placement-picture`: the eight SRAM macros along the
 south edge in facing pairs, each pair's pins facing a 10 um channel; the
 logic region above them; the 25 spare groups; the symbol ports west, the
 output ports east and the coefficient, AXI4-Lite and clock ports north. The
 empty band at the north centre is the AXI4-Lite output registers' placement
 region, which the placer keeps for its 40 members (`runs/compact-hole.rst`).
 
-**Status: release 1.4, not signed off.** The whole sign-off of the four
-levels from a clean checkout of commit de66def gives SIGNOFF OPEN for each,
-with 28 checks passing on `pnc` (release 1.1's layout, rebuilt byte for
-byte), 29 on `pnc_eco1`, 28 on `pnc_compact` and 28 on `pnc_fast`, the
-1.2 GHz grade. The only open rows are `pnc:mutants:all`,
-`pnc_eco1:mutants:all`, `pnc_compact:mutants:all` and
-`pnc_fast:mutants:all`, whose reasons start with `tool:`: the mutant proofs
-stop at fixed CPU limits that the `patience` key does not raise, at 25 of
-30 against a bar of 26, with five survivors that the project's proofs and
-analysis show to change no port. Every other target below is met on all
-four levels. The figures come from the layouts of commit de66def and the
-runs recorded in `runs/release-1.4.rst`, unless a row names another source.
+**Status: release 1.5.** Level `pnc_lp` (release 1.5) is signed off:
+`signoff run signoff/pnc_lp.toml` gives SIGNOFF PASS with 28 checks
+passing, on the layout of commit 54c3284 (run lp-04, final DEF md5
+c889eecf37d506c92944b9b19557e157), with both power goals met (37.09 mW
+against 46.2 mW; standard cells 16.01 mW against 18.4 mW) and 26 of 30
+mutants caught. The four earlier levels are not signed off: release 1.4's
+run at de66def gave SIGNOFF OPEN on `pnc`, `pnc_eco1`, `pnc_compact` and
+`pnc_fast`, each open only on its `mutants:all` row, whose reason starts
+with `tool:` (the mutant proofs stop at fixed CPU limits that the
+`patience` key does not raise, at 25 of 30 against a bar of 26, with five
+survivors that the project's proofs and analysis show to change no port).
+Release 1.5's work changed no file that their layouts read except the
+clock-tree stage, whose new settings default to the old; the four final
+DEFs were rebuilt at THREADS=8 with it to their released md5s. Every other
+target below is met on all five levels. The figures of release 1.5 come
+from lp-04's records (`runs/lp-04.rst`), those of releases 1.1 to 1.4 from
+`runs/release-1.4.rst`, unless a row names another source.
 
 ## Targets and results
 
-Release 1.4 (`pnc_fast`) beside release 1.3 (`pnc_compact`), release 1.2
-(`pnc_eco1`) and release 1.1 (`pnc`), all four from the release run at
-de66def.
+Release 1.5 (`pnc_lp`, from lp-04) beside release 1.4 (`pnc_fast`),
+release 1.3 (`pnc_compact`), release 1.2 (`pnc_eco1`) and release 1.1
+(`pnc`), the last four from the release run at de66def.
 
-| target | limit | release 1.4 | release 1.3 | release 1.2 | release 1.1 | judged by |
-|---|---|---|---|---|---|---|
-| `core_clk` and `ctrl_clk` periods | 1.1 to 1.3: 941 and 1,882 ps; 1.4: 833 and 1,666 ps | 833 ps, 1,666 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | sign-off `sdc`, bench `clock` |
-| `core_clk` and `ctrl_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 / 56 ps uncertainty | 0 ps slack | +44.1 ps at 833 ps (func); +7.53 ns in shift | +25.8 ps (func); +7.38 ns in shift | +37.7 ps; +7.42 ns | +37.7 ps; +7.45 ns | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | 0 ps slack | +6.3 ps at FF, +18.4 ps at SS | +7.8 ps at FF, +18.8 ps at SS | +7.9 ps, +26.5 ps | +7.9 ps, +25.2 ps | sign-off `slack` |
-| port budgets (`s_sym_` 376 ps, `s_coef_` 470 ps, `m_out_` 423 ps, AXI and `irq` 1,035 ps, shift 2.0 ns) | as locked | met | met | met | met | sign-off `sdc`, `slack` |
-| clock skew, port registers, clock slew | port registers within 5% of the period (47.05 ps; 41.65 ps at 833 ps); 60 ps slew | 24.8 ps skew, 16.0 ps port skew (bound 41.65 ps), 35.4 ps slew | 26.5 ps skew, 15.4 ps port skew, 33.5 ps slew | 29.6, 16.1, 36.7 ps | 29.6, 16.0, 36.7 ps | sign-off `clocks` |
-| slew at every pin of the clock networks | 60 ps at TT | 42.6 ps (55.7 ps at SS) | 35.6 ps (52.7 ps at SS) | 40.9 ps (60.8 ps at SS) | 40.9 ps (60.8 ps) | `make check-clock` (with `LEVEL=pnc_fast` or `LEVEL=pnc_compact`), `make check-eco1-clock` |
-| throughput | 9,478 cycles a symbol | 8,177 | 8,177 | 8,177 | 8,177 | sign-off goal `bench_symbol_cycles` |
-| static drop at the workload's activity | 3% per rail | 2.67% VDD, 2.71% VSS (76 and 76 feed points) | 2.64% VDD, 2.48% VSS (46 and 53 feed points) | 2.36%, 2.40% (76 and 76) | 2.36%, 2.40% | sign-off `ir` |
-| nothing above M7 | M7 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | the same | the same | sign-off `routing`; `make check-gds`, `make check-eco1-gds` |
-| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock classes; LVS clean (macros as black boxes) | 0 markers beyond stock classes; LVS clean (macros as black boxes) | the same | the same | sign-off `drc`, `lvs` |
-| cells | about 50,000 (ceiling 100,000) | 47,072 from synthesis; 56,287 placed | 47,745 from synthesis; 57,396 placed | 1.1's 57,012 placed; the patched RTL synthesizes to 47,745 | 47,756; 57,012 placed | sign-off `size`; the synthesis's count |
-| metal-only change (1.2) | no cell added, removed or moved | (every mask new) | (every mask new) | 0 added, 0 removed, 0 resized, 0 moved; 72 nets rerouted | (base) | sign-off `frozen` and goals |
-| masks | 1.2: metal and via layers only | every mask new | every mask new | M2 to M7 and V1 to V6 differ; M1 and every layer below unchanged | (base) | `make check-gds-xor` |
-| macro area | 14,012 um2 | 14,012.9 um2 | 14,012.9 um2 | the same | the same | sign-off goal `macro_area_um2` |
-| SLVT share | at most 35% of cells | 20.6% (11,588 of 56,287) | 0.8% (459 of 57,396) | 0.8% (466 of 57,012) | the same | `make check-final-placement`, `make check-eco1-placement` |
-| M6 and M7 grid tracks | at most 25% each | 14.5% and 20.4% | 18.7% and 19.9% | 14.5% and 20.4% | the same | `make check-floorplan` |
-| idle over full-load standard-cell power | at most 15% | 4.84% on the bench (1.108 mW over 22.900 mW, TT, at 833 ps); 5.43% estimated at the line rate | 4.18% (0.835 mW over 19.989 mW, TT) | 4.33% (0.868 / 20.078 mW) | 4.30% (0.863 / 20.071 mW) | `make idle-power` (with `LEVEL=`), `make idle-power-eco1` |
-| utilization at start, aspect | `pnc`: 52%, 1.4:1; `pnc_compact`: 65% or more, 1.4:1; `pnc_fast`: at most 55%, 1.4:1 | 52.04% without spares, 52.37% with them; 1.4000 | 65.34% without spares, 65.76% with them; 1.4000 | 51.98%, 52.31%; 1.400 | the same | `make check-floorplan`, `make check-spares` |
-| die area | `pnc` and `pnc_fast`: 41,934 to 41,935 um2; `pnc_compact`: at most 33,547 um2 | 41,934.5 um2 (242.298 x 173.070 um), release 1.2's | 33,509.3 um2 (216.594 x 154.710 um) | 41,934.5 um2 (242.298 x 173.070 um) | the same | sign-off goal `die_area_um2`; `make check-floorplan` |
-| spare cells | the planned 25 groups | 1,000 unused in the base's 25 groups | 1,000 unused in 25 groups over the new logic region | 28 used (3 flip-flops, 25 gates), 972 unused as planned | 1,000 unused | `make check-spares`, `make check-eco1-spares` |
-| tap turnaround | 20 cycles | 18 cycles in every bench run, at 833 ps | 18 cycles in every bench run | 18 | 18 | bench, `TURNAROUND` register |
-| coverage | 90% of lines and branches | 100% lines, 99.8% branches (patched RTL) | 100% lines, 99.8% branches (patched RTL) | the same | 100%, 99.8% | sign-off `coverage` |
-| mutants | 26 of 30; 14 of 20 in control | 25 of 30 (open, `tool:` row); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | the same | the same | sign-off `mutants` |
-| equivalence with the synthesized RTL | every point proved | all proved against the grade's synthesis | all proved | all proved against the incremental reference netlist | all proved | sign-off `equiv` |
+| target | limit | release 1.5 | release 1.4 | release 1.3 | release 1.2 | release 1.1 | judged by |
+|---|---|---|---|---|---|---|---|
+| `core_clk` and `ctrl_clk` periods | 1.1 to 1.3: 941 and 1,882 ps; 1.4: 833 and 1,666 ps | 941 ps, 1,882 ps | 833 ps, 1,666 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | sign-off `sdc`, bench `clock` |
+| `core_clk` and `ctrl_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 / 56 ps uncertainty | 0 ps slack | +22.6 ps (func); +7.43 ns in shift | +44.1 ps at 833 ps (func); +7.53 ns in shift | +25.8 ps (func); +7.38 ns in shift | +37.7 ps; +7.42 ns | +37.7 ps; +7.45 ns | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | 0 ps slack | +5.3 ps at FF, +19.6 ps at SS | +6.3 ps at FF, +18.4 ps at SS | +7.8 ps at FF, +18.8 ps at SS | +7.9 ps, +26.5 ps | +7.9 ps, +25.2 ps | sign-off `slack` |
+| port budgets (`s_sym_` 376 ps, `s_coef_` 470 ps, `m_out_` 423 ps, AXI and `irq` 1,035 ps, shift 2.0 ns) | as locked | met | met | met | met | met | sign-off `sdc`, `slack` |
+| clock skew, port registers, clock slew | port registers within 5% of the period (47.05 ps; 41.65 ps at 833 ps); 60 ps slew | 42.8 ps skew, 21.8 ps port skew, 39.0 ps slew | 24.8 ps skew, 16.0 ps port skew (bound 41.65 ps), 35.4 ps slew | 26.5 ps skew, 15.4 ps port skew, 33.5 ps slew | 29.6, 16.1, 36.7 ps | 29.6, 16.0, 36.7 ps | sign-off `clocks` |
+| slew at every pin of the clock networks | 60 ps at TT | 48.2 ps (72.1 ps at SS, at a macro gate's output into its macro's clock pin) | 42.6 ps (55.7 ps at SS) | 35.6 ps (52.7 ps at SS) | 40.9 ps (60.8 ps at SS) | 40.9 ps (60.8 ps) | `make check-clock` (with `LEVEL=pnc_fast` or `LEVEL=pnc_compact`), `make check-eco1-clock` |
+| throughput | 9,478 cycles a symbol | 8,177 | 8,177 | 8,177 | 8,177 | 8,177 | sign-off goal `bench_symbol_cycles` |
+| static drop at the workload's activity | 3% per rail | 1.46% VDD, 1.51% VSS (76 and 76 feed points) | 2.67% VDD, 2.71% VSS (76 and 76 feed points) | 2.64% VDD, 2.48% VSS (46 and 53 feed points) | 2.36%, 2.40% (76 and 76) | 2.36%, 2.40% | sign-off `ir` |
+| nothing above M7 | M7 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | the same | the same | sign-off `routing`; `make check-gds`, `make check-eco1-gds` |
+| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock classes (90 of 450 windows); LVS clean (macros as black boxes) | 0 markers beyond stock classes; LVS clean (macros as black boxes) | 0 markers beyond stock classes; LVS clean (macros as black boxes) | the same | the same | sign-off `drc`, `lvs` |
+| cells | about 50,000 (ceiling 100,000) | 47,523 from synthesis; 58,846 placed | 47,072 from synthesis; 56,287 placed | 47,745 from synthesis; 57,396 placed | 1.1's 57,012 placed; the patched RTL synthesizes to 47,745 | 47,756; 57,012 placed | sign-off `size`; the synthesis's count |
+| metal-only change (1.2) | no cell added, removed or moved | (every mask new) | (every mask new) | (every mask new) | 0 added, 0 removed, 0 resized, 0 moved; 72 nets rerouted | (base) | sign-off `frozen` and goals |
+| masks | 1.2: metal and via layers only | every mask new | every mask new | every mask new | M2 to M7 and V1 to V6 differ; M1 and every layer below unchanged | (base) | `make check-gds-xor` |
+| macro area | 14,012 um2 | 14,012.9 um2 | 14,012.9 um2 | 14,012.9 um2 | the same | the same | sign-off goal `macro_area_um2` |
+| SLVT share | at most 35% of cells | 0.8% (483 of 58,846) | 20.6% (11,588 of 56,287) | 0.8% (459 of 57,396) | 0.8% (466 of 57,012) | the same | `make check-final-placement`, `make check-eco1-placement` |
+| M6 and M7 grid tracks | at most 25% each | 14.5% and 20.4% | 14.5% and 20.4% | 18.7% and 19.9% | 14.5% and 20.4% | the same | `make check-floorplan` |
+| power at TT on the workload | `pnc_lp`: `power_mw` at most 46.2 mW, standard cells at most 18.4 mW | 37.09 mW; standard cells 16.01 mW; macros on Liberty 3.08 mW | 69.74 mW | 61.64 mW | 61.66 mW; standard cells 19.38 mW | 61.66 mW | sign-off `power`, goals `power_mw`, `std_cell_power_mw` |
+| idle power of standard cells and macros | `pnc_lp`: at most 2.5 mW | 1.70 mW (0.671 + 1.031) | (no target) | (no target) | 0.868 + 23.9 = 24.8 mW | (no target) | `make LEVEL=pnc_lp idle-power`, seen to fail with a macro gate's enable tied high |
+| idle over full-load standard-cell power | at most 15% | 3.98% (0.671 mW over 16.857 mW, TT) | 4.84% on the bench (1.108 mW over 22.900 mW, TT, at 833 ps); 5.43% estimated at the line rate | 4.18% (0.835 mW over 19.989 mW, TT) | 4.33% (0.868 / 20.078 mW) | 4.30% (0.863 / 20.071 mW) | `make idle-power` (with `LEVEL=`), `make idle-power-eco1` |
+| utilization at start, aspect | `pnc`: 52%, 1.4:1; `pnc_compact`: 65% or more, 1.4:1; `pnc_fast`: at most 55%, 1.4:1; `pnc_lp`: 51% to 53%, 1.4:1 | 51.96% without spares, 52.28% with them; 1.4000 | 52.04% without spares, 52.37% with them; 1.4000 | 65.34% without spares, 65.76% with them; 1.4000 | 51.98%, 52.31%; 1.400 | the same | `make check-floorplan`, `make check-spares` |
+| die area | `pnc`, `pnc_fast` and `pnc_lp`: 41,934 to 41,935 um2; `pnc_compact`: at most 33,547 um2 | 41,934.5 um2 (242.298 x 173.070 um), release 1.2's | 41,934.5 um2 (242.298 x 173.070 um), release 1.2's | 33,509.3 um2 (216.594 x 154.710 um) | 41,934.5 um2 (242.298 x 173.070 um) | the same | sign-off goal `die_area_um2`; `make check-floorplan` |
+| spare cells | the planned 25 groups | 1,000 unused in the base's 25 groups | 1,000 unused in the base's 25 groups | 1,000 unused in 25 groups over the new logic region | 28 used (3 flip-flops, 25 gates), 972 unused as planned | 1,000 unused | `make check-spares`, `make check-eco1-spares` |
+| tap turnaround | 20 cycles | 18 cycles in every bench run | 18 cycles in every bench run, at 833 ps | 18 cycles in every bench run | 18 | 18 | bench, `TURNAROUND` register |
+| coverage | 90% of lines and branches | 100% lines, 99.8% branches (twice-patched RTL) | 100% lines, 99.8% branches (patched RTL) | 100% lines, 99.8% branches (patched RTL) | the same | 100%, 99.8% | sign-off `coverage` |
+| mutants | 26 of 30; 14 of 20 in control | 26 of 30 (pass; 1 set aside); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | the same | the same | sign-off `mutants` |
+| equivalence with the synthesized RTL | every point proved | all proved against the level's synthesis | all proved against the grade's synthesis | all proved | all proved against the incremental reference netlist | all proved | sign-off `equiv` |
 
 ### What the sign-off sampled or estimated
 
-- DRC: the deck ran on 90 of the die's 450 windows on `pnc`, `pnc_eco1`
-  and `pnc_fast`, and on 71 of 352 on `pnc_compact`, as the command samples
+- DRC: the deck ran on 90 of the die's 450 windows on `pnc`, `pnc_eco1`,
+  `pnc_fast` and `pnc_lp`, and on 71 of 352 on `pnc_compact`, as the command samples
   them. The other windows were not checked by the deck in these runs.
 - SRAM timing: the fakeram macros have typical views only. Every corner
   times them with the typical tables and a 10% derate, so paths through the
@@ -98,14 +110,47 @@ de66def.
   the kit has no layout for them. LVS traces metal and vias to the cells'
   pins and extracts no device (ASAP7 has no LVS deck).
 - `rtl`: 1,147 compare points (1,146 on `pnc_compact`, 1,148 on
-  `pnc_fast`) rest on 20,000 random cycles rather than a proof, on every
-  level.
+  `pnc_fast`, 1,147 on `pnc_lp`) rest on 20,000 random cycles rather than
+  a proof, on every level.
 - Sign-off's own `utilisation_pct` figure on `pnc_compact` (160.8%) counts
   the cells over the rows alone; the derivative's macro row fills the south
   edge, so its rows cover only the logic region. The project's floorplan
   check counts over the core, as the specification does.
 - Power: activity comes from the workload run without cell delays, so
   glitch power is left out.
+
+## Release 1.5
+
+Release 1.5 is the low-power build, level `pnc_lp`, recorded in runs lp-01
+to lp-04 (`VERSION` holds 1.5). It replaces release 1.2 in the same slot:
+
+- Sources: `rtl/` with release 1.2's patch and then `eco/pnc_lp.patch`
+  applied to a copy (`eco/lp.mk`; both fail on fuzz). The patch changes RTL
+  only: the bench, vectors and model are release 1.2's, and the locked
+  bench passes on it unchanged. Equivalence is against the level's own
+  synthesis (47,523 cells).
+- SRAM clock gates: each wrapper clocks its macro through a
+  `pnc_clock_gate` whose enable is the macro's own `ce`, so a macro sees
+  edges only in the cycles in which it is accessed (8.2% on the workload).
+  The clock-tree stage hangs the gates on the SRAM tree, balances it at
+  the macro pins through them, and feeds their test enables from the unit
+  gates' `scan_en` line (`PNC_SRAM_GATES`). The macros' Liberty power falls
+  from 24.28 to 3.08 mW (lp-01).
+- Standard cells: clock trees of x4 to x8 buffers with a 60 ps aim at SS
+  (lp-02, -0.18 mW); the lane's multipliers hold their operands in cycles
+  whose products nothing takes (lp-03, -2.97 mW in the logic and
+  registers); no DC clock gates, whose upsizing had cost 1.40 mW of clock
+  tree (lp-04). The standard cells draw 16.01 mW against 19.38 mW.
+- Outline and pins: release 1.2's die, core, macro row, channels, grid and
+  feed; the LEF and pin order equal release 1.2's. Starting utilization
+  51.96%, within the level's 51% to 53%.
+- Idle: 1.70 mW of standard cells and macros against 24.8 mW, and 2.5 mW
+  allowed; `make LEVEL=pnc_lp idle-power-faults` shows the target failing
+  at 4.58 mW with one macro gate's enable tied high.
+
+The macro saving rests on the kit's SRAM models, whose clock pins draw the
+same energy with `ce` low as high; a compiled SRAM that gates its own clock
+saves less, so the macro figures are estimates.
 
 ## Release 1.4
 
@@ -332,7 +377,16 @@ Closed:
   the base's, and `check-floorplan-faults`, seen to fail on a netlist over
   the 55% bound), its hand-off views with the LEF and pin order equal to
   release 1.2's, and its whole sign-off.
-- Hand-off views of releases 1.2, 1.3 and 1.4 (`make handoff`): GDS, LEF abstract,
+- Release 1.5: the low-power build specified first (specification,
+  "Low-power build"; review rows LP-1 to LP-4, and R14-1 and R14-2 from the
+  review of 1.4), the level `pnc_lp` on the base's scripts with
+  parameters, four recorded trials (lp-01 to lp-04), the project's checks
+  on its layout (`make LEVEL=pnc_lp check-final`, with the idle target's
+  fault run and the clock check's enable and test-enable slack at all
+  twelve clock gates), and its whole sign-off, which passes.
+- Clock buffers counted by one rule in every release record
+  (`make clock-buffers`).
+- Hand-off views of releases 1.2, 1.3, 1.4 and 1.5 (`make handoff`): GDS, LEF abstract,
   SS/TT/FF timing models, netlist, SPEF, stand-alone func and shift SDC and
   pin order. The LEF and the pin order equal 1.1's. A trial top level reads
   them: the LEF equals the DEF's pins, the port nets route clean on M1 to
@@ -349,8 +403,10 @@ Closed:
 
 Open:
 
-- `mutants`: 25 of 30 against 26 on all four levels, in `tool:` rows of
-  `signoff/pending`.
+- `mutants`: 25 of 30 against 26 on `pnc`, `pnc_eco1`, `pnc_compact` and
+  `pnc_fast`, in `tool:` rows of `signoff/pending`. `pnc_lp` passes with 26
+  of 30, since its draw holds one mutant that sign-off sets aside by rule;
+  its four survivors are faults that survive on the other levels too.
 - The fakeram macros have no layout or characterized views in the kit. DRC
   and LVS take them as black boxes, and their timing and power are estimates.
 - The trial top level has no power grid and was not streamed to GDS or run
@@ -374,7 +430,9 @@ four-state reset check on its patched sources, its synthesis and flow
 through global placement, its floorplan check with the two planted faults,
 the scan flush, `signoff run --early` on its placed DEF and the equivalence
 proof of its placed netlist; and the same for the speed grade
-(`make ci-fast`), whose floorplan faults add a netlist over its 55% bound.
+(`make ci-fast`), whose floorplan faults add a netlist over its 55% bound,
+and for the low-power build (`make ci-lp`), with a netlist over its 53%
+bound.
 From a clean clone with an empty `HOME` it
 passed at de66def (release 1.4's commit) in 13 min 42 s (8 threads, beside
 the release run's sign-off), at a673700 (release 1.3's records) in
@@ -391,11 +449,13 @@ sign-off as level `pnc` (`make signoff-base`); then it builds the ECO
 sign-off of level `pnc_eco1` (`make signoff-eco1`); then it builds the
 compact derivative in `build/pnc_compact/`, runs its checks and the whole
 sign-off of level `pnc_compact` (`make signoff-compact`); then the speed
-grade in `build/pnc_fast/` (`make signoff-fast`). `make handoff` writes
+grade in `build/pnc_fast/` (`make signoff-fast`); then the low-power
+build in `build/pnc_lp/` (`make signoff-lp`). `make handoff` writes
 release 1.2's hand-off views into `build/pnc_eco1/handoff/`, release 1.3's
-into `build/pnc_compact/handoff/` and release 1.4's into
-`build/pnc_fast/handoff/`, runs the trial top level on each and holds 1.2's
-and 1.4's LEF and pin order to 1.1's. Results go under
+into `build/pnc_compact/handoff/`, release 1.4's into
+`build/pnc_fast/handoff/` and release 1.5's into `build/pnc_lp/handoff/`,
+runs the trial top level on each and holds 1.2's, 1.4's and 1.5's LEF and
+pin order to 1.1's. Results go under
 `build/`, which may be a link to a folder elsewhere.
 
 The project needs these tools on the build machine: the sign-off command
@@ -414,9 +474,9 @@ seven-layer stack from it.
 | `rtl/` | SystemVerilog, one unit a file |
 | `model/` | bit-exact Python model, signal generator and vector writer |
 | `tb/`, `tests/` | testbench and vectors, scan and reset benches, stack test, mutant proofs |
-| `flow/` | constraints, stack derivation, layout stages, the ECO stage, the compact level's and the speed grade's settings (`pnc_compact.mk`, `pnc_fast.mk`), hand-off and the project's checks |
+| `flow/` | constraints, stack derivation, layout stages, the ECO stage, the settings of the compact level, the speed grade and the low-power build (`pnc_compact.mk`, `pnc_fast.mk`, `pnc_lp.mk`), hand-off and the project's checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending items |
 | `runs/` | the table of runs (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something |
-| `eco/` | release 1.2's patch of the RTL, model and bench, its design description and make fragments |
-| `VERSION` | the release, 1.3 |
+| `eco/` | release 1.2's patch of the RTL, model and bench, release 1.5's RTL patch, their design description and make fragments |
+| `VERSION` | the release, 1.5 |
