@@ -19,3 +19,4 @@ lp-01,9548a1a,3,route,25.6,0,28.8,7.5,0,,,242.3 x 173.1,40.09,19.01
 lp-02,9548a1a,3,route,14.7,0,28.6,8.3,0,,,242.3 x 173.1,39.90,18.82
 lp-03,54c3284,3,route,-2.3,-4.2,24.4,9.6,0,,,242.3 x 173.1,38.33,17.25
 lp-04,54c3284,3,sign-off,22.6,0,,5.3,0,0,8017.3,242.3 x 173.1,37.09,16.01
+release-1.5,5ebc7d0,3,sign-off,22.6,0,,5.3,0,0,8017.3,242.3 x 173.1,37.09,16.01

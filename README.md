@@ -42,29 +42,29 @@ output ports east and the coefficient, AXI4-Lite and clock ports north. The
 empty band at the north centre is the AXI4-Lite output registers' placement
 region, which the placer keeps for its 40 members (`runs/compact-hole.rst`).
 
-**Status: release 1.5.** Level `pnc_lp` (release 1.5) is signed off:
-`signoff run signoff/pnc_lp.toml` gives SIGNOFF PASS with 28 checks
-passing, on the layout of commit 54c3284 (run lp-04, final DEF md5
-c889eecf37d506c92944b9b19557e157), with both power goals met (37.09 mW
+**Status: release 1.5.** The whole sign-off of the five levels from a
+clean checkout of commit 5ebc7d0 gives SIGNOFF PASS on `pnc_lp`, the
+low-power build, with 29 checks passing, both power goals met (37.09 mW
 against 46.2 mW; standard cells 16.01 mW against 18.4 mW) and 26 of 30
-mutants caught. The four earlier levels are not signed off: release 1.4's
-run at de66def gave SIGNOFF OPEN on `pnc`, `pnc_eco1`, `pnc_compact` and
-`pnc_fast`, each open only on its `mutants:all` row, whose reason starts
-with `tool:` (the mutant proofs stop at fixed CPU limits that the
-`patience` key does not raise, at 25 of 30 against a bar of 26, with five
-survivors that the project's proofs and analysis show to change no port).
-Release 1.5's work changed no file that their layouts read except the
-clock-tree stage, whose new settings default to the old; the four final
-DEFs were rebuilt at THREADS=8 with it to their released md5s. Every other
-target below is met on all five levels. The figures of release 1.5 come
-from lp-04's records (`runs/lp-04.rst`), those of releases 1.1 to 1.4 from
-`runs/release-1.4.rst`, unless a row names another source.
+mutants caught. The four earlier levels stay open: SIGNOFF OPEN with 28
+checks passing on `pnc` (release 1.1's layout, rebuilt byte for byte), 29
+on `pnc_eco1`, 28 on `pnc_compact` and 28 on `pnc_fast`, each open only on
+its `mutants:all` row, whose reason starts with `tool:` (the mutant proofs
+stop at fixed CPU limits that the `patience` key does not raise, at 25 of
+30 against a bar of 26, with five survivors that the project's proofs and
+analysis show to change no port). All four rebuilt to their released DEF
+md5s. Every other target below is met on all five levels. The figures come
+from the layouts of commit 5ebc7d0 and the runs recorded in
+`runs/release-1.5.rst` (releases 1.2 and 1.5) and `runs/release-1.4.rst`
+(releases 1.1, 1.3 and 1.4, whose layouts this run rebuilt byte for byte),
+unless a row names another source.
 
 ## Targets and results
 
-Release 1.5 (`pnc_lp`, from lp-04) beside release 1.4 (`pnc_fast`),
-release 1.3 (`pnc_compact`), release 1.2 (`pnc_eco1`) and release 1.1
-(`pnc`), the last four from the release run at de66def.
+Release 1.5 (`pnc_lp`) beside release 1.4 (`pnc_fast`), release 1.3
+(`pnc_compact`), release 1.2 (`pnc_eco1`) and release 1.1 (`pnc`), from
+the release runs at 5ebc7d0 and de66def, which give the same layouts for
+the four earlier levels.
 
 | target | limit | release 1.5 | release 1.4 | release 1.3 | release 1.2 | release 1.1 | judged by |
 |---|---|---|---|---|---|---|---|
@@ -121,8 +121,11 @@ release 1.3 (`pnc_compact`), release 1.2 (`pnc_eco1`) and release 1.1
 
 ## Release 1.5
 
-Release 1.5 is the low-power build, level `pnc_lp`, recorded in runs lp-01
-to lp-04 (`VERSION` holds 1.5). It replaces release 1.2 in the same slot:
+Release 1.5 is the layout of commit 5ebc7d0, built by `make signoff` and
+the four parts of `make handoff` from a clean checkout (`VERSION` holds
+1.5) and recorded in `runs/release-1.5.rst`; the trials that built it are
+runs lp-01 to lp-04. It is the low-power build, level `pnc_lp`, and it
+replaces release 1.2 in the same slot:
 
 - Sources: `rtl/` with release 1.2's patch and then `eco/pnc_lp.patch`
   applied to a copy (`eco/lp.mk`; both fail on fuzz). The patch changes RTL
@@ -392,10 +395,11 @@ Closed:
   them: the LEF equals the DEF's pins, the port nets route clean on M1 to
   M7, and the models' setup, hold and clock-to-output lie within 1.28 ps of
   the block's timing at SS and 1.12 ps at FF for 1.2, within 0.61 ps
-  and 0.63 ps for 1.3, and within 0.75 ps and 0.45 ps for 1.4. The checks
+  and 0.63 ps for 1.3, within 0.75 ps and 0.45 ps for 1.4, and within
+  2.75 ps and 2.58 ps for 1.5 (on the AXI4-Lite inputs; at most 3.0 ps). The checks
   are seen to fail on a LEF without one pin and a model without one arc
-  (`runs/release-1.4.rst`). 1.3's LEF has its own outline and pins; 1.4's
-  equals 1.2's.
+  (`runs/release-1.5.rst`). 1.3's LEF has its own outline and pins; 1.4's
+  and 1.5's equal 1.2's.
 - The project's checks: stack test, floorplan and scan checks, four-state
   reset check, scan flush of every chain, clock tree report, GDS layer scan,
   spare check, Vt share, grid tracks, idle power, and the equivalence proof
@@ -434,7 +438,8 @@ proof of its placed netlist; and the same for the speed grade
 and for the low-power build (`make ci-lp`), with a netlist over its 53%
 bound.
 From a clean clone with an empty `HOME` it
-passed at de66def (release 1.4's commit) in 13 min 42 s (8 threads, beside
+passed at 5ebc7d0 (release 1.5's commit) in 16 min 43 s (beside the
+release run's sign-off), at de66def (release 1.4's commit) in 13 min 42 s (8 threads, beside
 the release run's sign-off), at a673700 (release 1.3's records) in
 8 min 28 s (8 threads), and
 at a47609a in 13 min 28 s (`THREADS=4`, beside a sign-off run, before the
