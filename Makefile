@@ -5,7 +5,8 @@ include tools/tools.mk
 # Level: pnc (releases 1.1 and 1.2) by default; LEVEL=pnc_compact runs the
 # same stages and checks on the compact derivative of release 1.3, and
 # LEVEL=pnc_fast on the 1.2 GHz speed grade of release 1.4, LEVEL=pnc_lp on
-# the low-power build of release 1.5
+# the low-power build of release 1.5, LEVEL=pnc_5tap on the five-tap
+# derivative of release 1.6
 LEVEL ?= pnc
 ifeq ($(LEVEL),pnc_compact)
 include flow/pnc_compact.mk
@@ -13,8 +14,10 @@ else ifeq ($(LEVEL),pnc_fast)
 include flow/pnc_fast.mk
 else ifeq ($(LEVEL),pnc_lp)
 include flow/pnc_lp.mk
+else ifeq ($(LEVEL),pnc_5tap)
+include flow/pnc_5tap.mk
 else ifneq ($(LEVEL),pnc)
-$(error LEVEL is pnc, pnc_compact, pnc_fast or pnc_lp, not $(LEVEL))
+$(error LEVEL is pnc, pnc_compact, pnc_fast, pnc_lp or pnc_5tap, not $(LEVEL))
 endif
 
 BUILD ?= build/pnc
@@ -53,7 +56,8 @@ export PNC_DENSITY := $(PLACE_DENSITY)
         handoff-faults handoff-base function-eco1 ci clean FORCE signoff-level signoff-compact handoff-level \
         handoff-compact ci-compact check-floorplan-faults \
         signoff-fast handoff-fast ci-fast check-floorplan-grown grade-paths \
-        signoff-lp handoff-lp ci-lp clock-buffers idle-power-faults
+        signoff-lp handoff-lp ci-lp clock-buffers idle-power-faults signoff-5tap handoff-5tap ci-5tap function-5tap freeze-pins \
+        check-floorplan-frozen check-clock-faults
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -228,6 +232,27 @@ check-clock: $(BUILD)/6_final.odb
 	    test $$status -eq 0 || exit 1; \
 	done
 
+# The clock check on a gate made too weak
+# A level that holds the clock slew at SS (PNC_CLOCK_SLEW_CORNERS) must fail
+# the check at SS on a copy of its final layout with one macro clock gate
+# swapped for the weakest of its family.
+CLOCK_FAULT := $(BUILD)/check/clock_fault
+CLOCK_FAULT_GATE := u_sb0.u_gate.u_icg
+CLOCK_FAULT_CELL := ICGx1_ASAP7_75t_L
+
+check-clock-faults: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	mkdir -p $(CLOCK_FAULT)
+	PNC_CLOCK_STAGE=6_final PNC_FAULT=$(abspath $(CLOCK_FAULT)) PNC_FAULT_GATE=$(CLOCK_FAULT_GATE) \
+	    PNC_FAULT_CELL=$(CLOCK_FAULT_CELL) $(RUN_STAGE) flow/check/weaken_gate.tcl > $(CLOCK_FAULT)/weaken.log 2>&1 \
+	    || { tail -5 $(CLOCK_FAULT)/weaken.log; exit 1; }
+	grep "^weaken_gate:" $(CLOCK_FAULT)/weaken.log
+	cp $(BUILD)/6_final.spef $(CLOCK_FAULT)/6_final.spef
+	status=0; PNC_RESULTS=$(abspath $(CLOCK_FAULT)) PNC_CLOCK_STAGE=6_final PNC_CLOCK_CORNER=slow \
+	    $(RUN_STAGE) flow/check/clock_tree.tcl > $(CLOCK_FAULT)/clock_slow.log 2>&1 || status=$$?; \
+	grep -E "worst slew|FAIL" $(CLOCK_FAULT)/clock_slow.log; \
+	test $$status -ne 0 && grep -qE "^check: FAIL clock_slew: [0-9]+ pins over 60 ps at SS" $(CLOCK_FAULT)/clock_slow.log \
+	    && echo "check-clock-faults: the clock check failed at SS with $(CLOCK_FAULT_GATE) as $(CLOCK_FAULT_CELL)"
+
 # Nothing above M7 in the GDS
 # The scan must pass on the GDS and fail on a copy with one M8 box.
 check-gds: $(BUILD)/6_final.gds
@@ -274,8 +299,9 @@ check-spares: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/2_1_spares.def
 COMPACT = $(MAKE) --no-print-directory LEVEL=pnc_compact
 FAST = $(MAKE) --no-print-directory LEVEL=pnc_fast
 LP = $(MAKE) --no-print-directory LEVEL=pnc_lp
+FIVE = $(MAKE) --no-print-directory LEVEL=pnc_5tap
 
-signoff: signoff-base signoff-eco1 signoff-compact signoff-fast signoff-lp
+signoff: signoff-base signoff-eco1 signoff-compact signoff-fast signoff-lp signoff-5tap
 
 signoff-base: signoff-level
 
@@ -291,6 +317,9 @@ signoff-fast:
 signoff-lp:
 	$(LP) signoff-level
 
+signoff-5tap:
+	$(FIVE) signoff-level
+
 signoff-eco1: $(ECO_BUILD)/7_eco1.gds $(ECO_BUILD)/reference/pnc.v signoff/pnc_power.toml check-eco1
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS)
 
@@ -301,10 +330,31 @@ early: $(BUILD)/4_place.def
 # The project's own checks on the placed design
 # A level with a pin reference (the speed grade) must have the reference's
 # pins, each on its edge, layer and place.
-check-floorplan: $(BUILD)/2_scan.odb $(BUILD)/4_place.odb $(PIN_REFERENCE)
+check-floorplan: $(BUILD)/2_scan.odb $(BUILD)/4_place.odb $(PIN_REFERENCE) $(PIN_ORDER_REFERENCE)
 	$(RUN_STAGE) flow/check/floorplan.tcl
 	$(RUN_STAGE) flow/check/placement.tcl
 	$(if $(PIN_REFERENCE),$(PYTHON) flow/check/pin_order.py $(BUILD)/1_floorplan.def --compare $(PIN_REFERENCE))
+	$(if $(PIN_ORDER_REFERENCE),$(PYTHON) flow/check/pin_order.py $(BUILD)/1_floorplan.def --compare-order $(PIN_ORDER_REFERENCE))
+
+# Freeze a level's pins (PIN_FREEZE_SOURCE set)
+# The floorplan is built once in a folder of its own with the source's pins
+# moved onto the level's die, and its die and pins are written to the
+# level's reference (PIN_REFERENCE), which is committed.
+PIN_FREEZE := $(BUILD)/freeze
+
+freeze-pins: $(BUILD)/synth/pnc.v $(PIN_FREEZE_SOURCE)
+	@test -n "$(PIN_FREEZE_SOURCE)" || { echo "freeze-pins: level $(LEVEL) takes no frozen pins"; exit 1; }
+	rm -rf $(PIN_FREEZE)
+	mkdir -p $(PIN_FREEZE)
+	PNC_PIN_SCRIPT= PNC_RESULTS=$(abspath $(PIN_FREEZE)) $(RUN_STAGE) flow/floorplan.tcl > $(PIN_FREEZE)/die.log 2>&1 \
+	    || { tail -20 $(PIN_FREEZE)/die.log; exit 1; }
+	$(PYTHON) flow/check/pin_order.py $(PIN_FREEZE_SOURCE) --place-script $(PIN_FREEZE)/pins.tcl \
+	    --onto $$(sed -n 's/^floorplan: die \([0-9.]*\) x \([0-9.]*\) um.*/\1 \2/p' $(PIN_FREEZE)/die.log)
+	PNC_PIN_SCRIPT=$(abspath $(PIN_FREEZE))/pins.tcl PNC_RESULTS=$(abspath $(PIN_FREEZE)) \
+	    $(RUN_STAGE) flow/floorplan.tcl > $(PIN_FREEZE)/1_floorplan.log 2>&1 || { tail -20 $(PIN_FREEZE)/1_floorplan.log; exit 1; }
+	grep "floorplan: die\|pins taken" $(PIN_FREEZE)/1_floorplan.log
+	$(PYTHON) flow/check/pin_order.py $(PIN_FREEZE)/1_floorplan.def --compare-order $(PIN_FREEZE_SOURCE)
+	$(PYTHON) flow/check/pin_order.py $(PIN_FREEZE)/1_floorplan.def --freeze $(PIN_REFERENCE)
 
 # The floorplan check on two faults
 # A copy with the east macro moved FAULT_SHIFT um east (1 um past the core's
@@ -329,6 +379,30 @@ check-floorplan-faults: $(BUILD)/2_scan.odb
 	test $$status -eq 1 && grep -qF "FAIL die_area" $(FLOORPLAN_FAULT)/area.log \
 	    && echo "check-floorplan-faults: the check failed on a die-area bound of 1,000 um2"
 	$(if $(PNC_UTILIZATION_MAX),$(MAKE) --no-print-directory check-floorplan-grown)
+	$(if $(PIN_FREEZE_SOURCE),$(MAKE) --no-print-directory check-floorplan-frozen)
+
+# A level with a frozen die and pins must fail the comparison on a copy of
+# its floorplan with one pin moved one track, and on one with the die one
+# row taller
+FLOORPLAN_FROZEN := $(BUILD)/check/floorplan_frozen
+FROZEN_FAULT_PIN := s_coef_tdata[0]
+
+check-floorplan-frozen: $(BUILD)/1_floorplan.def $(PIN_REFERENCE)
+	mkdir -p $(FLOORPLAN_FROZEN)
+	awk -v pin='$(FROZEN_FAULT_PIN)' '$$1 == "-" && $$2 == pin { moved = 1 } \
+	    moved && $$1 == "+" && $$2 == "PLACED" { $$4 += 48; moved = 0; $$0 = "        " $$0 } { print }' \
+	    $(BUILD)/1_floorplan.def > $(FLOORPLAN_FROZEN)/pin_moved.def
+	status=0; $(PYTHON) flow/check/pin_order.py $(FLOORPLAN_FROZEN)/pin_moved.def --compare $(PIN_REFERENCE) \
+	    > $(FLOORPLAN_FROZEN)/pin_moved.log 2>&1 || status=$$?; \
+	grep "FAIL" $(FLOORPLAN_FROZEN)/pin_moved.log; \
+	test $$status -eq 1 && grep -qF "FAIL $(FROZEN_FAULT_PIN) (" $(FLOORPLAN_FROZEN)/pin_moved.log \
+	    && echo "check-floorplan-faults: the pin check failed on $(FROZEN_FAULT_PIN) moved one track"
+	awk '$$1 == "DIEAREA" { $$8 += 270 } { print }' $(BUILD)/1_floorplan.def > $(FLOORPLAN_FROZEN)/die_taller.def
+	status=0; $(PYTHON) flow/check/pin_order.py $(FLOORPLAN_FROZEN)/die_taller.def --compare $(PIN_REFERENCE) \
+	    > $(FLOORPLAN_FROZEN)/die_taller.log 2>&1 || status=$$?; \
+	grep "FAIL" $(FLOORPLAN_FROZEN)/die_taller.log; \
+	test $$status -eq 1 && grep -qF "FAIL die" $(FLOORPLAN_FROZEN)/die_taller.log \
+	    && echo "check-floorplan-faults: the pin check failed on the die one row taller"
 
 # A level with an upper utilization bound must fail on a netlist one point
 # over it
@@ -438,7 +512,7 @@ export PNC_SDC_SHIFT := $(abspath $(SDC_SHIFT))
 HANDOFF_RUN = PNC_RESULTS=$(abspath $(HANDOFF_BUILD)) PNC_FINAL_STAGE=$(HANDOFF_STAGE) $(RUN_STAGE)
 
 ifeq ($(LEVEL),pnc)
-handoff: handoff-level handoff-compact handoff-fast handoff-lp
+handoff: handoff-level handoff-compact handoff-fast handoff-lp handoff-5tap
 else
 handoff: handoff-level
 endif
@@ -451,6 +525,9 @@ handoff-fast:
 
 handoff-lp:
 	$(LP) handoff-level
+
+handoff-5tap:
+	$(FIVE) handoff-level
 
 handoff-level: $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).def $(HANDOFF_FINAL).v $(HANDOFF_FINAL).spef $(HANDOFF_FINAL).gds
 	rm -rf $(HANDOFF)
@@ -615,6 +692,9 @@ include eco/eco.mk
 LP_DESIGN := flow/pnc_lp_design.json
 LP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
 include eco/lp.mk
+FIVE_TAP_DESIGN := flow/pnc_5tap_design.json
+FIVE_TAP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FIVE_TAP_DESIGN)"))["files"]))')
+include eco/five_tap.mk
 include eco/eco1_reference.mk
 include eco/gds_xor.mk
 
@@ -761,7 +841,7 @@ clock-buffers: $(BUILD)/6_final.def
 	    && echo "clock-buffers: the count failed on the DEF without USE CLOCK marks"
 
 check-final: check-floorplan check-final-placement check-clock check-gds check-spares scan-flush-final idle-power \
-    clock-buffers $(if $(IDLE_TARGET),idle-power-faults)
+    clock-buffers $(if $(IDLE_TARGET),idle-power-faults) $(if $(findstring slow,$(PNC_CLOCK_SLEW_CORNERS)),check-clock-faults)
 
 # Sign-off's lock, design and bench checks on the ECO level's patched
 # sources, for CI
@@ -769,9 +849,16 @@ ECO_FUNCTION_OUT ?= build/signoff-function-eco1
 function-eco1: eco-src
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_FUNCTION_OUT) -j $(THREADS)
 
-# The compact derivative and the speed grade: the four-state reset check on
-# their sources, their first placements with their floorplan and scan
-# checks, sign-off's early checks and the placed netlist's proof
+# The same checks on the five-tap level's patched sources, with the vectors
+# that the model makes for them at five taps, for CI
+FIVE_TAP_FUNCTION_OUT ?= build/signoff-function-5tap
+function-5tap: five-tap-src
+	$(SIGNOFF) run signoff/pnc_5tap.toml --only lock,design,bench --out $(FIVE_TAP_FUNCTION_OUT) -j $(THREADS)
+
+# The compact derivative, the speed grade, the low-power build and the
+# five-tap derivative: the four-state reset check on their sources, their
+# first placements with their floorplan and scan checks, sign-off's early
+# checks and the placed netlist's proof
 ci-compact:
 	$(COMPACT) xcheck place check-floorplan check-floorplan-faults scan-flush early equivalence
 
@@ -781,8 +868,11 @@ ci-fast:
 ci-lp:
 	$(LP) xcheck place check-floorplan check-floorplan-faults scan-flush early equivalence
 
+ci-5tap:
+	$(FIVE) xcheck place check-floorplan check-floorplan-faults scan-flush early equivalence
+
 ci: test-model test-stack function function-eco1 mutant-proofs xcheck place check-floorplan scan-flush early \
-    equivalence ci-compact ci-fast ci-lp
+    equivalence ci-compact ci-fast ci-lp function-5tap ci-5tap
 
 clean:
 	rm -rf $(BUILD) $(KIT_BUILD)

@@ -679,3 +679,125 @@ findings changed the plan before the first layout.
        0.667 mW against 0.471 + 0.129, O1 0.235 against 0.094 + 0.129, C0
        and C1 0.449 against 0.302 + 0.129, the symbol macros 0.320 against
        0.176 + 0.129 (lp-01)
+
+Findings on release 1.5
+-----------------------
+
+The review of release 1.5, as released, gave two findings. Both are
+answered in release 1.6's work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - id
+     - finding
+     - fix
+     - state
+   * - R15-1
+     - Sign-off's clock skew on ``pnc_lp`` is 42.8 ps at SS, against
+       29.6 ps on release 1.2, and the level's records note it without a
+       cause. It is 4.5% of the period, and it comes with the thinnest
+       setup margin of any level at 941 ps (+22.6 ps).
+     - The pair of clock pins that gives the 42.8 ps and the branch of the
+       tree that makes it are named. An addendum to run lp-04's record
+       says which timing paths the skew costs, and how much. Release 1.5
+       is not rebuilt, and its final DEF keeps md5 c889eecf. ``pnc_5tap``'s
+       trees are built with the cause removed.
+     - open. Run: the addendum to run lp-04's record, from release 1.5's
+       sign-off timing; sign-off ``clocks`` (``clock_skew_ns``) on
+       ``pnc_5tap``'s routed trials and its release run
+   * - R15-2
+     - The macro gates' outputs are the slowest clock edges of
+       ``pnc_lp``: 72.1 ps at SS and 48.2 ps at TT, at
+       ``u_sb0.u_gate.u_icg/GCLK``, the gate's output into its macro's
+       clock pin. The clock check fails only on a pin over 60 ps at TT,
+       so the level passes with a pin 12.1 ps over 60 ps at SS.
+     - In ``pnc_5tap`` the macro gates are sized or placed so that every
+       pin of the clock networks is within 60 ps at SS as well as at TT.
+       The level's clock check fails on a pin over 60 ps at SS.
+     - open. Test: ``make LEVEL=pnc_5tap check-clock`` at SS, TT and FF
+       on the final layout; the check seen to fail once at SS on a copy
+       with one macro gate made too weak
+
+Review of release 1.6
+---------------------
+
+One review read the requirements, the plan of the five-tap derivative, its
+limits, the released RTL with both patches, the model, the testbench, the
+specification and the plan's one placement at five taps. Its four findings
+changed the plan before the first recorded layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - T5-1
+     - The LMS update's turnaround is 17 + ``LEAD`` cycles (``valid4`` is
+       taken from ``sample_valid[LEAD]`` in the lane, then a fixed chain
+       of valid registers leads to the tap load): 18 at three taps and
+       exactly 19 at five. The seed stays at 18. The plan allowed one more
+       filter stage only at 19 cycles or less, which can never hold, and
+       named no remedy for the gradient, whose ``w_k`` now feeds five
+       complex multipliers. The one placement at five taps read only
+       +4.8 ps from the tap registers into the lane, with ideal clocks.
+     - high
+     - The specification's "Five-tap derivative" section states 19 and
+       18, counted through the RTL, and the remedies in order, none of
+       which adds a cycle: the filter's carry-save split (stage 3 ends in
+       partial sums, stage 4 holds the final add) with the tap registers'
+       fanout placed and buffered as one cone, then placement and sizing
+       of ``w_k``'s fanout, then the same split in the gradient. The last
+       cycle is spent only if nothing else closes the lane.
+     - the bench on the level's five-tap vectors (``TURNAROUND``, 19
+       expected after an update and 18 after a seed, and the sequencer's
+       assertion at 20); sign-off ``slack`` at SS on ``pnc_5tap``
+     - open
+   * - T5-2
+     - The floorplan derives the die from each netlist unless the level
+       names its core rows, and the pins are placed by the netlist's
+       connections. A patch after the first layout that grows the
+       netlist by 300 um2 gives a new die and new pin positions, and
+       every check still passes under the 50,300 um2 ceiling at about
+       52%.
+     - high
+     - After the first synthesis the level's settings name its 657 core
+       rows. Its pins are placed once in release 1.2's order and frozen
+       with the die in ``flow/pnc_5tap_pins.def``. The floorplan check
+       compares every build with that file and holds the starting
+       utilization at 51% to 53%. The frozen die joins the locked limits
+       at the release's review.
+     - ``make LEVEL=pnc_5tap check-floorplan``, seen to fail once on a
+       die or a pin moved from the frozen one
+     - open
+   * - T5-3
+     - Sign-off's size check allows 1.5 times ``cells``, so 128,000 lets
+       192,000 cells pass.
+     - low
+     - None to the value, which is twice the estimate, as the base's
+       100,000 is twice 50,000. The limits' comment does not call it a
+       ceiling.
+     - the project's cell count at the first synthesis at five taps,
+       set beside the estimate of about 63,300
+     - closed: the first synthesis at five taps gives 63,506 cells, 0.3%
+       over the estimate (``make LEVEL=pnc_5tap synth``); the limits'
+       comment calls ``cells`` twice the estimate
+   * - T5-4
+     - The plan put the core at 45,000 to 46,500 um2. The die of the
+       plan's placement at five taps gives a core of 44,505 um2, which
+       equals (9,128.5 + 14,012.9) / 0.52, and scaling from release 1.5
+       gives about 44,500 um2 of core and about 46,300 um2 of die.
+     - low
+     - The plan and the specification state about 44,500 um2 of core and
+       46,300 um2 of die.
+     - the floorplan's figures at the first synthesis at five taps (die,
+       core, rows and starting utilization)
+     - closed: the first floorplan gives a core of 44,360.6 um2 and a die
+       of 254.394 x 181.710 um (46,225.9 um2) at 52.05% from 9,077.5 um2
+       of scan-netlist cells (``make LEVEL=pnc_5tap floorplan``)

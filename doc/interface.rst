@@ -328,6 +328,68 @@ Other cases:
 - ``irq`` follows ``ERRORS & IRQ_ENABLE`` within two ``ctrl_clk`` cycles,
   bit 4 included.
 
+Five taps
+~~~~~~~~~
+
+Release 1.6 (level ``pnc_5tap``) is release 1.2's block at ``N_TAPS`` = 5.
+Its ports, register map, reset values, capture points and AXI4-Lite
+behaviour are release 1.2's. The outcomes below differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2, three taps
+     - release 1.6, five taps
+   * - ``TAPS[2:0]``
+     - 3
+     - 5
+   * - tap offsets j of c_j
+     - -1, 0, +1
+     - -2, -1, 0, +1, +2
+   * - filter window of output k
+     - r_(k-1) to r_(k+1)
+     - r_(k-2) to r_(k+2)
+   * - taps of pass 1, lowest offset first
+     - (0, 1, 0)
+     - (0, 0, 1, 0, 0)
+   * - c_0, read in ``LAST_TAP0`` and held for the next seed
+     - the centre tap, index 1 of 0 to 2
+     - the centre tap, index 2 of 0 to 4
+   * - ``TURNAROUND[4:0]`` after the LMS update of passes 2 to 5
+     - 18
+     - 19
+   * - ``TURNAROUND[4:0]`` after the seed of pass 1
+     - 18
+     - 18
+   * - ``TURNAROUND[12:8]`` after the first LMS update
+     - 18
+     - 19
+
+A sample outside subcarriers 0 to 1,583 counts as zero in the filter and in
+the gradient, so the window of outputs 0, 1, 1,582 and 1,583 holds one or
+two zeros. The seed of pass 1 sets c_0 and clears the four other taps,
+and every LMS update moves all five taps.
+
+``LAST_TAP0`` reads the centre tap after the last pass of the last completed
+symbol, as in release 1.2. The same value is the held c_0. A symbol with no
+PTRS subcarrier, or with P = 0, is seeded with it when the last completed
+symbol was in the same slot, and with 1 (0x0000_4000) at a slot's first
+symbol or after reset.
+
+``TURNAROUND`` counts the edge at which the macro samples the address of a
+pass's last data word as cycle 1, and holds the cycle in which the tap
+registers take the new value. The LMS update waits until the window of
+output 1,583 is whole, which at five taps takes one cycle more. The seed
+takes the newest sample alone, so its figure does not change. Every symbol
+ends with an LMS update, so ``TURNAROUND[4:0]`` reads 19 after a symbol
+completes and 18 only while a symbol runs its pass 2. Both fields read 0
+from reset until the first tap load. The sequencer's limit stays at 20.
+
+Each pass after the first takes one cycle more than in release 1.2. A
+symbol therefore sets ``DONE`` one cycle later for each of its passes after
+the first.
+
 Capture points
 ~~~~~~~~~~~~~~
 

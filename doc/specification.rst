@@ -228,7 +228,7 @@ word is written every 8 subcarriers.
 
 The tap turnaround is the time from the read of a pass's last symbol word to
 new taps in the tap registers. It is counted in clock edges: the edge at
-which the macro samples the last read address is edge 0, and the edge at
+which the macro samples the last read address is edge 1, and the edge at
 which the tap registers take the new value is edge T. T is at most 20, for
 the LMS update and for the seed alike, wherever the last PTRS subcarrier
 lies (subcarrier 1,583 included). Pass 1 runs with the identity taps, so
@@ -2045,6 +2045,477 @@ reset, bit 1 of the largest turnaround, bit 9 of the tap update's
 comparison with -32,768), whose analysis the base's row of the pending
 list gives.
 
+Five-tap derivative
+-------------------
+
+Release 1.6 is the five-tap build of release 1.5, level ``pnc_5tap``.
+Oscillators with more phase noise, such as a cheaper synthesizer or one for
+a higher FR2 band, leak more of each subcarrier into its second neighbours,
+and a three-tap filter cannot cancel that leak. The filter, the gradient
+and the update take three to five taps with the throughput unchanged. The
+build has release 1.2's function at ``N_TAPS`` = 5 (tap offsets -2 to +2)
+and release 1.5's low-power measures: the SRAM clock gates, the lane's
+operand isolation and the clock trees built for power. It keeps the base's
+clocks and has an outline of its own, so it is a new block for a slot of
+its own. Releases 1.1 (``pnc``), 1.2 (``pnc_eco1``), 1.3 (``pnc_compact``),
+1.4 (``pnc_fast``) and 1.5 (``pnc_lp``) stay as they are, and
+``make signoff`` rebuilds them to their recorded DEF md5s beside it.
+
+The build's sources are ``rtl/`` with release 1.2's patch,
+``eco/pnc_lp.patch`` and ``eco/pnc_5tap.patch`` applied to a copy in that
+order. Make fails if a patch does not apply cleanly. The new patch sets
+``N_TAPS_DEFAULT`` to 5, and the lane, the tap update and the register file
+size their lines, products, accumulators and ``TAPS`` from it. Any further
+change in the patch is exact at the ports in every cycle and has a failing
+path as its reason. The testbench is the locked one, run on vectors that
+the copy's model makes at five taps when the copy is built. Equivalence is
+against the level's own synthesis. ``signoff/pnc_5tap.toml`` includes the
+locked ``signoff/pnc_5tap.limits.toml``. Software sees release 1.2's
+block, except where the interface document gives the five-tap outcomes:
+``TAPS``, the tap offsets, ``LAST_TAP0`` with the held ``c_0``, and
+``TURNAROUND``.
+
+Limits
+~~~~~~
+
+Every limit of this specification holds unchanged: the clocks (941 ps and
+1,882 ps), the uncertainty, 5% OCV, the corners, both modes, every port
+budget, the pin sides, the eight macros, the drop (3% per rail, with the
+assumed 2.0 mW and 3.0 mW a macro), SLVT at most 35% of cells, the grid's
+track share, throughput (9,478 cycles a symbol), turnaround (20 cycles),
+the idle ratio (15%) and nothing above M7. The level's own figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5
+     - release 1.6
+     - judged by
+   * - ``cells``, the planned count
+     - 100,000
+     - 128,000, twice the estimate of 64,000 cells at five taps
+     - sign-off ``size``, which allows 1.5 times the planned count
+   * - die
+     - release 1.2's, 41,934 to 41,935 um2
+     - the frozen die below, at most 50,300 um2 (120% of 41,934.5 um2)
+     - the project's floorplan script; sign-off goal ``die_area_um2``
+   * - pins
+     - release 1.2's
+     - release 1.2's order on the new edges, frozen
+     - the project's floorplan script
+   * - starting utilization
+     - 51% to 53%
+     - 51% to 53%
+     - the project's floorplan script
+   * - idle power of standard cells and macros together
+     - at most 2.5 mW
+     - at most 2.5 mW
+     - the project's idle power script
+   * - slew at every pin of the clock networks
+     - at most 60 ps at TT
+     - at most 60 ps at TT and at SS (review R15-2)
+     - the project's clock check
+
+``cells`` is not a ceiling. Sign-off's size check allows 1.5 times it, so
+128,000 lets 192,000 cells pass (review T5-3). No power goal is locked.
+
+What five taps change
+~~~~~~~~~~~~~~~~~~~~~
+
+``LEAD`` = (``N_TAPS`` - 1) / 2 is the number of subcarriers by which the
+newest sample of the window leads the output. Tap index i of ``taps``
+holds offset j = i - ``LEAD``, so ``c_0`` sits at index ``LEAD``. The
+lane's stages keep their cycles. Counted from the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5, three taps
+     - release 1.6, five taps
+   * - tap offsets; index of ``c_0``
+     - -1 to +1; 1
+     - -2 to +2; 2
+   * - filter window of output k
+     - r_(k-1) to r_(k+1)
+     - r_(k-2) to r_(k+2)
+   * - ``LEAD``
+     - 1
+     - 2
+   * - filter sum, 16 x 16 products a component
+     - 6
+     - 10
+   * - filter multipliers, side taps isolated while zero
+     - 12, 2
+     - 20, 4
+   * - gradient: complex multiplies by ``w_k``, 44-bit complex accumulators
+     - 3, 3
+     - 5, 5
+   * - tap update: taps updated in parallel, each one level deep
+     - 3
+     - 5
+   * - sample line, coefficient line
+     - 10 words, 4 words
+     - 12 words, 5 words
+   * - turnaround of the LMS update
+     - 18 cycles
+     - 19 cycles
+   * - turnaround of the seed
+     - 18 cycles
+     - 18 cycles
+
+Stage 4 now adds ten products a component where it added six, about two
+more adder levels. The tap registers drive 20 filter
+multipliers and the zero compares of the operand isolation, and ``w_k``
+drives the 20 multipliers of the five gradient products. Each tap's update
+is its own shift and clamp, then its own add, round and saturate, so no
+tap waits for another.
+
+Synthesis
+~~~~~~~~~
+
+The first synthesis at five taps (``make LEVEL=pnc_5tap synth``) gives
+63,506 cells, against the estimate of about 63,300 (review T5-3). That is
+15,983 cells more than release 1.5, about 7,990 a tap against the 7,900 a
+tap of the estimate. The scan netlist holds 9,077.5 um2 of cells, every
+flip-flop counted at its scan twin's area, against 6,852.2 um2 in release
+1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.5: cells, flip-flops, um2
+     - release 1.6: cells, flip-flops, um2
+   * - ``u_lane``
+     - 31,524, 2,849, 4,416.6
+     - 45,841, 3,638, 6,362.7
+   * - ``u_ptrs``
+     - 7,771, 323, 891.4
+     - 7,812, 323, 899.1
+   * - ``u_tapupd``
+     - 2,470, 254, 333.5
+     - 3,994, 394, 536.2
+   * - ``u_packer``
+     - 2,741, 937, 442.5
+     - 2,745, 937, 439.1
+   * - ``u_drain``
+     - 933, 354, 174.6
+     - 933, 354, 174.8
+   * - top level, ``u_seq``, ``u_regs``, ``u_status``, wrappers and unit
+       gates
+     - 2,084, 315, 226.7
+     - 2,181, 315, 231.1
+   * - total
+     - 47,523, 5,032, 6,485.3
+     - 63,506, 5,961, 8,643.0
+   * - SLVT cells
+     - 1,393 (2.9%)
+     - 1,718 (2.7%)
+   * - scan netlist's cell area
+     - 6,852.2 um2
+     - 9,077.5 um2
+
+The lane gains 789 flip-flops: the filter and gradient products of two more
+taps (512), their accumulators (176), two more sample words (64), one more
+coefficient word (32) and five flag and valid bits. The tap update gains
+140: two more 32-bit taps and their 38-bit steps.
+
+Turnaround
+~~~~~~~~~~
+
+The ``TURNAROUND`` register counts the edge at which the macro samples the
+address of the pass's last data word (word 395, subcarriers 1,580 to
+1,583) as cycle 1, and holds the cycle in which the tap registers take the
+new value. The sequencer's assertion fails above 20. Through the RTL at
+five taps, each row names the registers that load at the edge of that
+cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - LMS update, passes 2 to 5
+     - seed, pass 1
+   * - 1
+     - the macro samples the address of word 395
+     - as the update
+   * - 2
+     - ``sym_hold`` takes word 395
+     - as the update
+   * - 3 to 6
+     - ``sample_line[0]`` takes subcarriers 1,580 to 1,583, and
+       ``sample_last[0]`` marks 1,583 in cycle 6
+     - as the update
+   * - 7
+     - ``sample_valid[1]``, ``sample_last[1]``
+     - ``equalize_*`` take r_1583 from ``sample_line[0]``, since pass 1
+       runs with the identity taps
+   * - 8
+     - ``sample_valid[2]``, ``sample_last[2]``: the window r_1581 to
+       r_1585 is whole (r_1584 and r_1585 are zero)
+     - ``z7_*``
+   * - 9
+     - filter products ``filter_*``, ``valid4``
+     - ``ptrs_last_next``, and ``ptrs_z``, ``ptrs_q`` and ``ptrs_valid``
+       if subcarrier 1,583 carries PTRS
+   * - 10
+     - filter sum ``filtered``
+     - ``ptrs_last``, PTRS products ``product_*``
+   * - 11
+     - equalizer products ``equalize_*``
+     - ``start``, and ``sum_*`` take the last term
+   * - 12
+     - equalized sample ``z7_*``
+     - CORDIC iterations 0 and 1 into ``x``, ``y``, ``ux`` and ``uy``
+   * - 13
+     - slice and error ``error8_*``, ``valid8``
+     - iterations 2 and 3
+   * - 14
+     - ``eps_k conj(e_k)`` products ``factor_*``
+     - iterations 4 and 5
+   * - 15
+     - ``w_k`` rounded and clamped, ``w10_*``
+     - iterations 6 and 7
+   * - 16
+     - gradient products ``gradient_*``
+     - iterations 8 and 9
+   * - 17
+     - ``accumulator_*`` take the last products, ``grad_valid``
+     - iterations 10 and 11, ``seed``, ``seed_valid``
+   * - 18
+     - ``step_*``: g_j shifted by ``STEP_SHIFT`` and clamped to 19 bits,
+       ``update_valid``
+     - ``taps`` take the seed, ``taps_loaded``
+   * - 19
+     - ``taps`` take c_j + rnd(g_j, ``STEP_SHIFT``), saturated,
+       ``taps_loaded``
+     -
+
+The update waits until the window of output 1,583 is whole, which takes
+``LEAD`` cycles after subcarrier 1,583 enters the line. Its turnaround is
+therefore 17 + ``LEAD`` cycles: 18 at three taps and 19 at five, one cycle
+under the limit of 20 (review T5-1). The seed takes the newest sample and
+does not wait for the window, so it stays at 18. The bench reads the
+register in every run and fails above 20. At five taps it is expected to
+read 19 after an update and 18 after a seed.
+
+Outline
+~~~~~~~
+
+The outline follows the base's rule from the first synthesis at five taps
+(review T5-4). The core is sized for 52% starting utilization:
+(9,077.5 + 14,012.9) / 0.52 = 44,404.6 um2. The die is 1.4 times as wide as
+it is tall, with the base's 2.16 um margin on every side. The core's height
+is rounded to whole rows of 0.27 um and the die's width to sites of
+0.054 um. That gives 657 rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.2 and 1.5
+     - release 1.6
+     - estimated
+   * - die
+     - 242.298 x 173.070 um (41,934.5 um2)
+     - 254.394 x 181.710 um (46,225.9 um2)
+     - about 46,300 um2
+   * - core
+     - 237.978 x 168.750 um (40,158.8 um2)
+     - 250.074 x 177.390 um (44,360.6 um2)
+     - about 44,500 um2
+   * - core rows
+     - 625
+     - 657, each of 4,631 sites
+     -
+   * - starting utilization
+     - 51.96%
+     - 52.05%
+     - 52%
+
+The die is 12.096 um wider and 8.640 um taller than release 1.2's, 10.2%
+larger, and 4,074.1 um2 under the limit of 50,300 um2.
+
+The outline is then frozen, before the first recorded layout (review
+T5-2). ``flow/pnc_5tap.mk`` names the 657 core rows, as ``pnc_fast`` and
+``pnc_lp`` name release 1.2's 625, so a later netlist changes neither the
+die nor the rows. Release 1.2's pins are moved once onto this die by
+``flow/check/pin_order.py`` and frozen with the die in
+``flow/pnc_5tap_pins.def``, from which every later floorplan places them.
+The floorplan check compares the die and every signal pin of each build
+with that file, as it compares ``pnc_fast``'s with release 1.2's, checks
+that the pins run round the die in release 1.2's order, and holds the
+starting utilization at 51% to 53%. It must fail on a die or a pin moved
+from the frozen one. A later patch that grows the netlist therefore raises
+the starting utilization and moves nothing. The frozen die joins the
+locked limits as a goal at the release's review.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is the base's on the new outline. The eight macros keep the
+base's south row with its places and orientations, west to east SA0 SA1
+SB0 SB1, C0 C1, O0 O1, in facing pairs (MY then R0) with 2.16 um between
+the backs. Each pin edge faces a channel shared with one neighbour's pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - span (um)
+     - pins
+   * - SA0 to SA1 (symbols)
+     - 18.88 to 28.89
+     - 534
+   * - SB0 to SB1 (symbols)
+     - 64.49 to 74.52
+     - 534
+   * - C0 to C1 (coefficients)
+     - 110.12 to 120.15
+     - 534
+   * - O0 to O1 (output)
+     - 172.28 to 182.30
+     - 1,046
+
+O1 ends at 215.55 um, and 36.68 um of the south edge is left east of it,
+against 24.58 um in release 1.5. The logic region above the macros is
+250.07 x 93.39 um (23,354 um2), against 237.98 x 84.75 um (20,169 um2).
+About two thirds of the new area there lies in height, over the lane,
+where the filter and the gradient grow. The data flow sets the arrangement
+as in the base: the packer north-west over the symbol macros and near the
+west pins, the lane in the centre over the coefficient macros, the drain
+north-east over the output macros and near the east pins, the register
+file and sequencer at the north edge. The 1,000 spares stand in 25 groups
+by the base's pattern over the new logic region, one group at the register
+file. Scan has 16 chains, chain 15 for the ``ctrl_clk`` flip-flops alone.
+
+Pins
+~~~~
+
+The 306 signal pins are release 1.2's, in release 1.2's order round the
+die, each on the base's edge and layer: 66 on the west edge and 91 on the
+east edge on M4, 149 on the north edge on M5. The supply pins are on M7.
+The pins move onto the new edges:
+
+- North pins move east by half the added width, 6.048 um (126 tracks of
+  0.048 um), and up by 8.640 um. The clocks and the reset therefore keep
+  their place at the centre of the north edge (127.197 um), within 6 um
+  east of it.
+- East pins move east by 12.096 um. West and east pins keep release 1.2's
+  heights, 100.72 to 168.97 um on the west edge and 88.24 to 101.10 um on
+  the east edge.
+
+Grid and feed
+~~~~~~~~~~~~~
+
+The grid keeps the base's layers, widths and pitches: M1 and M2 rails, M5
+straps over macros and logic, M6 straps 0.288 um wide at a 5.4 um pitch,
+and M7 straps 0.544 um wide in ten VDD and VSS pairs under each bump
+column, running to the die edge. The floorplan check reports the M6 and M7
+track shares against the 25% limit.
+
+The feed rule is the base's: bump centres at (60i, 60j) um from the die's
+lower-left corner, VDD where i + j is even, each pad a 16 um square that
+feeds every strap of its rail under it. On 254.394 x 181.710 um that is
+five columns (x = 0 to 240 um) and four rows (y = 0 to 180 um), 20 bumps,
+10 a rail, as in release 1.2. The pads of the column at x = 240 um now lie
+whole on the die, which ends at 254.39 um against 242.30 um, so each of
+those bumps feeds ten straps where it fed five. The pads of the column at
+x = 0 lie half off the die, so each covers three straps, as in release
+1.2. On the first floorplan ``flow/check/bumps.py`` counts 43 M7 straps and
+86 feed points a rail, against 38 straps and 76 points in release 1.5.
+
+Closure
+~~~~~~~
+
+Timing is judged at placement, with scan flip-flops, clock gates, 5% OCV
+and 28 ps uncertainty, before any routing. The risks, in order:
+
+- Setup at SS in the lane. Release 1.5's worst path is +22.6 ps, from
+  ``u_lane.accumulator_i[1][0]`` to ``u_lane.accumulator_i[1][43]``. The
+  plan's one placement at five taps (Hemipode-PNC architecture, section
+  16) read +4.8 ps from the tap registers into the lane, with ideal
+  clocks.
+- Setup at SS in the PTRS estimator's CORDIC loop, which the new placement
+  moves.
+- The turnaround, 19 of 20 cycles.
+- M6 and M7 congestion from the lane's larger cone under the grid's
+  straps.
+- Hold at FF. Release 1.5 has +5.3 ps.
+
+If the lane misses by more than about 5% of the period (47 ps) at
+placement, the remedies follow the part that misses, in this order. None
+adds a cycle, and each RTL change is a change in ``eco/pnc_5tap.patch``,
+exact at the ports in every cycle, with its failing path as its reason
+(review T5-1):
+
+1. In the filter, stage 3 ends in carry-save partial sums of the ten
+   products of each component, and stage 4 holds only the final
+   carry-propagate add with its round and clamp. The tap registers' fanout
+   to the filter multipliers and the zero compares of the operand
+   isolation are placed and buffered as one cone.
+2. In the gradient, ``w_k``'s fanout to the five complex multipliers is
+   placed and sized first; then the gradient's multiply takes the same
+   carry-save split, its final add joining the accumulation.
+3. Only if no change without a cycle closes the lane, the last cycle of
+   the turnaround is spent. The bench then reads exactly 20, and the run
+   record gives the reason.
+
+The clock trees are built for power as in release 1.5: each SRAM gate on
+the SRAM tree, balanced at the macro pins through the gates, and no DC
+clock gates. They are also built with the cause of release 1.5's 42.8 ps
+clock skew removed (review R15-1), and with every pin of the clock networks
+within 60 ps at SS as well as at TT (review R15-2). Routing follows, and
+the scripted ECO stage fixes the last violations on the routed database.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The figures below are estimates from release 1.5's sign-off at TT on the
+workload and its idle measurement. The lane's power rises by about 6 mW
+with the filter and gradient of two more taps. The macros' accesses do not
+change, since the passes and words are the same. Every macro figure rests
+on the kit's SRAM models, as in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5, measured
+     - release 1.6, expected
+   * - ``u_lane``
+     - 11.79 mW
+     - about 17.8 mW
+   * - standard cells, ``power_mw - macro_power_mw``
+     - 16.01 mW
+     - about 22 to 23 mW
+   * - macros, Liberty
+     - 3.08 mW
+     - about 3.1 mW
+   * - macros, assumed for the drop
+     - 18.00 mW
+     - 18.00 mW
+   * - ``power_mw``
+     - 37.09 mW
+     - about 43 to 44 mW
+   * - idle, standard cells and macros together
+     - 1.70 mW
+     - about 1.8 to 2.0 mW, against the target of 2.5 mW
+   * - idle over full-load standard-cell power
+     - 3.98%
+     - about 3% to 4%, against the limit of 15%
+   * - static drop, VDD and VSS
+     - 1.46%, 1.51%
+     - towards 2%, against the limit of 3%
+
+Idle, the macros draw their leakage of 1.03 mW, so the standard cells take
+about 0.77 to 0.97 mW. Release 1.5's full load on the bench's window is
+16.86 mW of standard cells, and about 23 mW at five taps, which gives the
+ratio above. The drop rises with the lane's power, while each rail gains
+ten feed points.
+
 Targets
 -------
 
@@ -2137,3 +2608,17 @@ Targets
      - release 1.2's die (41,934 to 41,935 um2), pins and pin order;
        starting utilization 51% to 53%
      - the project's floorplan script; sign-off goal ``die_area_um2``
+   * - outline of the five-tap derivative (release 1.6, ``pnc_5tap``)
+     - the die frozen at 254.394 x 181.710 um (657 core rows), at most
+       50,300 um2; pins frozen in release 1.2's order; starting
+       utilization 51% to 53%
+     - the project's floorplan script; sign-off goal ``die_area_um2``
+   * - cells of the five-tap derivative
+     - 128,000 planned, at most 1.5 times that
+     - sign-off size
+   * - idle power of the five-tap derivative
+     - standard cells and macros together at most 2.5 mW
+     - the project's power script
+   * - clock slew of the five-tap derivative
+     - every pin of the clock networks at most 60 ps at SS and at TT
+     - the project's clock check

@@ -154,10 +154,30 @@ foreach inst [$block getInsts] {
         lassign [$pin getAvgXY] ok pin_x pin_y
         set box [$inst getBBox]
         set width [[$gate getMaster] getWidth]
-        if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-            set x [expr {[$box xMin] - $width - int(1.0 * $dbu)}]
+        set west [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x}]
+        # A level may drive each macro pin through a buffer beside it
+        # (PNC_SRAM_GATE_BUFFER): the macro's clock pin is 25 fF, and the
+        # largest gate outside the DC family, ICGx5, gives it 66.7 ps of
+        # slew at SS by its Liberty table (review R15-2). The gate then
+        # stands beside the buffer and drives only its input.
+        set buffer_cell [level_param SRAM_GATE_BUFFER ""]
+        set edge [expr {$west ? [$box xMin] - int(1.0 * $dbu) : [$box xMax] + int(1.0 * $dbu)}]
+        if {$buffer_cell ne ""} {
+            set gate_buffer_master [$db findMaster $buffer_cell]
+            set buffer_width [$gate_buffer_master getWidth]
+            set gate_buffer [odb::dbInst_create $block $gate_buffer_master "[$gate getName]_out_buffer"]
+            set driven [odb::dbNet_create $block "[$gated getName]_buffered"]
+            $driven setSigType CLOCK
+            $pin disconnect
+            $pin connect $driven
+            [$gate_buffer findITerm Y] connect $driven
+            [$gate_buffer findITerm A] connect $gated
+            set buffer_x [expr {$west ? $edge - $buffer_width : $edge}]
+            $gate_buffer setLocation $buffer_x $pin_y
+            $gate_buffer setPlacementStatus PLACED
+            set x [expr {$west ? $buffer_x - $width : $buffer_x + $buffer_width}]
         } else {
-            set x [expr {[$box xMax] + int(1.0 * $dbu)}]
+            set x [expr {$west ? $edge - $width : $edge}]
         }
         $gate setLocation $x $pin_y
         $gate setPlacementStatus PLACED
@@ -308,8 +328,10 @@ proc repair_clock_slew {aim label} {
     set left [slow_clock_pins $aim]
     puts "cts: $label: $added clock repeaters in $round rounds, [llength $left] nets with far pins over $aim ps at SS"
 }
-# The guard's aim stands 15 ps above the builder's (65 ps at the base's 50)
-set slew_guard [expr {[level_param CTS_MAX_SLEW 50] + 15.0}]
+# The guard's aim stands 15 ps above the builder's (65 ps at the base's 50).
+# A level that holds every clock pin within 60 ps at SS gives its own
+# (PNC_CTS_SLEW_GUARD, ps at SS).
+set slew_guard [level_param CTS_SLEW_GUARD [expr {[level_param CTS_MAX_SLEW 50] + 15.0}]]
 repair_clock_slew $slew_guard "register trees"
 report_cts
 set_propagated_clock [all_clocks]

@@ -74,7 +74,9 @@ proc buffer_groups {groups master prefix} {
 # Build the tree of one net under its own driver
 # Leaves take at most 32 pins and upper levels at most 16 buffers, grouped
 # by location. The net's own driver takes the top level; repair sizes or
-# buffers it.
+# buffers it. The trees are kept from repair, so their leaves' size is set
+# here: BUFx4f, or a larger buffer where a level's wide data nets lie on
+# its worst paths (PNC_FANOUT_LEAF).
 proc build_tree {name prefix} {
     set db [ord::get_db]
     set net [[ord::get_db_block] findNet $name]
@@ -85,7 +87,8 @@ proc build_tree {name prefix} {
         lappend sinks [list $iterm $x $y]
     }
     set level 0
-    set items [buffer_groups [split_by_place $sinks 32] [$db findMaster BUFx4f_ASAP7_75t_L] ${prefix}_l$level]
+    set leaf [$db findMaster [level_param FANOUT_LEAF BUFx4f_ASAP7_75t_L]]
+    set items [buffer_groups [split_by_place $sinks 32] $leaf ${prefix}_l$level]
     while {[llength $items] > 16} {
         incr level
         set items [buffer_groups [split_by_place $items 16] [$db findMaster BUFx8_ASAP7_75t_L] ${prefix}_l$level]

@@ -191,16 +191,32 @@ def place_group(group, box, region, masters, blocked):
         widths = [round(masters[master].width * region.units) for _name, master in members]
         spare = (x1 - x0) - sum(widths)
         gap = max(0, spare // (len(members) + 1) // site * site)
-        x = x0 + gap
-        for (name, master), width in zip(members, widths):
-            while any(x < b1 and x + width > b0 for b0, b1 in blocked.get(y, [])):
-                x += site
-            if x + width > x1:
+        # A tap that falls on a cell pushes the rest of the row east. Where
+        # the equal gaps then leave too little room, the row is spread again
+        # with gaps a site narrower, until it fits.
+        while True:
+            row_places = spread_row(members, widths, x0, gap, site, blocked.get(y, []))
+            if row_places[-1][1] + widths[-1] <= x1:
+                break
+            if gap == 0:
                 raise ValueError(f"spare plan: group {group} row {index} does not fit its box")
+            gap -= site
+        for (name, master), (x, _end), width in zip(members, row_places, widths):
             placed.append((name, master, x, y, orient, tie))
             blocked.setdefault(y, []).append((x, x + width))
-            x += width + gap
     return placed
+
+
+def spread_row(members, widths, x0, gap, site, blocked):
+    """Each member's start along a row, at equal gaps, stepping over blocked sites."""
+    places = []
+    x = x0 + gap
+    for (_name, _master), width in zip(members, widths):
+        while any(x < b1 and x + width > b0 for b0, b1 in blocked):
+            x += site
+        places.append((x, x))
+        x += width + gap
+    return places
 
 
 def command_place(arguments):

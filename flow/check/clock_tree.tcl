@@ -204,8 +204,13 @@ foreach name $pins {
     }
 }
 puts [format "clock: %d pins on the clock networks, worst slew %.1f ps at %s" [llength $pins] $worst $worst_pin]
-if {$corner eq "typical"} {
-    check clock_slew [expr {$over == 0}] [format "%d pins over %.0f ps at TT" $over $slew_limit]
+# Sign-off judges the slew at TT. A level may hold it at SS as well
+# (PNC_CLOCK_SLEW_CORNERS): the five-tap derivative's clock pins stay within
+# 60 ps at SS and at TT (review R15-2).
+set slew_corners [level_param CLOCK_SLEW_CORNERS typical]
+if {$corner in $slew_corners} {
+    set name [dict get {typical TT slow SS fast FF} $corner]
+    check clock_slew [expr {$over == 0}] [format "%d pins over %.0f ps at %s" $over $slew_limit $name]
 }
 
 check_verdict "clock tree of $stage at $corner"

@@ -128,11 +128,46 @@ def compare(path, reference):
     return 0
 
 
-def place_script(path, out):
+# Track pitch along each edge of the pins' layers (the seven-layer stack's
+# make_tracks.tcl): M5 runs north and south at 0.048 um in x, M4 east and
+# west at 0.048 um in y
+EDGE_PITCH = {"north": 0.048, "south": 0.048, "east": 0.048, "west": 0.048}
+
+
+def shift_onto(die, shapes, width, height):
+    """Move each pin from a die onto a larger one, keeping its edge, layer, size and order.
+
+    North and south pins move east by half the added width, snapped to the
+    track pitch, so that the clocks stay at the centre of the north edge;
+    north pins also move up to the new top. East pins move to the new east
+    edge. West and east pins keep their heights, above the macro row.
+    """
+    added_width = width - die[2]
+    added_height = height - die[3]
+    if added_width < 0 or added_height < 0:
+        sys.exit(f"pin_order: the die {width} x {height} um is smaller than {die[2]} x {die[3]} um")
+    dx = round(added_width / 2 / EDGE_PITCH["north"]) * EDGE_PITCH["north"]
+    moved = {}
+    for name, (direction, layer, box) in shapes.items():
+        edges = edge_of(box, die)
+        if len(edges) != 1:
+            sys.exit(f"pin_order: {name} touches the edges {edges or 'none'}")
+        shift = {"north": (dx, added_height), "south": (dx, 0.0), "east": (added_width, 0.0),
+                 "west": (0.0, 0.0)}[edges[0]]
+        moved[name] = (direction, layer, tuple(round(value + shift[i % 2], 4) for i, value in enumerate(box)))
+    print(f"pin_order: pins moved onto a die of {width} x {height} um: north and south by {dx:.3f} um east, "
+          f"north by {added_height:.3f} um up, east by {added_width:.3f} um east")
+    return (die[0], die[1], round(width, 4), round(height, 4)), moved
+
+
+def place_script(path, out, onto=None):
     """Write one place_pin command for each signal pin of a DEF, at its centre and size."""
     die, shapes = pin_shapes(path)
+    if onto is not None:
+        die, shapes = shift_onto(die, shapes, *onto)
     with open(out, "w") as stream:
-        stream.write(f"# Signal pins of {path}, written by flow/check/pin_order.py --place-script\n")
+        stream.write(f"# Signal pins of {path}{' moved onto a larger die' if onto else ''}, "
+                     f"written by flow/check/pin_order.py --place-script\n")
         stream.write(f"set pin_source_die {{{' '.join(f'{value:.4f}' for value in die)}}}\n")
         for name, (direction, layer, box) in sorted(shapes.items()):
             centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
@@ -140,6 +175,69 @@ def place_script(path, out):
             stream.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{centre[0]:.4f} {centre[1]:.4f}}} "
                          f"-pin_size {{{size[0]:.4f} {size[1]:.4f}}} -placed_status\n")
     print(f"pin_order: wrote place_pin commands for {len(shapes)} signal pins of {path} to {out}")
+    return 0
+
+
+def edge_sequence(path):
+    """Each edge's signal pins in order, north and south west to east, east and west south to north."""
+    die, shapes = pin_shapes(path)
+    sequence = {edge: [] for edge in EDGE_ORDER}
+    for name, (direction, layer, box) in shapes.items():
+        edges = edge_of(box, die)
+        if len(edges) != 1:
+            sys.exit(f"pin_order: {name} in {path} touches the edges {edges or 'none'}")
+        along = box[0] if edges[0] in ("north", "south") else box[1]
+        sequence[edges[0]].append((along, name, layer))
+    return {edge: [(name, layer) for _, name, layer in sorted(pins)] for edge, pins in sequence.items()}
+
+
+def compare_order(path, reference):
+    """Compare the order of the signal pins round the die with a reference's, on any die."""
+    here = edge_sequence(path)
+    there = edge_sequence(reference)
+    faults = []
+    for edge in EDGE_ORDER:
+        if here[edge] == there[edge]:
+            continue
+        for index, (a, b) in enumerate(zip(here[edge], there[edge])):
+            if a != b:
+                faults.append(f"{edge} edge, pin {index}: {a[0]} on {a[1]} against {b[0]} on {b[1]}")
+                break
+        if len(here[edge]) != len(there[edge]):
+            faults.append(f"{edge} edge: {len(here[edge])} pins against {len(there[edge])}")
+    count = sum(len(pins) for pins in here.values())
+    for fault in faults:
+        print(f"pin_order: FAIL order {fault}")
+    if faults or not count:
+        print(f"pin_order: FAIL the pins of {path} do not run in the order of {reference}")
+        return 1
+    print(f"pin_order: PASS all {count} signal pins run round the die in the order of {reference}")
+    return 0
+
+
+def freeze(path, out):
+    """Write the DEF's header, die and PINS section as a reference that --compare reads."""
+    pin_shapes(path)
+    kept = []
+    with open(path) as stream:
+        in_pins = False
+        for line in stream:
+            if line.startswith(("VERSION ", "DIVIDERCHAR ", "BUSBITCHARS ", "DESIGN ", "UNITS ", "DIEAREA ")):
+                kept.append(line)
+            elif line.startswith("PINS "):
+                in_pins = True
+            if in_pins:
+                kept.append(line)
+                if line.startswith("END PINS"):
+                    break
+    with open(out, "w") as stream:
+        stream.write(f"# Generated by flow/check/pin_order.py --freeze from {path}; do not edit.\n")
+        stream.write("# The frozen die and pins of the level: the floorplan places its pins from\n")
+        stream.write("# this file and the floorplan check compares every build with it.\n")
+        stream.writelines(kept)
+        stream.write("END DESIGN\n")
+    die, shapes = pin_shapes(out)
+    print(f"pin_order: froze the die {die} and {len(shapes)} signal pins of {path} in {out}")
     return 0
 
 
@@ -152,11 +250,24 @@ def main():
                         help="fail unless the die and every signal pin's edge, layer and shape equal the reference's")
     target.add_argument("--place-script", metavar="TCL",
                         help="write place_pin commands that give a layout the DEF's signal pins")
+    target.add_argument("--compare-order", metavar="REFERENCE_DEF",
+                        help="fail unless the signal pins run round the die in the reference's order, "
+                             "each on the reference's edge and layer")
+    target.add_argument("--freeze", metavar="REFERENCE_DEF",
+                        help="write the DEF's die and PINS section as a frozen pin reference")
+    parser.add_argument("--onto", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="with --place-script: move the pins onto a larger die of this size in um")
     arguments = parser.parse_args()
+    if arguments.onto and not arguments.place_script:
+        parser.error("--onto goes with --place-script")
     if arguments.compare:
         return compare(arguments.def_file, arguments.compare)
+    if arguments.compare_order:
+        return compare_order(arguments.def_file, arguments.compare_order)
+    if arguments.freeze:
+        return freeze(arguments.def_file, arguments.freeze)
     if arguments.place_script:
-        return place_script(arguments.def_file, arguments.place_script)
+        return place_script(arguments.def_file, arguments.place_script, arguments.onto)
 
     units, die, pins = read_pins(arguments.def_file)
     print(f"pin_order: {len(pins)} pins in {arguments.def_file}")
