@@ -57,7 +57,7 @@ export PNC_DENSITY := $(PLACE_DENSITY)
         handoff-compact ci-compact check-floorplan-faults \
         signoff-fast handoff-fast ci-fast check-floorplan-grown grade-paths \
         signoff-lp handoff-lp ci-lp clock-buffers idle-power-faults signoff-5tap handoff-5tap ci-5tap function-5tap freeze-pins \
-        check-floorplan-frozen check-clock-faults
+        check-floorplan-frozen check-clock-faults check-clock-skew-fault
 
 stack: $(STACK)
 synth: $(BUILD)/synth/pnc.v
@@ -252,6 +252,17 @@ check-clock-faults: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	grep -E "worst slew|FAIL" $(CLOCK_FAULT)/clock_slow.log; \
 	test $$status -ne 0 && grep -qE "^check: FAIL clock_slew: [0-9]+ pins over 60 ps at SS" $(CLOCK_FAULT)/clock_slow.log \
 	    && echo "check-clock-faults: the clock check failed at SS with $(CLOCK_FAULT_GATE) as $(CLOCK_FAULT_CELL)"
+	$(if $(PNC_CLOCK_SKEW_MAX),$(MAKE) --no-print-directory check-clock-skew-fault)
+
+# A level with a skew bound (PNC_CLOCK_SKEW_MAX) must fail the clock check on
+# its own final layout with a bound of 10 ps, under every skew it has had
+check-clock-skew-fault: $(BUILD)/6_final.odb
+	mkdir -p $(CLOCK_FAULT)
+	status=0; PNC_CLOCK_SKEW_MAX=10 PNC_CLOCK_STAGE=6_final PNC_CLOCK_CORNER=slow \
+	    $(RUN_STAGE) flow/check/clock_tree.tcl > $(CLOCK_FAULT)/skew_slow.log 2>&1 || status=$$?; \
+	grep -E "FAIL" $(CLOCK_FAULT)/skew_slow.log; \
+	test $$status -ne 0 && grep -qE "^check: FAIL core_clk_skew: .* limit 10.0 ps" $(CLOCK_FAULT)/skew_slow.log \
+	    && echo "check-clock-faults: the clock check failed on a skew bound of 10 ps"
 
 # Nothing above M7 in the GDS
 # The scan must pass on the GDS and fail on a copy with one M8 box.

@@ -725,8 +725,8 @@ Review of release 1.6
 
 One review read the requirements, the plan of the five-tap derivative, its
 limits, the released RTL with both patches, the model, the testbench, the
-specification and the plan's one placement at five taps. Its four findings
-changed the plan before the first recorded layout.
+specification and the one placement made at five taps (run place-01). Its
+four findings changed the plan before the first recorded layout.
 
 .. list-table::
    :header-rows: 1
@@ -789,10 +789,10 @@ changed the plan before the first recorded layout.
        over the estimate (``make LEVEL=pnc_5tap synth``); the limits'
        comment calls ``cells`` twice the estimate
    * - T5-4
-     - The plan put the core at 45,000 to 46,500 um2. The die of the
-       plan's placement at five taps gives a core of 44,505 um2, which
-       equals (9,128.5 + 14,012.9) / 0.52, and scaling from release 1.5
-       gives about 44,500 um2 of core and about 46,300 um2 of die.
+     - The plan put the core at 45,000 to 46,500 um2. Run place-01's die
+       gives a core of 44,505 um2, which equals (9,128.5 + 14,012.9) /
+       0.52, and scaling from release 1.5 gives about 44,500 um2 of core
+       and about 46,300 um2 of die.
      - low
      - The plan and the specification state about 44,500 um2 of core and
        46,300 um2 of die.

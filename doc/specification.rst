@@ -2094,7 +2094,8 @@ the idle ratio (15%) and nothing above M7. The level's own figures are:
      - judged by
    * - ``cells``, the planned count
      - 100,000
-     - 128,000, twice the estimate of 64,000 cells at five taps
+     - 128,000, twice the 64,000 cells of the first count at five taps
+       (run place-01)
      - sign-off ``size``, which allows 1.5 times the planned count
    * - die
      - release 1.2's, 41,934 to 41,935 um2
@@ -2435,8 +2436,8 @@ and 28 ps uncertainty, before any routing. The risks, in order:
 
 - Setup at SS in the lane. Release 1.5's worst path is +22.6 ps, from
   ``u_lane.accumulator_i[1][0]`` to ``u_lane.accumulator_i[1][43]``. The
-  plan's one placement at five taps (Hemipode-PNC architecture, section
-  16) read +4.8 ps from the tap registers into the lane, with ideal
+  one earlier placement at five taps (run place-01) read +4.8 ps from the
+  tap registers into the lane and +5.4 ps inside the lane, with ideal
   clocks.
 - Setup at SS in the PTRS estimator's CORDIC loop, which the new placement
   moves.

@@ -333,6 +333,50 @@ proc repair_clock_slew {aim label} {
 # (PNC_CTS_SLEW_GUARD, ps at SS).
 set slew_guard [level_param CTS_SLEW_GUARD [expr {[level_param CTS_MAX_SLEW 50] + 15.0}]]
 repair_clock_slew $slew_guard "register trees"
+
+# Size up the clock gates whose own net is slow
+# The builder and the guard act on the nets between buffers, not on a gate's
+# own output: an ICGx1 that synthesis inferred for six registers gave them
+# 62.4 ps at SS once routed. A level that holds the clock pins within 60 ps
+# at SS gives an aim (PNC_CTS_GATE_SLEW, ps at SS on estimated wires); each
+# gate of the x1 to x5 family whose net has a pin slower than the aim takes
+# the next size, for up to four rounds.
+proc size_clock_gates {aim} {
+    set block [ord::get_db_block]
+    set family {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+    set sized 0
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set slow {}
+        foreach inst [$block getInsts] {
+            set index [lsearch -exact $family [[$inst getMaster] getName]]
+            if {$index < 0 || $index == [llength $family] - 1} continue
+            set net [[$inst findITerm GCLK] getNet]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                if {[get_property [get_pins $name] slew_max] > $aim} {
+                    lappend slow [list $inst [lindex $family [expr {$index + 1}]]]
+                    break
+                }
+            }
+        }
+        if {![llength $slow]} break
+        foreach item $slow {
+            lassign $item inst bigger
+            [lindex $item 0] swapMaster [[ord::get_db] findMaster $bigger]
+            incr sized
+        }
+        detailed_placement
+    }
+    estimate_parasitics -placement
+    puts "cts: $sized clock gate sizes raised in $round rounds for an aim of $aim ps at SS"
+}
+set gate_slew [level_param CTS_GATE_SLEW ""]
+if {$gate_slew ne ""} {
+    size_clock_gates $gate_slew
+}
 report_cts
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -97,6 +97,25 @@ if {$reach ne ""} {
     puts "eco: [llength $moved] input buffers brought within $reach um of their pins"
 }
 
+# Even out the clock trees on extracted wires
+# The tree stage balances the trees on wires estimated from the placement.
+# Routed, release 1.5's trunk ahead of the PTRS and drain gates came out
+# 16 ps earlier than estimated, and its register skew rose from 29.4 ps to
+# 42.8 ps at SS with nothing after the tree stage to measure it (review
+# R15-1, runs/lp-04.rst). A level that names a skew limit
+# (PNC_ECO_CLOCK_SKEW, ps) has the routed trees evened out to it, with
+# their pins held under the slew aim (PNC_ECO_CLOCK_SLEW, ps), rerouted and
+# extracted; a round that loses setup slack is taken back.
+set eco_skew [level_param ECO_CLOCK_SKEW ""]
+if {$eco_skew ne ""} {
+    repair_clock_tree -max_skew $eco_skew -max_slew [level_param ECO_CLOCK_SLEW 50] -rounds 3 \
+        -extract_args $rules
+    foreach corner $::pnc_corners {
+        puts [format "eco: trees evened out, %s, worst setup %.1f ps, worst hold %.1f ps" $corner \
+                  [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+    }
+}
+
 # Repair hold and setup on the routed design
 # Each round repairs, routes the changed nets again and extracts; a round
 # that makes timing worse is taken back. Hold aims 5 ps past zero, for the

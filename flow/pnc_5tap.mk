@@ -36,6 +36,8 @@ LEVEL_VALUES := --value core_rows=$(PNC_CORE_ROWS)
 # (the specification's "Five-tap derivative" section)
 export PNC_UTILIZATION_MIN := 51.0
 export PNC_UTILIZATION_MAX := 53.0
+# and the locked die ceiling, 120% of release 1.2's 41,934.5 um2
+export PNC_DIE_AREA_MAX := 50300.0
 
 # Pins: frozen once from release 1.2's
 # `make LEVEL=pnc_5tap freeze-pins` placed release 1.2's pins on this die
@@ -75,6 +77,17 @@ export PNC_SRAM_GATES := 1
 # BUFx12f gives about 33 ps (the review's R15-2).
 export PNC_SRAM_GATE_BUFFER := BUFx12f_ASAP7_75t_L
 
+# The routed trees are evened out to 25 ps of skew, pins under 50 ps
+# Release 1.5's register skew rose from 29.4 ps on placement estimates to
+# 42.8 ps routed, at SS, and no stage after the trees measured it (the
+# review's R15-1, runs/lp-04.rst): the routed ECO stage now evens out the
+# trees on extracted wires.
+export PNC_ECO_CLOCK_SKEW := 25
+export PNC_ECO_CLOCK_SLEW := 50
+ECO_VALUES := --value eco_clock_skew=$(PNC_ECO_CLOCK_SKEW) --value eco_clock_slew=$(PNC_ECO_CLOCK_SLEW)
+# The clock check bounds the registers' skew at release 1.2's 29.6 ps
+export PNC_CLOCK_SKEW_MAX := 29.6
+
 # The clock check holds every clock pin within 60 ps at SS as well as at TT
 # (the review's R15-2), and check-final shows it failing at SS on a copy
 # with one macro gate made too weak
@@ -88,9 +101,13 @@ export PNC_CLOCK_SLEW_CORNERS := typical slow
 export PNC_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export PNC_CTS_MAX_SLEW := 50
 export PNC_CTS_SLEW_GUARD := 55
+# Clock gates whose own net has a pin over 45 ps at SS on estimated wires
+# take the next size: routed, an ICGx1 with six registers read 62.4 ps at
+# SS against 53.6 ps estimated for the level's worst pin (runs/5tap-04.rst)
+export PNC_CTS_GATE_SLEW := 45
 CTS_VALUES := --value sram_gates=$(PNC_SRAM_GATES) --value "cts_buffers=$(PNC_CTS_BUFFERS)" \
     --value cts_max_slew=$(PNC_CTS_MAX_SLEW) --value cts_slew_guard=$(PNC_CTS_SLEW_GUARD) \
-    --value sram_gate_buffer=$(PNC_SRAM_GATE_BUFFER)
+    --value cts_gate_slew=$(PNC_CTS_GATE_SLEW) --value sram_gate_buffer=$(PNC_SRAM_GATE_BUFFER)
 
 # No DC clock gates, as on pnc_lp (runs/lp-03.rst)
 export PNC_BAR_CELLS := ICGx*DC_ASAP7_75t_L

@@ -123,6 +123,16 @@ foreach clock {core_clk ctrl_clk} {
     puts [format "clock: %s insertion %.1f / %.1f / %.1f ps (least, registers' mean, most)" $clock $low $mean $high]
     puts [format "clock: %s skew %.1f ps over %d registers and %d macro clock pins" $clock \
               [expr {$high - $low}] [llength $registers] [llength $macros]]
+    # Sign-off's clock skew counts the registers alone. A level may bound it
+    # (PNC_CLOCK_SKEW_MAX, ps): the five-tap derivative holds release 1.2's
+    # 29.6 ps at every corner (review R15-1).
+    set register_skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    puts [format "clock: %s skew %.1f ps over the registers alone" $clock $register_skew]
+    set skew_max [level_param CLOCK_SKEW_MAX ""]
+    if {$skew_max ne "" && $clock eq "core_clk"} {
+        check ${clock}_skew [expr {$register_skew <= $skew_max}] \
+            [format "%.1f ps over the registers, limit %.1f ps" $register_skew $skew_max]
+    }
     foreach item $macros {
         puts [format "clock:   %s at %.1f ps" {*}$item]
     }

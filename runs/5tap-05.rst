@@ -1,0 +1,38 @@
+5tap-05: clock gates sized for their own nets
+=============================================
+
+5tap-04 with one more step in the clock-tree stage: each clock gate of the
+ICGx1 to ICGx5 family whose own net has a pin over 45 ps at SS on
+estimated wires takes the next size, for up to four rounds
+(``PNC_CTS_GATE_SLEW``). ``make LEVEL=pnc_5tap finish`` with THREADS=8 at
+commit d282846 with these settings.
+
+The step raised 34 gates in one round. The worst clock pin on estimated
+wires fell from 53.6 ps to under 50 ps at SS.
+
+Timing
+------
+
+After the trees: +5.6 ps at SS. On global routes +13.0 ps. Routed, on the
+flow's extraction: setup +18.5 ps at SS, hold +5.3 ps at FF; wire
+504,403 um, the router's check clean.
+
+Clock check::
+
+    corner  worst slew                                      skew, registers and macros
+    TT      37.1 ps (u_tapupd.clockgate$_48/CLK)            30.8 ps
+    SS      52.8 ps (u_tapupd.clockgate$_48/CLK): PASS      39.4 ps
+    FF      30.1 ps                                         25.4 ps
+
+Sign-off on the routed layout (``signoff run signoff/pnc_5tap.toml --only
+slack,clocks,electrical``): setup +25.8 ps at SS, hold +4.4 ps at FF,
+``clock_skew_ns`` 0.0395, ``port_skew_ns`` 0.0291, clock slew 33.8 ps at
+TT; all three checks pass.
+
+Decision
+--------
+
+Keep the sizing: every clock pin is within 60 ps at SS. The register skew,
+39.5 ps, is still near release 1.5's 42.8 ps: the tree is balanced on
+estimated wires and no later stage measures it (the review's R15-1, run
+lp-04's addendum). Even the routed trees out (run 5tap-06).
