@@ -234,11 +234,13 @@ check-clock: $(BUILD)/6_final.odb
 
 # The clock check on a gate made too weak
 # A level that holds the clock slew at SS (PNC_CLOCK_SLEW_CORNERS) must fail
-# the check at SS on a copy of its final layout with one macro clock gate
-# swapped for the weakest of its family.
+# the check at SS on a copy of its final layout with one macro gate's
+# output stage made too weak: the cell that drives u_sb0's macro clock pin,
+# the gate's BUFx12f where the level has one (PNC_SRAM_GATE_BUFFER), is
+# swapped for a BUFx2.
 CLOCK_FAULT := $(BUILD)/check/clock_fault
-CLOCK_FAULT_GATE := u_sb0.u_gate.u_icg
-CLOCK_FAULT_CELL := ICGx1_ASAP7_75t_L
+CLOCK_FAULT_GATE := u_sb0.u_gate.u_icg$(if $(PNC_SRAM_GATE_BUFFER),_out_buffer)
+CLOCK_FAULT_CELL := $(if $(PNC_SRAM_GATE_BUFFER),BUFx2_ASAP7_75t_L,ICGx1_ASAP7_75t_L)
 
 check-clock-faults: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
 	mkdir -p $(CLOCK_FAULT)
