@@ -554,14 +554,17 @@ handoff-level: $(HANDOFF_FINAL).odb $(HANDOFF_FINAL).def $(HANDOFF_FINAL).v $(HA
 	    test $$status -eq 0 || { tail -20 $(HANDOFF)/work/timing_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) flow/check/pin_order.py $(HANDOFF_FINAL).def --out $(HANDOFF)/pnc_pins.csv
-	$(MAKE) --no-print-directory handoff-sdc
-	$(MAKE) --no-print-directory handoff-trial
-	$(MAKE) --no-print-directory handoff-faults
-	$(MAKE) --no-print-directory handoff-base
+	# Each part runs even when an earlier one fails, so that one miss hides
+	# no other; the target fails at the end if any part failed.
+	failed=""; \
+	for part in handoff-sdc handoff-trial handoff-faults handoff-base; do \
+	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
 	for view in $(HANDOFF_VIEWS); do \
-	    test -s $(HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	    test -s $(HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; failed="$$failed $$view"; continue; }; \
 	    echo "handoff: $$view, $$(wc -c < $(HANDOFF)/$$view) bytes"; \
-	done
+	done; \
+	test -z "$$failed" || { echo "handoff: FAIL in$$failed"; exit 1; }
 
 # Constraints that read with the views alone
 # Each mode's SDC is written from the flow's at SS, with the reference
@@ -616,7 +619,7 @@ handoff-trial:
 	PNC_TRIAL_LEF=$(PNC_HANDOFF)/pnc.lef $(RUN_STAGE) flow/trial.tcl > $(TRIAL)/trial.log 2>&1; status=$$?; \
 	    grep -E "^(trial|check):" $(TRIAL)/trial.log; \
 	    test $$status -eq 0 || { tail -20 $(TRIAL)/trial.log; exit 1; }
-	for corner in slow fast; do \
+	failed=0; for corner in slow fast; do \
 	    view=$$(test $$corner = slow && echo ss || echo ff); \
 	    PNC_HANDOFF_CORNER=$$corner PNC_TRIAL_MODEL=$(PNC_HANDOFF)/pnc_$$view.lib PNC_TRIAL_OUT=$(PNC_TRIAL) \
 	        $(TIME_VIEWS) flow/check/trial_timing.tcl > $(TRIAL)/timing_$$corner.log 2>&1; status=$$?; \
@@ -627,11 +630,12 @@ handoff-trial:
 	    grep "^handoff:" $(TRIAL)/ports_$$corner.log; \
 	    $(PYTHON) flow/check/handoff_compare.py model --label $$view --tolerance $(MODEL_MATCH) \
 	        --block $(TRIAL)/block_$$view.tsv --model $(TRIAL)/model_$$view.tsv \
-	        --table $(TRIAL)/model_check_$$view.rst || exit 1; \
+	        --table $(TRIAL)/model_check_$$view.rst || failed=1; \
 	    $(PYTHON) flow/check/hold_range.py $(HANDOFF)/pnc_$$view.lib --conditions $(TRIAL)/conditions_$$view.tcl \
 	        --figures $(TRIAL)/model_$$view.tsv > $(TRIAL)/hold_range_$$view.txt || { cat $(TRIAL)/hold_range_$$view.txt; exit 1; }; \
 	    grep "input hold" $(TRIAL)/hold_range_$$view.txt; \
-	done
+	done; \
+	test $$failed -eq 0 || { echo "handoff-trial: a model check failed"; exit 1; }
 
 # The ECO's abstract and pin order against the base's
 # A metal-only ECO leaves the block's outline, pins and blocked layers as

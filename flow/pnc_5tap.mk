@@ -84,7 +84,16 @@ export PNC_SRAM_GATE_BUFFER := BUFx12f_ASAP7_75t_L
 # trees on extracted wires.
 export PNC_ECO_CLOCK_SKEW := 25
 export PNC_ECO_CLOCK_SLEW := 50
-ECO_VALUES := --value eco_clock_skew=$(PNC_ECO_CLOCK_SKEW) --value eco_clock_slew=$(PNC_ECO_CLOCK_SLEW)
+
+# Input buffers within 20 um of their pins, as on pnc_compact
+# The routed ECO stage brings each signal input's lone buffer that lies
+# farther from its pin to the pin, so that no port net is lumped into the
+# hand-off model's pin capacitance over a long wire: without it the model
+# check missed its 3.0 ps on s_axi_wdata[4]'s setup by 0.14 ps
+# (runs/5tap-06.rst)
+export PNC_PORT_REACH := 20
+ECO_VALUES := --value eco_clock_skew=$(PNC_ECO_CLOCK_SKEW) --value eco_clock_slew=$(PNC_ECO_CLOCK_SLEW) \
+    --value port_reach=$(PNC_PORT_REACH)
 # The clock check bounds the registers' skew at release 1.2's 29.6 ps
 export PNC_CLOCK_SKEW_MAX := 29.6
 
