@@ -704,9 +704,15 @@ answered in release 1.6's work.
        says which timing paths the skew costs, and how much. Release 1.5
        is not rebuilt, and its final DEF keeps md5 c889eecf. ``pnc_5tap``'s
        trees are built with the cause removed.
-     - open. Run: the addendum to run lp-04's record, from release 1.5's
-       sign-off timing; sign-off ``clocks`` (``clock_skew_ns``) on
-       ``pnc_5tap``'s routed trials and its release run
+     - closed. Run lp-04's addendum: the pair is
+       ``u_ptrs.sum_i[3]`` (245.75 ps) and
+       ``u_lane.accumulator_q[0][40]`` (288.57 ps) at SS; the trees were
+       balanced on placement estimates, extraction moved the PTRS and
+       drain trunk 16 ps earlier, and no later stage measured the skew; it
+       costs the worst setup path 6.0 ps. ``pnc_5tap``'s routed ECO stage
+       evens out the trees on extracted wires: sign-off ``clock_skew_ns``
+       0.0238 against 0.0395 without it (runs 5tap-05, 5tap-06); the clock
+       check bounds the registers' skew at 29.6 ps and fails at 10 ps
    * - R15-2
      - The macro gates' outputs are the slowest clock edges of
        ``pnc_lp``: 72.1 ps at SS and 48.2 ps at TT, at
@@ -716,9 +722,13 @@ answered in release 1.6's work.
      - In ``pnc_5tap`` the macro gates are sized or placed so that every
        pin of the clock networks is within 60 ps at SS as well as at TT.
        The level's clock check fails on a pin over 60 ps at SS.
-     - open. Test: ``make LEVEL=pnc_5tap check-clock`` at SS, TT and FF
-       on the final layout; the check seen to fail once at SS on a copy
-       with one macro gate made too weak
+     - closed. ``make LEVEL=pnc_5tap check-clock``: worst pin 52.8 ps at
+       SS, 37.1 ps at TT (run 5tap-06); each macro gate drives its pin
+       through a BUFx12f, since ICGx5, the largest gate outside the DC
+       family, gives 66.7 ps at 25 fF at SS; ``make LEVEL=pnc_5tap
+       check-clock-faults`` fails at SS with u_sb0's buffer made a BUFx2
+       (162.9 ps), the cell that drives the macro pin where the level has
+       the buffers
 
 Review of release 1.6
 ---------------------
@@ -758,7 +768,11 @@ four findings changed the plan before the first recorded layout.
      - the bench on the level's five-tap vectors (``TURNAROUND``, 19
        expected after an update and 18 after a seed, and the sequencer's
        assertion at 20); sign-off ``slack`` at SS on ``pnc_5tap``
-     - open
+     - closed: the bench reads 19 after every update and 18 after the
+       seed (``make function-5tap``, 16 of 16); the lane closed with
+       fanout leaves of BUFx8 and one ``w_k`` register a tap, without a
+       carry-save split or a cycle (runs 5tap-01 to 5tap-03); sign-off
+       setup +26.8 ps at SS (run 5tap-06)
    * - T5-2
      - The floorplan derives the die from each netlist unless the level
        names its core rows, and the pins are placed by the netlist's
@@ -775,7 +789,11 @@ four findings changed the plan before the first recorded layout.
        at the release's review.
      - ``make LEVEL=pnc_5tap check-floorplan``, seen to fail once on a
        die or a pin moved from the frozen one
-     - open
+     - closed: the floorplan check passes on the frozen die (657 rows)
+       and pins and on release 1.2's order, at 52.15%; ``make
+       LEVEL=pnc_5tap check-floorplan-frozen`` fails on a pin moved one
+       track and on a die one row taller; the lock gains the frozen die
+       at the release's review, which is not this project's to make
    * - T5-3
      - Sign-off's size check allows 1.5 times ``cells``, so 128,000 lets
        192,000 cells pass.

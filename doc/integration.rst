@@ -589,3 +589,100 @@ measured from these feed points (2.36% VDD and 2.40% VSS in the last whole
 sign-off). That figure counts from the bumps, so it holds only where the
 top's own drop from the supply to the bumps is budgeted on top of it: the
 two drops add, and the sum is what the cells see.
+
+Release 1.6
+-----------
+
+Release 1.6 is the five-tap derivative, level ``pnc_5tap``: release 1.2's
+function at five ICI taps (offsets -2 to +2) with release 1.5's low-power
+measures, at the base's clocks, on an outline of its own. It is a new block
+and needs a slot of its own: its die, pins and feed differ from release
+1.2's. Every mask is new.
+
+Outline, pins and feed
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 254.394 x 181.710 um (46,225.9 um2), 12.096 um wider and
+8.640 um taller than release 1.2's, with the core 2.16 um inside it on
+every side. ``pnc.lef`` in ``build/pnc_5tap/handoff/`` carries this
+outline. The 306 signal pins are release 1.2's, on release 1.2's edges and
+layers and in release 1.2's order round the die (``pnc_pins.csv``):
+
+- north pins (coefficients, AXI4-Lite, ``irq``, clocks and reset) on M5,
+  each 6.048 um east of its place on release 1.2's die and on the new top
+  edge, so that the clocks and reset stay at the centre of the north edge;
+- west pins (symbols, ``scan_in``, ``scan_en``) on M4 at release 1.2's
+  heights;
+- east pins (output, ``scan_out``) on M4 at release 1.2's heights, on the
+  new east edge.
+
+The grid keeps the base's pitches, with 43 M7 straps a rail. Place the
+instance with its lower-left corner on a bump centre, as for release 1.2:
+the 60 um bump array then covers the die with 20 bumps, 10 a rail, in
+5 columns and 4 rows, and feeds each rail at 86 points on M7. The static
+drop from these points is 1.51% on VDD and 1.49% on VSS (run 5tap-06),
+within 3% per rail, with each macro charged its assumed 2.0 or 3.0 mW.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+``core_clk`` runs at 1.0625 GHz (941 ps) and ``ctrl_clk`` at half that, as
+in release 1.2, with the same uncertainty, OCV, corners, scan shift and
+port budgets; the constraints are release 1.2's (``pnc_func.sdc`` and
+``pnc_shift.sdc`` in ``build/pnc_5tap/handoff/``). The input hold range at
+the block's pins, read from the build's own models at the trial top
+level's slews, is 65.0 to 221.3 ps at SS and 52.3 to 135.2 ps at FF,
+against 59.0 to 221.0 ps and 46.0 to 131.6 ps for release 1.5.
+
+One figure of the SS model lies outside the project's 3.0 ps bound on the
+block's own timing: ``s_coef_tvalid``'s hold at ``core_clk``, which the
+model gives as 162.07 ps where the block needs 156.79 ps. The model asks
+5.28 ps more hold than the block needs, so a top level that meets the
+model meets the block. Every other figure at SS, and every figure at FF,
+lies within 2.76 ps.
+
+Power
+~~~~~
+
+Sign-off's power at TT on the workload, with the specification's assumed
+2.0 and 3.0 mW a macro for the drop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.5 (mW)
+     - release 1.6 (mW)
+   * - macros, assumed for the drop
+     - 18.00
+     - 18.00
+   * - macros, Liberty
+     - 3.08
+     - 3.08
+   * - standard cells
+     - 16.01
+     - 21.45
+   * - ``power_mw``
+     - 37.09
+     - 42.53
+   * - idle, standard cells and macros (the project's measurement)
+     - 0.671 + 1.031 = 1.70
+     - 0.735 + 1.031 = 1.77
+
+The two more taps draw 4.59 mW more in the lane. The macros' accesses are
+those of release 1.5, and the macro figures rest on the kit's SRAM models,
+as in release 1.5.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+- ``TAPS`` reads 5; ``ID`` reads 0x504E4301 as in release 1.2.
+- The taps are c_(-2) to c_(+2). ``LAST_TAP0`` reads the centre tap, c_0,
+  which the next symbol's seed holds as in release 1.2.
+- ``TURNAROUND`` reads 19 cycles after an LMS update and 18 after the seed
+  of pass 1, within the 20 that the sequencer allows. The interface
+  document's section "Five taps" gives every outcome that differs from
+  release 1.2.
+- The bench's back-to-back slot takes 8,181 cycles a symbol, against
+  9,478 allowed; each pass after the first takes one cycle more than at
+  three taps.

@@ -2517,6 +2517,32 @@ about 0.77 to 0.97 mW. Release 1.5's full load on the bench's window is
 ratio above. The drop rises with the lane's power, while each rail gains
 ten feed points.
 
+Result
+~~~~~~
+
+Six recorded trials (runs 5tap-01 to 5tap-06) built the level, and
+sign-off passes on the last (SIGNOFF PASS, 28 checks). The lane missed by
+57.9 ps at placement, on the gradient products: ``w_k``'s Booth-encoded
+nets reached the ten multipliers of a component, 160 pins, through
+fanout leaves of BUFx4f. The remedies took the plan's order and stopped at
+the second: fanout leaves of BUFx8 (5tap-02), then one ``w_k`` register for
+each tap in ``eco/pnc_5tap.patch`` (5tap-03), after which every end met
+after the trees. No carry-save split was needed and no cycle was spent:
+the turnaround stays 19 cycles, and 128 flip-flops were added (63,565
+cells from synthesis, 52.15% at start on the frozen core). The macro gates
+drive their pins through a BUFx12f each, the trees aim at 50 ps at SS and
+clock gates whose own net is slow take the next size, so every clock pin
+is within 52.8 ps at SS (5tap-04, 5tap-05). The routed ECO stage evens
+out the trees on extracted wires, which brought sign-off's clock skew to
+23.8 ps against release 1.5's 42.8 ps (5tap-06). Setup at SS is +26.8 ps
+and hold at FF +7.9 ps. ``power_mw`` is 42.53 mW, the standard cells
+21.45 mW, of which the lane 16.38 mW; idle, the standard cells and macros
+draw 1.77 mW together, and the idle ratio is 3.25%. The drop is 1.51% on
+VDD and 1.49% on VSS. The mutant figure is 27 of 30, with release 1.2's
+three survivors. One figure of the hand-off's SS model, ``s_coef_tvalid``'s
+hold, lies 5.28 ps over the block's, outside the project's 3.0 ps bound
+(run 5tap-06).
+
 Targets
 -------
 

@@ -5,10 +5,12 @@
 ICGx1 to ICGx5 family whose own net has a pin over 45 ps at SS on
 estimated wires takes the next size, for up to four rounds
 (``PNC_CTS_GATE_SLEW``). ``make LEVEL=pnc_5tap finish`` with THREADS=8 at
-commit d282846 with these settings.
+commit d282846 with these settings; rebuilt for the picture to the same
+routed figures.
 
-The step raised 34 gates in one round. The worst clock pin on estimated
-wires fell from 53.6 ps to under 50 ps at SS.
+The step raised 34 gates in one round, after which no gate's own net had
+a pin over 45 ps on estimated wires. The worst clock pin stays 53.6 ps at
+SS, at a gate's clock input (``u_lane.clockgate$_54/CLK``) on a tree net.
 
 Timing
 ------
@@ -36,3 +38,6 @@ Keep the sizing: every clock pin is within 60 ps at SS. The register skew,
 39.5 ps, is still near release 1.5's 42.8 ps: the tree is balanced on
 estimated wires and no later stage measures it (the review's R15-1, run
 lp-04's addendum). Even the routed trees out (run 5tap-06).
+
+.. image:: img/5tap-05-placement.png
+   :width: 500

@@ -20,3 +20,9 @@ lp-02,9548a1a,3,route,14.7,0,28.6,8.3,0,,,242.3 x 173.1,39.90,18.82
 lp-03,54c3284,3,route,-2.3,-4.2,24.4,9.6,0,,,242.3 x 173.1,38.33,17.25
 lp-04,54c3284,3,sign-off,22.6,0,,5.3,0,0,8017.3,242.3 x 173.1,37.09,16.01
 release-1.5,5ebc7d0,3,sign-off,22.6,0,,5.3,0,0,8017.3,242.3 x 173.1,37.09,16.01
+5tap-01,d282846,5,clock tree,-35.2,-2362.3,7.3,10.0,,,,254.4 x 181.7,,
+5tap-02,d282846,5,clock tree,-20.5,-435.9,29.4,10.0,,,,254.4 x 181.7,,
+5tap-03,d282846,5,clock tree,9.0,0,37.2,10.0,,,,254.4 x 181.7,,
+5tap-04,d282846,5,route,15.7,0,,9.0,0,0,,254.4 x 181.7,,
+5tap-05,d282846,5,route,18.5,0,,5.3,0,0,,254.4 x 181.7,,
+5tap-06,bd6d672,5,sign-off,26.8,0,,7.9,0,0,10615.6,254.4 x 181.7,42.53,21.45

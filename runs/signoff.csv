@@ -14,6 +14,21 @@ pnc,setup_slack_ns,0.037745
 pnc,synth_cells,47756
 pnc,timed_endpoints,29403
 pnc,wire_length_um,399206
+pnc_5tap,bench_symbol_cycles,8181
+pnc_5tap,bench_window_end_ns,55901
+pnc_5tap,bench_window_start_ns,1514
+pnc_5tap,cell_area_um2,10615.6
+pnc_5tap,core_area_um2,44360.6
+pnc_5tap,die_area_um2,46225.9
+pnc_5tap,excepted_endpoints,0
+pnc_5tap,exceptions,1
+pnc_5tap,hold_slack_ns,0.007868
+pnc_5tap,period_ns,0.941
+pnc_5tap,power_mw,42.5324
+pnc_5tap,setup_slack_ns,0.026766
+pnc_5tap,synth_cells,63565
+pnc_5tap,timed_endpoints,35067
+pnc_5tap,wire_length_um,505689
 pnc_compact,bench_symbol_cycles,8177
 pnc_compact,bench_window_end_ns,55897
 pnc_compact,bench_window_start_ns,1514

@@ -5,14 +5,14 @@ handset modem. It sits between the FFT and the demapper of one 200 MHz FR2
 component carrier (1,584 subcarriers at 120 kHz) and removes the common phase
 error and the inter-carrier interference that the oscillator adds to each OFDM
 symbol. A first pass seeds the phase from the PTRS subcarriers. Later passes
-take the 256-QAM decisions as pilots and adapt a three-tap ICI filter by block
-LMS, up to five passes a symbol. The block is one flat level on ASAP7 with a
+take the 256-QAM decisions as pilots and adapt a three-tap ICI filter (five
+taps in release 1.6) by block LMS, up to five passes a symbol. The block is one flat level on ASAP7 with a
 seven-layer metal stack (M1 to M7). It runs `core_clk` at 1.0625 GHz and
 `ctrl_clk` at half that, 1.2 GHz and 600 MHz in the speed grade, and holds
 eight SRAM macros, 47,756 cells from synthesis and, from release 1.1, 1,000
 spare cells in 25 groups.
 
-The project holds five sign-off levels:
+The project holds six sign-off levels:
 
 - `pnc`, release 1.1: the base, with 1,000 spare cells, on a die of
   242.298 x 173.070 um sized for 52% starting utilization.
@@ -31,33 +31,36 @@ The project holds five sign-off levels:
   power. 37.09 mW at TT on the workload against 61.66 mW, and 1.70 mW in
   idle against 24.8 mW. It drops into release 1.2's slot. Every mask is
   new.
+- `pnc_5tap`, release 1.6: release 1.5 at five ICI taps (offsets -2 to
+  +2), for oscillators whose noise leaks into the second neighbours, on a
+  frozen outline of its own, 254.394 x 181.710 um at 52.15% starting
+  utilization, with release 1.2's pins in release 1.2's order. It needs a
+  slot of its own. Every mask is new.
 
-<img src="runs/img/lp-04-placement.png" width="560" alt="release 1.5's placement: eight SRAM macros along the south edge in facing pairs with four pin channels, the logic region above them with 25 spare-cell groups, symbol ports west, output ports east, coefficient, AXI4-Lite and clock ports north">
+<img src="runs/img/5tap-06-placement.png" width="560" alt="release 1.6's placement: eight SRAM macros along the south edge in facing pairs with four pin channels, the logic region above them with 25 spare-cell groups, symbol ports west, output ports east, coefficient, AXI4-Lite and clock ports north">
 
-The picture is release 1.5's final placement (lp-04's layout), drawn by
-`make LEVEL=pnc_lp placement-picture`: the eight SRAM macros along the
+The picture is release 1.6's final placement (5tap-06's layout), drawn by
+`make LEVEL=pnc_5tap placement-picture`: the eight SRAM macros along the
 south edge in facing pairs, each pair's pins facing a 10 um channel; the
 logic region above them; the 25 spare groups; the symbol ports west, the
 output ports east and the coefficient, AXI4-Lite and clock ports north. The
 empty band at the north centre is the AXI4-Lite output registers' placement
 region, which the placer keeps for its 40 members (`runs/compact-hole.rst`).
 
-**Status: release 1.5.** The whole sign-off of the five levels from a
-clean checkout of commit 5ebc7d0 gives SIGNOFF PASS on `pnc_lp`, the
-low-power build, with 29 checks passing, both power goals met (37.09 mW
-against 46.2 mW; standard cells 16.01 mW against 18.4 mW) and 26 of 30
-mutants caught. The four earlier levels stay open: SIGNOFF OPEN with 28
-checks passing on `pnc` (release 1.1's layout, rebuilt byte for byte), 29
-on `pnc_eco1`, 28 on `pnc_compact` and 28 on `pnc_fast`, each open only on
-its `mutants:all` row, whose reason starts with `tool:` (the mutant proofs
-stop at fixed CPU limits that the `patience` key does not raise, at 25 of
-30 against a bar of 26, with five survivors that the project's proofs and
-analysis show to change no port). All four rebuilt to their released DEF
-md5s. Every other target below is met on all five levels. The figures come
-from the layouts of commit 5ebc7d0 and the runs recorded in
-`runs/release-1.5.rst` (releases 1.2 and 1.5) and `runs/release-1.4.rst`
-(releases 1.1, 1.3 and 1.4, whose layouts this run rebuilt byte for byte),
-unless a row names another source.
+**Status: release 1.6, before its release run.** The level's own whole
+sign-off on run 5tap-06's layout (commit bd6d672) gives SIGNOFF PASS on
+`pnc_5tap`, the five-tap derivative, with 28 checks passing and 27 of 30
+mutants caught; its figures are recorded in `runs/signoff.csv`. The
+project's checks pass on it (`make LEVEL=pnc_5tap check-final`). One
+project check misses: the hand-off's SS timing model asks 5.28 ps more
+hold on `s_coef_tvalid` than the block needs, over the model check's
+3.0 ps bound (run 5tap-06), so `make handoff` fails on that level. The
+release run of the six levels from a clean checkout follows;
+`runs/release-1.6.rst` will record it. The figures of releases 1.1 to 1.5
+come from the release run of commit 5ebc7d0 (`runs/release-1.5.rst`),
+where `pnc_lp` passed and the four earlier levels stayed open on their
+`mutants:all` rows, whose reasons start with `tool:`; the release 1.6
+column comes from run 5tap-06.
 
 ## Targets and results
 
@@ -66,34 +69,34 @@ Release 1.5 (`pnc_lp`) beside release 1.4 (`pnc_fast`), release 1.3
 the release runs at 5ebc7d0 and de66def, which give the same layouts for
 the four earlier levels.
 
-| target | limit | release 1.5 | release 1.4 | release 1.3 | release 1.2 | release 1.1 | judged by |
-|---|---|---|---|---|---|---|---|
-| `core_clk` and `ctrl_clk` periods | 1.1 to 1.3: 941 and 1,882 ps; 1.4: 833 and 1,666 ps | 941 ps, 1,882 ps | 833 ps, 1,666 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | sign-off `sdc`, bench `clock` |
-| `core_clk` and `ctrl_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 / 56 ps uncertainty | 0 ps slack | +22.6 ps (func); +7.43 ns in shift | +44.1 ps at 833 ps (func); +7.53 ns in shift | +25.8 ps (func); +7.38 ns in shift | +37.7 ps; +7.42 ns | +37.7 ps; +7.45 ns | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | 0 ps slack | +5.3 ps at FF, +19.6 ps at SS | +6.3 ps at FF, +18.4 ps at SS | +7.8 ps at FF, +18.8 ps at SS | +7.9 ps, +26.5 ps | +7.9 ps, +25.2 ps | sign-off `slack` |
-| port budgets (`s_sym_` 376 ps, `s_coef_` 470 ps, `m_out_` 423 ps, AXI and `irq` 1,035 ps, shift 2.0 ns) | as locked | met | met | met | met | met | sign-off `sdc`, `slack` |
-| clock skew, port registers, clock slew | port registers within 5% of the period (47.05 ps; 41.65 ps at 833 ps); 60 ps slew | 42.8 ps skew, 21.8 ps port skew, 39.0 ps slew | 24.8 ps skew, 16.0 ps port skew (bound 41.65 ps), 35.4 ps slew | 26.5 ps skew, 15.4 ps port skew, 33.5 ps slew | 29.6, 16.1, 36.7 ps | 29.6, 16.0, 36.7 ps | sign-off `clocks` |
-| slew at every pin of the clock networks | 60 ps at TT | 48.2 ps (72.1 ps at SS, at a macro gate's output into its macro's clock pin) | 42.6 ps (55.7 ps at SS) | 35.6 ps (52.7 ps at SS) | 40.9 ps (60.8 ps at SS) | 40.9 ps (60.8 ps) | `make check-clock` (with `LEVEL=pnc_fast` or `LEVEL=pnc_compact`), `make check-eco1-clock` |
-| throughput | 9,478 cycles a symbol | 8,177 | 8,177 | 8,177 | 8,177 | 8,177 | sign-off goal `bench_symbol_cycles` |
-| static drop at the workload's activity | 3% per rail | 1.46% VDD, 1.51% VSS (76 and 76 feed points) | 2.67% VDD, 2.71% VSS (76 and 76 feed points) | 2.64% VDD, 2.48% VSS (46 and 53 feed points) | 2.36%, 2.40% (76 and 76) | 2.36%, 2.40% | sign-off `ir` |
-| nothing above M7 | M7 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | the same | the same | sign-off `routing`; `make check-gds`, `make check-eco1-gds` |
-| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock classes (90 of 450 windows); LVS clean (macros as black boxes) | 0 markers beyond stock classes; LVS clean (macros as black boxes) | 0 markers beyond stock classes; LVS clean (macros as black boxes) | the same | the same | sign-off `drc`, `lvs` |
-| cells | about 50,000 (ceiling 100,000) | 47,523 from synthesis; 58,846 placed | 47,072 from synthesis; 56,287 placed | 47,745 from synthesis; 57,396 placed | 1.1's 57,012 placed; the patched RTL synthesizes to 47,745 | 47,756; 57,012 placed | sign-off `size`; the synthesis's count |
-| metal-only change (1.2) | no cell added, removed or moved | (every mask new) | (every mask new) | (every mask new) | 0 added, 0 removed, 0 resized, 0 moved; 72 nets rerouted | (base) | sign-off `frozen` and goals |
-| masks | 1.2: metal and via layers only | every mask new | every mask new | every mask new | M2 to M7 and V1 to V6 differ; M1 and every layer below unchanged | (base) | `make check-gds-xor` |
-| macro area | 14,012 um2 | 14,012.9 um2 | 14,012.9 um2 | 14,012.9 um2 | the same | the same | sign-off goal `macro_area_um2` |
-| SLVT share | at most 35% of cells | 0.8% (483 of 58,846) | 20.6% (11,588 of 56,287) | 0.8% (459 of 57,396) | 0.8% (466 of 57,012) | the same | `make check-final-placement`, `make check-eco1-placement` |
-| M6 and M7 grid tracks | at most 25% each | 14.5% and 20.4% | 14.5% and 20.4% | 18.7% and 19.9% | 14.5% and 20.4% | the same | `make check-floorplan` |
-| power at TT on the workload | `pnc_lp`: `power_mw` at most 46.2 mW, standard cells at most 18.4 mW | 37.09 mW; standard cells 16.01 mW; macros on Liberty 3.08 mW | 69.74 mW | 61.64 mW | 61.66 mW; standard cells 19.38 mW | 61.66 mW | sign-off `power`, goals `power_mw`, `std_cell_power_mw` |
-| idle power of standard cells and macros | `pnc_lp`: at most 2.5 mW | 1.70 mW (0.671 + 1.031) | (no target) | (no target) | 0.868 + 23.9 = 24.8 mW | (no target) | `make LEVEL=pnc_lp idle-power`, seen to fail with a macro gate's enable tied high |
-| idle over full-load standard-cell power | at most 15% | 3.98% (0.671 mW over 16.857 mW, TT) | 4.84% on the bench (1.108 mW over 22.900 mW, TT, at 833 ps); 5.43% estimated at the line rate | 4.18% (0.835 mW over 19.989 mW, TT) | 4.33% (0.868 / 20.078 mW) | 4.30% (0.863 / 20.071 mW) | `make idle-power` (with `LEVEL=`), `make idle-power-eco1` |
-| utilization at start, aspect | `pnc`: 52%, 1.4:1; `pnc_compact`: 65% or more, 1.4:1; `pnc_fast`: at most 55%, 1.4:1; `pnc_lp`: 51% to 53%, 1.4:1 | 51.96% without spares, 52.28% with them; 1.4000 | 52.04% without spares, 52.37% with them; 1.4000 | 65.34% without spares, 65.76% with them; 1.4000 | 51.98%, 52.31%; 1.400 | the same | `make check-floorplan`, `make check-spares` |
-| die area | `pnc`, `pnc_fast` and `pnc_lp`: 41,934 to 41,935 um2; `pnc_compact`: at most 33,547 um2 | 41,934.5 um2 (242.298 x 173.070 um), release 1.2's | 41,934.5 um2 (242.298 x 173.070 um), release 1.2's | 33,509.3 um2 (216.594 x 154.710 um) | 41,934.5 um2 (242.298 x 173.070 um) | the same | sign-off goal `die_area_um2`; `make check-floorplan` |
-| spare cells | the planned 25 groups | 1,000 unused in the base's 25 groups | 1,000 unused in the base's 25 groups | 1,000 unused in 25 groups over the new logic region | 28 used (3 flip-flops, 25 gates), 972 unused as planned | 1,000 unused | `make check-spares`, `make check-eco1-spares` |
-| tap turnaround | 20 cycles | 18 cycles in every bench run | 18 cycles in every bench run, at 833 ps | 18 cycles in every bench run | 18 | 18 | bench, `TURNAROUND` register |
-| coverage | 90% of lines and branches | 100% lines, 99.8% branches (twice-patched RTL) | 100% lines, 99.8% branches (patched RTL) | 100% lines, 99.8% branches (patched RTL) | the same | 100%, 99.8% | sign-off `coverage` |
-| mutants | 26 of 30; 14 of 20 in control | 26 of 30 (pass; 1 set aside); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | the same | the same | sign-off `mutants` |
-| equivalence with the synthesized RTL | every point proved | all proved against the level's synthesis | all proved against the grade's synthesis | all proved | all proved against the incremental reference netlist | all proved | sign-off `equiv` |
+| target | limit | release 1.6 | release 1.5 | release 1.4 | release 1.3 | release 1.2 | release 1.1 | judged by |
+|---|---|---|---|---|---|---|---|---|
+| `core_clk` and `ctrl_clk` periods | 1.1 to 1.3: 941 and 1,882 ps; 1.4: 833 and 1,666 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | 833 ps, 1,666 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | sign-off `sdc`, bench `clock` |
+| `core_clk` and `ctrl_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 / 56 ps uncertainty | 0 ps slack | +26.8 ps (func); +7.41 ns in shift | +22.6 ps (func); +7.43 ns in shift | +44.1 ps at 833 ps (func); +7.53 ns in shift | +25.8 ps (func); +7.38 ns in shift | +37.7 ps; +7.42 ns | +37.7 ps; +7.45 ns | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty | 0 ps slack | +7.9 ps at FF, +28.2 ps at SS | +5.3 ps at FF, +19.6 ps at SS | +6.3 ps at FF, +18.4 ps at SS | +7.8 ps at FF, +18.8 ps at SS | +7.9 ps, +26.5 ps | +7.9 ps, +25.2 ps | sign-off `slack` |
+| port budgets (`s_sym_` 376 ps, `s_coef_` 470 ps, `m_out_` 423 ps, AXI and `irq` 1,035 ps, shift 2.0 ns) | as locked | met | met | met | met | met | met | sign-off `sdc`, `slack` |
+| clock skew, port registers, clock slew | port registers within 5% of the period (47.05 ps; 41.65 ps at 833 ps); 60 ps slew | 23.8 ps skew, 14.0 ps port skew, 33.8 ps slew | 42.8 ps skew, 21.8 ps port skew, 39.0 ps slew | 24.8 ps skew, 16.0 ps port skew (bound 41.65 ps), 35.4 ps slew | 26.5 ps skew, 15.4 ps port skew, 33.5 ps slew | 29.6, 16.1, 36.7 ps | 29.6, 16.0, 36.7 ps | sign-off `clocks` |
+| slew at every pin of the clock networks | 60 ps at TT; `pnc_5tap`: at SS too | 37.1 ps (52.8 ps at SS, held at 60 ps at SS too) | 48.2 ps (72.1 ps at SS, at a macro gate's output into its macro's clock pin) | 42.6 ps (55.7 ps at SS) | 35.6 ps (52.7 ps at SS) | 40.9 ps (60.8 ps at SS) | 40.9 ps (60.8 ps) | `make check-clock` (with `LEVEL=pnc_fast` or `LEVEL=pnc_compact`), `make check-eco1-clock` |
+| throughput | 9,478 cycles a symbol | 8,181 | 8,177 | 8,177 | 8,177 | 8,177 | 8,177 | sign-off goal `bench_symbol_cycles` |
+| static drop at the workload's activity | 3% per rail | 1.51% VDD, 1.49% VSS (86 and 86 feed points) | 1.46% VDD, 1.51% VSS (76 and 76 feed points) | 2.67% VDD, 2.71% VSS (76 and 76 feed points) | 2.64% VDD, 2.48% VSS (46 and 53 feed points) | 2.36%, 2.40% (76 and 76) | 2.36%, 2.40% | sign-off `ir` |
+| nothing above M7 | M7 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | the same | the same | sign-off `routing`; `make check-gds`, `make check-eco1-gds` |
+| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock classes (99 of 494 windows); LVS clean (macros as black boxes) | 0 markers beyond stock classes (90 of 450 windows); LVS clean (macros as black boxes) | 0 markers beyond stock classes; LVS clean (macros as black boxes) | 0 markers beyond stock classes; LVS clean (macros as black boxes) | the same | the same | sign-off `drc`, `lvs` |
+| cells | about 50,000 (ceiling 100,000); `pnc_5tap`: 128,000 planned | 63,565 from synthesis; 77,117 placed (128,000 planned) | 47,523 from synthesis; 58,846 placed | 47,072 from synthesis; 56,287 placed | 47,745 from synthesis; 57,396 placed | 1.1's 57,012 placed; the patched RTL synthesizes to 47,745 | 47,756; 57,012 placed | sign-off `size`; the synthesis's count |
+| metal-only change (1.2) | no cell added, removed or moved | (every mask new) | (every mask new) | (every mask new) | (every mask new) | 0 added, 0 removed, 0 resized, 0 moved; 72 nets rerouted | (base) | sign-off `frozen` and goals |
+| masks | 1.2: metal and via layers only | every mask new | every mask new | every mask new | every mask new | M2 to M7 and V1 to V6 differ; M1 and every layer below unchanged | (base) | `make check-gds-xor` |
+| macro area | 14,012 um2 | 14,012.9 um2 | 14,012.9 um2 | 14,012.9 um2 | 14,012.9 um2 | the same | the same | sign-off goal `macro_area_um2` |
+| SLVT share | at most 35% of cells | 0.6% (441 of 77,117) | 0.8% (483 of 58,846) | 20.6% (11,588 of 56,287) | 0.8% (459 of 57,396) | 0.8% (466 of 57,012) | the same | `make check-final-placement`, `make check-eco1-placement` |
+| M6 and M7 grid tracks | at most 25% each | 14.2% and 22.0% | 14.5% and 20.4% | 14.5% and 20.4% | 18.7% and 19.9% | 14.5% and 20.4% | the same | `make check-floorplan` |
+| power at TT on the workload | `pnc_lp`: `power_mw` at most 46.2 mW, standard cells at most 18.4 mW | 42.53 mW; standard cells 21.45 mW; macros on Liberty 3.08 mW | 37.09 mW; standard cells 16.01 mW; macros on Liberty 3.08 mW | 69.74 mW | 61.64 mW | 61.66 mW; standard cells 19.38 mW | 61.66 mW | sign-off `power`, goals `power_mw`, `std_cell_power_mw` |
+| idle power of standard cells and macros | `pnc_lp` and `pnc_5tap`: at most 2.5 mW | 1.77 mW (0.735 + 1.031) | 1.70 mW (0.671 + 1.031) | (no target) | (no target) | 0.868 + 23.9 = 24.8 mW | (no target) | `make LEVEL=pnc_lp idle-power`, seen to fail with a macro gate's enable tied high |
+| idle over full-load standard-cell power | at most 15% | 3.25% (0.735 mW over 22.599 mW, TT) | 3.98% (0.671 mW over 16.857 mW, TT) | 4.84% on the bench (1.108 mW over 22.900 mW, TT, at 833 ps); 5.43% estimated at the line rate | 4.18% (0.835 mW over 19.989 mW, TT) | 4.33% (0.868 / 20.078 mW) | 4.30% (0.863 / 20.071 mW) | `make idle-power` (with `LEVEL=`), `make idle-power-eco1` |
+| utilization at start, aspect | `pnc`: 52%, 1.4:1; `pnc_compact`: 65% or more, 1.4:1; `pnc_fast`: at most 55%, 1.4:1; `pnc_lp` and `pnc_5tap`: 51% to 53%, 1.4:1 | 52.15% without spares, 52.44% with them; 1.4000 | 51.96% without spares, 52.28% with them; 1.4000 | 52.04% without spares, 52.37% with them; 1.4000 | 65.34% without spares, 65.76% with them; 1.4000 | 51.98%, 52.31%; 1.400 | the same | `make check-floorplan`, `make check-spares` |
+| die area | `pnc`, `pnc_fast` and `pnc_lp`: 41,934 to 41,935 um2; `pnc_compact`: at most 33,547 um2; `pnc_5tap`: at most 50,300 um2, frozen | 46,225.9 um2 (254.394 x 181.710 um), frozen | 41,934.5 um2 (242.298 x 173.070 um), release 1.2's | 41,934.5 um2 (242.298 x 173.070 um), release 1.2's | 33,509.3 um2 (216.594 x 154.710 um) | 41,934.5 um2 (242.298 x 173.070 um) | the same | sign-off goal `die_area_um2`; `make check-floorplan` |
+| spare cells | the planned 25 groups | 1,000 unused in 25 groups over the new logic region | 1,000 unused in the base's 25 groups | 1,000 unused in the base's 25 groups | 1,000 unused in 25 groups over the new logic region | 28 used (3 flip-flops, 25 gates), 972 unused as planned | 1,000 unused | `make check-spares`, `make check-eco1-spares` |
+| tap turnaround | 20 cycles | 19 cycles after an update, 18 after the seed, in every bench run | 18 cycles in every bench run | 18 cycles in every bench run, at 833 ps | 18 cycles in every bench run | 18 | 18 | bench, `TURNAROUND` register |
+| coverage | 90% of lines and branches | 100% lines, 99.8% branches (thrice-patched RTL) | 100% lines, 99.8% branches (twice-patched RTL) | 100% lines, 99.8% branches (patched RTL) | 100% lines, 99.8% branches (patched RTL) | the same | 100%, 99.8% | sign-off `coverage` |
+| mutants | 26 of 30; 14 of 20 in control | 27 of 30 (pass; 1 set aside); 20 of 20 | 26 of 30 (pass; 1 set aside); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | the same | the same | sign-off `mutants` |
+| equivalence with the synthesized RTL | every point proved | all proved against the level's synthesis | all proved against the level's synthesis | all proved against the grade's synthesis | all proved | all proved against the incremental reference netlist | all proved | sign-off `equiv` |
 
 ### What the sign-off sampled or estimated
 
@@ -118,6 +121,40 @@ the four earlier levels.
   check counts over the core, as the specification does.
 - Power: activity comes from the workload run without cell delays, so
   glitch power is left out.
+
+## Release 1.6
+
+Release 1.6 is the five-tap derivative, level `pnc_5tap`, built by runs
+5tap-01 to 5tap-06 (`runs/5tap-0*.rst`). It is a new block for a slot of
+its own:
+
+- Sources: `rtl/` with release 1.2's patch, `eco/pnc_lp.patch` and
+  `eco/pnc_5tap.patch` applied to a copy in that order (`eco/five_tap.mk`;
+  each fails on fuzz). The new patch sets `N_TAPS_DEFAULT` to 5 and gives
+  each tap its own copy of the gradient's `w_k` register, whose fanout to
+  the ten multipliers of a component had missed setup by 35 ps (5tap-01,
+  5tap-03). The bench is the locked one, on vectors that the copy's model
+  makes at five taps when the copy is built (`eco/five_tap_vectors.py`);
+  it passes 16 of 16 and reads a turnaround of 19 cycles. Equivalence is
+  against the level's own synthesis (63,565 cells).
+- Outline: frozen from the first synthesis by the base's rule, 657 core
+  rows, die 254.394 x 181.710 um (46,225.9 um2, ceiling 50,300 um2);
+  release 1.2's pins moved once onto it and frozen in
+  `flow/pnc_5tap_pins.def`. The floorplan check compares every build with
+  both and with release 1.2's pin order, and fails on a pin moved one track
+  or a die one row taller (`make LEVEL=pnc_5tap check-floorplan-frozen`).
+- Clock trees: release 1.5's SRAM gates and trees for power, with each
+  macro gate driving its pin through a BUFx12f, an aim of 50 ps and clock
+  gates sized for their own nets, so every clock pin is within 52.8 ps at
+  SS (review R15-2); the routed ECO stage evens out the trees on extracted
+  wires, and sign-off's clock skew is 23.8 ps against release 1.5's
+  42.8 ps (review R15-1, run lp-04's addendum).
+- Power: 42.53 mW at TT on the workload, standard cells 21.45 mW; idle
+  1.77 mW against the 2.5 mW target.
+- Hand-off: the level's own views (`build/pnc_5tap/handoff/`). The trial
+  top level routes clean and meets timing with them at SS and FF, and the
+  fault runs fail as required; the model check misses on one of 1,144
+  figures at SS (above).
 
 ## Release 1.5
 
@@ -387,6 +424,14 @@ Closed:
   on its layout (`make LEVEL=pnc_lp check-final`, with the idle target's
   fault run and the clock check's enable and test-enable slack at all
   twelve clock gates), and its whole sign-off, which passes.
+- Release 1.6: the five-tap derivative specified first (specification,
+  "Five-tap derivative"; review rows T5-1 to T5-4, and R15-1 and R15-2
+  from the review of 1.5), the level `pnc_5tap` on the base's scripts
+  with parameters, its bench at five taps, six recorded trials (5tap-01
+  to 5tap-06) that closed the lane without a cycle, the project's checks
+  on its layout (`make LEVEL=pnc_5tap check-final`, with the frozen
+  outline's and the clock check's fault runs), and its whole sign-off,
+  which passes.
 - Clock buffers counted by one rule in every release record
   (`make clock-buffers`).
 - Hand-off views of releases 1.2, 1.3, 1.4 and 1.5 (`make handoff`): GDS, LEF abstract,
@@ -409,8 +454,16 @@ Open:
 
 - `mutants`: 25 of 30 against 26 on `pnc`, `pnc_eco1`, `pnc_compact` and
   `pnc_fast`, in `tool:` rows of `signoff/pending`. `pnc_lp` passes with 26
-  of 30, since its draw holds one mutant that sign-off sets aside by rule;
-  its four survivors are faults that survive on the other levels too.
+  of 30 and `pnc_5tap` with 27 of 30, since their draws hold one mutant
+  that sign-off sets aside by rule; their survivors are faults that
+  survive on the other levels too.
+- The hand-off model check on `pnc_5tap`: the SS model gives
+  `s_coef_tvalid`'s hold as 162.07 ps where the block needs 156.79 ps,
+  5.28 ps over the 3.0 ps bound; the model is the stricter. The gap
+  follows one AO331x1 on the path and not the cells around it; laypnr's
+  timer and model writer differ there, and the cause inside the model
+  writer is not proven (run 5tap-06). `make handoff` fails on that level
+  and runs its other parts.
 - The fakeram macros have no layout or characterized views in the kit. DRC
   and LVS take them as black boxes, and their timing and power are estimates.
 - The trial top level has no power grid and was not streamed to GDS or run
@@ -435,8 +488,11 @@ through global placement, its floorplan check with the two planted faults,
 the scan flush, `signoff run --early` on its placed DEF and the equivalence
 proof of its placed netlist; and the same for the speed grade
 (`make ci-fast`), whose floorplan faults add a netlist over its 55% bound,
-and for the low-power build (`make ci-lp`), with a netlist over its 53%
-bound.
+for the low-power build (`make ci-lp`), with a netlist over its 53%
+bound, and for the five-tap derivative: `signoff run --only
+lock,design,bench` on its sources with the five-tap vectors
+(`make function-5tap`) and `make ci-5tap`, whose floorplan faults add a
+pin moved from the frozen reference and a die one row taller.
 From a clean clone with an empty `HOME` it
 passed at 5ebc7d0 (release 1.5's commit) in 16 min 43 s (beside the
 release run's sign-off), at de66def (release 1.4's commit) in 13 min 42 s (8 threads, beside
@@ -455,11 +511,13 @@ sign-off of level `pnc_eco1` (`make signoff-eco1`); then it builds the
 compact derivative in `build/pnc_compact/`, runs its checks and the whole
 sign-off of level `pnc_compact` (`make signoff-compact`); then the speed
 grade in `build/pnc_fast/` (`make signoff-fast`); then the low-power
-build in `build/pnc_lp/` (`make signoff-lp`). `make handoff` writes
+build in `build/pnc_lp/` (`make signoff-lp`); then the five-tap
+derivative in `build/pnc_5tap/` (`make signoff-5tap`). `make handoff` writes
 release 1.2's hand-off views into `build/pnc_eco1/handoff/`, release 1.3's
 into `build/pnc_compact/handoff/`, release 1.4's into
-`build/pnc_fast/handoff/` and release 1.5's into `build/pnc_lp/handoff/`,
-runs the trial top level on each and holds 1.2's, 1.4's and 1.5's LEF and
+`build/pnc_fast/handoff/`, release 1.5's into `build/pnc_lp/handoff/` and
+release 1.6's into `build/pnc_5tap/handoff/`, runs the trial top level on
+each and holds 1.2's, 1.4's and 1.5's LEF and
 pin order to 1.1's. Results go under
 `build/`, which may be a link to a folder elsewhere.
 
@@ -479,9 +537,11 @@ seven-layer stack from it.
 | `rtl/` | SystemVerilog, one unit a file |
 | `model/` | bit-exact Python model, signal generator and vector writer |
 | `tb/`, `tests/` | testbench and vectors, scan and reset benches, stack test, mutant proofs |
-| `flow/` | constraints, stack derivation, layout stages, the ECO stage, the settings of the compact level, the speed grade and the low-power build (`pnc_compact.mk`, `pnc_fast.mk`, `pnc_lp.mk`), hand-off and the project's checks |
+| `flow/` | constraints, stack derivation, layout stages, the ECO stage, the settings of the compact level, the speed grade and the low-power build and the five-tap derivative (`pnc_compact.mk`,
+`pnc_fast.mk`, `pnc_lp.mk`, `pnc_5tap.mk`, with the latter's frozen pins
+`pnc_5tap_pins.def`), hand-off and the project's checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending items |
 | `runs/` | the table of runs (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something |
-| `eco/` | release 1.2's patch of the RTL, model and bench, release 1.5's RTL patch, their design description and make fragments |
-| `VERSION` | the release, 1.5 |
+| `eco/` | release 1.2's patch of the RTL, model and bench, release 1.5's and release 1.6's RTL patches, the five-tap vector script, their design description and make fragments |
+| `VERSION` | the release, 1.6 |
