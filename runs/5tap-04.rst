@@ -30,6 +30,23 @@ routes +2.3 ps. Routed, on the flow's extraction: setup +15.7 ps at SS,
 hold +9.0 ps at FF; the router's check clean, no antenna violation, wire
 503,268 um.
 
+Setup at SS by unit on the final layout's extraction (``make
+LEVEL=pnc_5tap PATHS_STAGE=6_final grade-paths`` on the layout rebuilt
+with THREADS=3, to the same routed figures)::
+
+    unit         timed  failing   reg-reg   port     worst  startpoint -> endpoint
+    u_lane       11800        0         0      0     +21.7  u_lane.w10_q[0][0]/QN -> u_lane.gradient_qq[0][30]/D
+    u_ptrs        1045        0         0      0     +15.7  u_ptrs.step[2]/QN -> u_ptrs.x[43]/D
+    u_tapupd      1298        0         0      0     +45.7  scan_en -> u_tapupd.clockgate$_8/SE
+    u_seq          489        0         0      0     +58.6  scan_en -> u_seq.clockgate$_9/SE
+    u_drain       1168        0         0      0     +50.7  scan_en -> u_drain.clockgate$_32/SE
+    u_packer      3025        0         0      0     +39.8  scan_en -> u_packer.clockgate$_13/SE
+    u_regs         243        0         0      0     +26.2  rst_n -> u_regs.s_axi_rdata[19]/D
+    u_status       267        0         0      0     +88.3  scan_en -> u_status.sym_drop_count[7]/SE
+    top            140        0         0      0     +59.0  scan_en -> u_gate_lane.u_icg/SE
+    macros        1376        0         0      0    +109.0  scan_en -> u_o1.u_gate.u_icg/SE
+    total        20851        0         0      0
+
 Clock check (``make LEVEL=pnc_5tap check-clock``)::
 
     corner  worst slew                                 skew, registers and macros

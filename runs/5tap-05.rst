@@ -19,6 +19,22 @@ After the trees: +5.6 ps at SS. On global routes +13.0 ps. Routed, on the
 flow's extraction: setup +18.5 ps at SS, hold +5.3 ps at FF; wire
 504,403 um, the router's check clean.
 
+Setup at SS by unit on the final layout's extraction (``make
+LEVEL=pnc_5tap PATHS_STAGE=6_final grade-paths`` on the rebuilt layout)::
+
+    unit         timed  failing   reg-reg   port     worst  startpoint -> endpoint
+    u_lane       11800        0         0      0     +18.5  u_lane.error8_i[0]/QN -> u_lane.factor_iq[23]/D
+    u_ptrs        1045        0         0      0     +20.1  u_ptrs.step[2]/QN -> u_ptrs.y[44]/D
+    u_tapupd      1298        0         0      0     +55.5  scan_en -> u_tapupd.clockgate$_52/SE
+    u_seq          489        0         0      0     +69.3  scan_en -> u_seq.clockgate$_21/SE
+    u_drain       1168        0         0      0     +71.3  scan_en -> u_drain.m_out_tdata[43]/SE
+    u_packer      3025        0         0      0     +45.2  scan_en -> u_packer.clockgate$_13/SE
+    u_regs         243        0         0      0     +30.5  rst_n -> u_regs.s_axi_rdata[18]/D
+    u_status       267        0         0      0     +82.1  scan_en -> u_status.clockgate$_1/SE
+    top            140        0         0      0     +50.9  scan_en -> u_gate_lane.u_icg/SE
+    macros        1376        0         0      0    +112.3  scan_en -> u_o1.u_gate.u_icg/SE
+    total        20851        0         0      0
+
 Clock check::
 
     corner  worst slew                                      skew, registers and macros

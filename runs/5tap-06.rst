@@ -35,6 +35,22 @@ registers' skew at 29.6 ps and every pin at 60 ps at SS and TT; it fails
 at SS with u_sb0's gate buffer made a BUFx2 (162.9 ps) and on a skew bound
 of 10 ps.
 
+Setup at SS by unit on the final layout's extraction (``make
+LEVEL=pnc_5tap PATHS_STAGE=6_final grade-paths``)::
+
+    unit         timed  failing   reg-reg   port     worst  startpoint -> endpoint
+    u_lane       11800        0         0      0     +19.3  u_lane.error8_i[0]/QN -> u_lane.factor_iq[23]/D
+    u_ptrs        1045        0         0      0     +20.1  u_ptrs.step[2]/QN -> u_ptrs.y[44]/D
+    u_tapupd      1298        0         0      0     +57.7  scan_en -> u_tapupd.clockgate$_48/SE
+    u_seq          489        0         0      0     +55.5  scan_en -> u_seq.clockgate$_21/SE
+    u_drain       1168        0         0      0     +72.8  scan_en -> u_drain.m_out_tdata[43]/SE
+    u_packer      3025        0         0      0     +42.2  scan_en -> u_packer.clockgate$_13/SE
+    u_regs         243        0         0      0     +34.2  rst_n -> u_regs.s_axi_rdata[16]/D
+    u_status       267        0         0      0     +68.4  scan_en -> u_status.clockgate$_1/SE
+    top            140        0         0      0     +51.8  scan_en -> u_gate_lane.u_icg/SE
+    macros        1376        0         0      0    +123.8  scan_en -> u_o0.u_gate.u_icg/SE
+    total        20851        0         0      0
+
 Clock buffers by the one rule (``make clock-buffers``): 390 (219 BUFx6f,
 84 BUFx4, 65 BUFx8, 22 BUFx12f, of which 8 drive the macro clock pins);
 clock gates 546 (453 ICGx2, 51 ICGx3, 29 ICGx1, 8 ICGx5, 5 ICGx4).
