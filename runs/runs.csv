@@ -26,3 +26,4 @@ release-1.5,5ebc7d0,3,sign-off,22.6,0,,5.3,0,0,8017.3,242.3 x 173.1,37.09,16.01
 5tap-04,d282846,5,route,15.7,0,,9.0,0,0,,254.4 x 181.7,,
 5tap-05,d282846,5,route,18.5,0,,5.3,0,0,,254.4 x 181.7,,
 5tap-06,bd6d672,5,sign-off,26.8,0,,7.9,0,0,10615.6,254.4 x 181.7,42.53,21.45
+release-1.6,a8b4956,5,sign-off,26.8,0,,7.9,0,0,10615.6,254.4 x 181.7,42.53,21.45

@@ -47,20 +47,25 @@ output ports east and the coefficient, AXI4-Lite and clock ports north. The
 empty band at the north centre is the AXI4-Lite output registers' placement
 region, which the placer keeps for its 40 members (`runs/compact-hole.rst`).
 
-**Status: release 1.6, before its release run.** The level's own whole
-sign-off on run 5tap-06's layout (commit bd6d672) gives SIGNOFF PASS on
-`pnc_5tap`, the five-tap derivative, with 28 checks passing and 27 of 30
-mutants caught; its figures are recorded in `runs/signoff.csv`. The
-project's checks pass on it (`make LEVEL=pnc_5tap check-final`). One
-project check misses: the hand-off's SS timing model asks 5.28 ps more
-hold on `s_coef_tvalid` than the block needs, over the model check's
-3.0 ps bound (run 5tap-06), so `make handoff` fails on that level. The
-release run of the six levels from a clean checkout follows;
-`runs/release-1.6.rst` will record it. The figures of releases 1.1 to 1.5
-come from the release run of commit 5ebc7d0 (`runs/release-1.5.rst`),
-where `pnc_lp` passed and the four earlier levels stayed open on their
-`mutants:all` rows, whose reasons start with `tool:`; the release 1.6
-column comes from run 5tap-06.
+**Status: release 1.6.** The whole sign-off of the six levels from a
+clean checkout of commit a8b4956 gives SIGNOFF PASS on `pnc_5tap`, the
+five-tap derivative, with 29 checks passing (its record check equal to run
+5tap-06's figures) and 27 of 30 mutants caught, and SIGNOFF PASS on
+`pnc_lp` with 29. The four earlier levels stay open: SIGNOFF OPEN with 28
+checks passing on `pnc`, 29 on `pnc_eco1`, 28 on `pnc_compact` and 28 on
+`pnc_fast`, each open only on its `mutants:all` row, whose reason starts
+with `tool:` (the mutant proofs stop at fixed CPU limits that the
+`patience` key does not raise, at 25 of 30 against a bar of 26, with five
+survivors that the project's proofs and analysis show to change no port).
+All five earlier levels rebuilt to their released DEF md5s. The project's
+checks pass on all six. One project check misses: the five-tap level's
+hand-off SS model asks 5.28 ps more hold on `s_coef_tvalid` than the block
+needs, over the model check's 3.0 ps bound, so `make handoff` fails on
+that level after running its other parts, which pass. The figures come
+from the layouts of commit a8b4956 and the runs recorded in
+`runs/release-1.6.rst` (releases 1.5 and 1.6), `runs/release-1.5.rst`
+and `runs/release-1.4.rst` (releases 1.1 to 1.4, whose layouts this run
+rebuilt byte for byte), unless a row names another source.
 
 ## Targets and results
 
@@ -124,8 +129,10 @@ the four earlier levels.
 
 ## Release 1.6
 
-Release 1.6 is the five-tap derivative, level `pnc_5tap`, built by runs
-5tap-01 to 5tap-06 (`runs/5tap-0*.rst`). It is a new block for a slot of
+Release 1.6 is the layout of commit a8b4956, built by `make signoff` and
+the five parts of `make handoff` from a clean checkout (`VERSION` holds
+1.6) and recorded in `runs/release-1.6.rst`; the trials that built it are
+runs 5tap-01 to 5tap-06. It is the five-tap derivative, level `pnc_5tap`. It is a new block for a slot of
 its own:
 
 - Sources: `rtl/` with release 1.2's patch, `eco/pnc_lp.patch` and
@@ -434,7 +441,8 @@ Closed:
   which passes.
 - Clock buffers counted by one rule in every release record
   (`make clock-buffers`).
-- Hand-off views of releases 1.2, 1.3, 1.4 and 1.5 (`make handoff`): GDS, LEF abstract,
+- Hand-off views of releases 1.2, 1.3, 1.4, 1.5 and 1.6 (`make handoff`;
+  1.6's with the one open model figure below): GDS, LEF abstract,
   SS/TT/FF timing models, netlist, SPEF, stand-alone func and shift SDC and
   pin order. The LEF and the pin order equal 1.1's. A trial top level reads
   them: the LEF equals the DEF's pins, the port nets route clean on M1 to
@@ -494,7 +502,8 @@ lock,design,bench` on its sources with the five-tap vectors
 (`make function-5tap`) and `make ci-5tap`, whose floorplan faults add a
 pin moved from the frozen reference and a die one row taller.
 From a clean clone with an empty `HOME` it
-passed at 5ebc7d0 (release 1.5's commit) in 16 min 43 s (beside the
+passed at a8b4956 (release 1.6's commit) in 29 min 51 s (`THREADS=4`,
+beside the release run's sign-off), at 5ebc7d0 (release 1.5's commit) in 16 min 43 s (beside the
 release run's sign-off), at de66def (release 1.4's commit) in 13 min 42 s (8 threads, beside
 the release run's sign-off), at a673700 (release 1.3's records) in
 8 min 28 s (8 threads), and
