@@ -88,10 +88,9 @@ max = 9478
 figure = "macro_area_um2"
 min = 14012
 
-# The outline follows from the first synthesis at five taps (52% starting
-# utilization, 1.4:1); about 46,300 um2 is expected. The ceiling is
-# 120% of release 1.2's die (41,934.5 um2); the project's floorplan check
-# holds the frozen die and pins and the starting utilization at 51% to 53%.
+# The outline frozen at the first synthesis at five taps (52.05% starting
+# utilization, 1.4:1): die 254.394 x 181.710 um.
 [[goal]]
 figure = "die_area_um2"
-max = 50300
+min = 46225
+max = 46226
