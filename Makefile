@@ -20,6 +20,13 @@ else ifneq ($(LEVEL),pnc)
 $(error LEVEL is pnc, pnc_compact, pnc_fast, pnc_lp or pnc_5tap, not $(LEVEL))
 endif
 
+# The base reads release 1.1's sources with the idle-gap mend from a copy
+# (eco/gap.mk), which design.json names
+ifeq ($(LEVEL),pnc)
+SYNTH_SOURCES := base-src
+XCHECK_ROOT := build/pnc/src
+endif
+
 BUILD ?= build/pnc
 ECO_BUILD ?= build/pnc_eco1
 KIT_BUILD ?= build/kit
@@ -52,7 +59,7 @@ export PNC_DENSITY := $(PLACE_DENSITY)
 
 .PHONY: stack synth floorplan scan spares stitch place cts route eco finish gds power-feed pictures placement-picture \
         early check-floorplan check-clock check-gds check-spares check-final signoff test-stack test-model \
-        function mutant-proofs xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
+        function gap-prefail mutant-proofs xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
         handoff-faults handoff-base function-eco1 ci clean FORCE signoff-level signoff-compact handoff-level \
         handoff-compact ci-compact check-floorplan-faults \
         signoff-fast handoff-fast ci-fast check-floorplan-grown grade-paths \
@@ -443,8 +450,12 @@ test-model:
 # Sign-off's function checks: lock, design.json, the bench on the RTL,
 # coverage and mutants
 FUNCTION_OUT ?= build/signoff-function
-function:
+function: base-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT) -j $(THREADS)
+
+# The idle-gap cases fail, each alone, on the block without the mend
+gap-prefail: base-src
+	bash tests/gap/prefail.sh $(BASE_SRC) build/gap_prefail
 
 # Proofs that mutants 6 and 25 change no output, each beside a comparison
 # where its proof must fail
@@ -705,6 +716,7 @@ ECO_DESIGN := eco/design.json
 ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_SIGNOFF_CONFIG ?= signoff/pnc_eco1.toml
 ECO_SIGNOFF_OUT ?= build/signoff-eco1
+include eco/gap.mk
 include eco/eco.mk
 LP_DESIGN := flow/pnc_lp_design.json
 LP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')

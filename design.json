@@ -1,19 +1,19 @@
 {
   "top": "pnc",
   "files": [
-    "rtl/pnc_pkg.sv",
-    "rtl/pnc_clock_gate.sv",
-    "rtl/pnc_sram_256x128.sv",
-    "rtl/pnc_sram_256x256.sv",
-    "rtl/pnc_lane.sv",
-    "rtl/pnc_ptrs.sv",
-    "rtl/pnc_tapupd.sv",
-    "rtl/pnc_packer.sv",
-    "rtl/pnc_drain.sv",
-    "rtl/pnc_seq.sv",
-    "rtl/pnc_status.sv",
-    "rtl/pnc_regs.sv",
-    "rtl/pnc.sv"
+    "build/pnc/src/rtl/pnc_pkg.sv",
+    "build/pnc/src/rtl/pnc_clock_gate.sv",
+    "build/pnc/src/rtl/pnc_sram_256x128.sv",
+    "build/pnc/src/rtl/pnc_sram_256x256.sv",
+    "build/pnc/src/rtl/pnc_lane.sv",
+    "build/pnc/src/rtl/pnc_ptrs.sv",
+    "build/pnc/src/rtl/pnc_tapupd.sv",
+    "build/pnc/src/rtl/pnc_packer.sv",
+    "build/pnc/src/rtl/pnc_drain.sv",
+    "build/pnc/src/rtl/pnc_seq.sv",
+    "build/pnc/src/rtl/pnc_status.sv",
+    "build/pnc/src/rtl/pnc_regs.sv",
+    "build/pnc/src/rtl/pnc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -23,9 +23,9 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "pnc_tb",
-    "files": ["tb/pnc_tb.sv"],
+    "files": ["build/pnc/src/tb/pnc_tb.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["build/pnc/src/tests/cases"],
     "seconds": 40,
     "timescale": "1ns/100fs",
     "plusargs": [
@@ -44,7 +44,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/pnc_model.py",
+  "model": "build/pnc/src/model/pnc_model.py",
   "macros": ["fakeram_256x128", "fakeram7_256x256"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["flow/constraints/pnc_func.sdc"]},

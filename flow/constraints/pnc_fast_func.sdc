@@ -93,7 +93,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Derate the SRAMs by 10%
-# The fakeram models have a typical view only, so they carry twice the margin.
+# The fakeram models have a typical view only, so they carry twice the
+# margin: their delays shrink or grow by 10%, and their setup and hold
+# checks both grow by 10%. OpenSTA scales a hold check by the early factor,
+# so the early check factor is 1.10 as well.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
