@@ -63,7 +63,7 @@ export PNC_DENSITY := $(PLACE_DENSITY)
         handoff-faults handoff-base function-eco1 ci clean FORCE signoff-level signoff-compact handoff-level \
         handoff-compact ci-compact check-floorplan-faults \
         signoff-fast handoff-fast ci-fast check-floorplan-grown grade-paths \
-        signoff-lp handoff-lp ci-lp clock-buffers idle-power-faults signoff-5tap handoff-5tap ci-5tap function-5tap freeze-pins \
+        signoff-lp handoff-lp function-lp ci-lp clock-buffers idle-power-faults signoff-5tap handoff-5tap ci-5tap function-5tap freeze-pins \
         check-floorplan-frozen check-clock-faults check-clock-skew-fault
 
 stack: $(STACK)
@@ -443,9 +443,11 @@ check-floorplan-grown: $(BUILD)/2_scan.odb
 test-stack: $(STACK)
 	STACK_DIR=$(KIT_BUILD) $(PYTHON) -m pytest -q tests/test_stack.py
 
-# Reference model tests
-test-model:
+# Reference model tests: release 1.1's model and the two mended copies'
+test-model: base-src eco-src
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
+	cd $(BASE_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
 
 # Sign-off's function checks: lock, design.json, the bench on the RTL,
 # coverage and mutants
@@ -878,6 +880,12 @@ ECO_FUNCTION_OUT ?= build/signoff-function-eco1
 function-eco1: eco-src
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_FUNCTION_OUT) -j $(THREADS)
 
+# The same checks on the low-power build's patched sources (release 1.2's
+# patch and its own), at three taps, for CI
+LP_FUNCTION_OUT ?= build/signoff-function-lp
+function-lp: lp-src
+	$(SIGNOFF) run signoff/pnc_lp.toml --only lock,design,bench --out $(LP_FUNCTION_OUT) -j $(THREADS)
+
 # The same checks on the five-tap level's patched sources, with the vectors
 # that the model makes for them at five taps, for CI
 FIVE_TAP_FUNCTION_OUT ?= build/signoff-function-5tap
@@ -900,8 +908,8 @@ ci-lp:
 ci-5tap:
 	$(FIVE) xcheck place check-floorplan check-floorplan-faults scan-flush early equivalence
 
-ci: test-model test-stack function function-eco1 mutant-proofs xcheck place check-floorplan scan-flush early \
-    equivalence ci-compact ci-fast ci-lp function-5tap ci-5tap
+ci: test-model test-stack function gap-prefail function-eco1 mutant-proofs xcheck place check-floorplan scan-flush early \
+    equivalence ci-compact ci-fast function-lp ci-lp function-5tap ci-5tap
 
 clean:
 	rm -rf $(BUILD) $(KIT_BUILD)

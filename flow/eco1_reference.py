@@ -283,6 +283,41 @@ class Signatures:
             stack.pop()
         return self.values[net]
 
+    def capture(self, inst):
+        """States in which a register takes its data: every clock gate above it passes an edge.
+
+        A register behind clock gates takes its D pin only where each gate's
+        enable or test enable is high; elsewhere synthesis may give D any
+        value, and two syntheses of one text do differ there.
+        """
+        mask = MASK
+        net = inst.pins.get("CLK", [None])[0]
+        seen = set()
+        while net is not None and net in self.drivers and net not in seen:
+            seen.add(net)
+            gate, _pin = self.drivers[net]
+            cell = self.cells.get(gate.cell)
+            if cell is None or not cell.clock_gate:
+                break
+            pins = cell.gate_pins
+            mask &= self.of(gate.pins[pins["clock_gate_enable_pin"]][0]) \
+                | self.of(gate.pins[pins["clock_gate_test_pin"]][0])
+            net = gate.pins[pins["clock_gate_clock_pin"]][0]
+        return mask
+
+    def captures(self):
+        """The capture states of every register's data point, by the names of sinks()."""
+        masks = {}
+        for inst in self.netlist.instances:
+            cell = self.cells.get(inst.cell)
+            if cell is None or cell.state is None:
+                continue
+            mask = self.capture(inst)
+            owner = self.register_name(inst)
+            for index in range(len(inst.pins.get("D", []))):
+                masks[f"{owner}.D[{len(inst.pins['D']) - 1 - index}]"] = mask
+        return masks
+
     def sinks(self):
         """Register data and clocks, macro inputs and outputs, by stable names."""
         points = {}
@@ -507,13 +542,16 @@ def check(reference, base, patched, cells, macro_outputs, units, changed, top_ch
                 failures.append(f"cell {inst.name} ({inst.cell}) of a changed unit is not the patched synthesis's")
 
     # The same values at every register, macro and output as the patched synthesis
+    # A register's data counts where its clock gates pass an edge, and its
+    # clock pin everywhere, so the gates themselves are compared in full.
     patched_values = Signatures(patched, cells, macro_outputs)
     expected = patched_values.sinks()
     found = values.sinks()
+    captures = values.captures()
     for point in sorted(set(expected) | set(found)):
         if point not in found or point not in expected:
             failures.append(f"{point} is in only one of the reference and the patched synthesis")
-        elif found[point] != expected[point]:
+        elif (found[point] ^ expected[point]) & captures.get(point, MASK):
             failures.append(f"{point} differs from the patched synthesis")
     log(f"check: {kept} cells of the unchanged units held to the base; {len(expected)} points simulated"
         f" over {WIDTH} random states")
