@@ -25,6 +25,14 @@ endif
 ifeq ($(LEVEL),pnc)
 SYNTH_SOURCES := base-src
 XCHECK_ROOT := build/pnc/src
+# Pins: frozen as released
+# place_pins spreads pins by the netlist's connections, so the idle-gap
+# mend would have moved 266 of the 306. flow/freeze_released_pins.sh wrote
+# release 1.1's die and pins to the reference below; every floorplan places
+# its pins from it, and the floorplan check compares them. Releases 1.2,
+# 1.4 and 1.5 take the base's pins in turn.
+PIN_REFERENCE := flow/pnc_pins.def
+export PNC_PIN_SCRIPT := $(abspath build/pnc)/1_floorplan_pins.tcl
 endif
 
 BUILD ?= build/pnc

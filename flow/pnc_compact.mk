@@ -27,6 +27,14 @@ POWER_FEED := signoff/pnc_compact_power.toml
 export PNC_CORE_ROWS := 557
 export PNC_BACK_GAP := 1.728
 
+# Pins: frozen as released
+# place_pins spreads pins by the netlist's connections, so the idle-gap
+# mend would have moved 271 of the 306. flow/freeze_released_pins.sh wrote
+# release 1.3's die and pins to the reference below; every floorplan places
+# its pins from it, and the floorplan check compares them.
+PIN_REFERENCE := flow/pnc_compact_pins.def
+export PNC_PIN_SCRIPT := $(abspath $(BUILD))/1_floorplan_pins.tcl
+
 # Grid: six bumps a rail in place of ten, so M6 widens to 19% of its tracks
 export PNC_M6_WIDTH := 0.416
 
