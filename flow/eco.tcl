@@ -119,8 +119,20 @@ if {$eco_skew ne ""} {
 # Repair hold and setup on the routed design
 # Each round repairs, routes the changed nets again and extracts; a round
 # that makes timing worse is taken back. Hold aims 5 ps past zero, for the
-# difference between this extraction and sign-off's.
-repair_routed_timing -rounds 4 -hold_margin 5 -extract_args $rules
+# difference between this extraction and sign-off's. A level whose routed
+# layout misses setup narrowly also aims setup past zero
+# (PNC_ECO_SETUP_MARGIN, in ps) and routes rounds for any gain
+# (PNC_ECO_ALL_GAINS): without it the repair stops at a round of too little
+# gain, short of its target.
+set repair_options {}
+set setup_margin [level_param ECO_SETUP_MARGIN ""]
+if {$setup_margin ne ""} {
+    lappend repair_options -setup_margin $setup_margin
+}
+if {[level_param ECO_ALL_GAINS 0]} {
+    lappend repair_options -all_gains
+}
+repair_routed_timing -rounds 4 -hold_margin 5 {*}$repair_options -extract_args $rules
 check_placement -verbose
 
 foreach corner $::pnc_corners {

@@ -52,6 +52,13 @@ export PNC_SPARE_PATTERN := compact
 # model check by 3.24 ps on s_sym_tuser, whose buffers lay 62 um inside)
 export PNC_PORT_REACH := 20
 
+# The routed ECO aims setup 5 ps past zero and routes rounds for any gain
+# With the idle-gap mend the routed layout missed by 5.0 ps on the PTRS
+# CORDIC loop (u_ptrs.step to u_ptrs.y); the repair reached -0.5 ps and
+# stopped when a round gained too little.
+export PNC_ECO_SETUP_MARGIN := 5
+export PNC_ECO_ALL_GAINS := 1
+
 # The floorplan check's bounds: die at most 33,547 um2, 65% or more at start
 export PNC_UTILIZATION_MIN := 65.0
 export PNC_UTILIZATION_MAX := 100.0
@@ -61,7 +68,8 @@ export PNC_DIE_AREA_MAX := 33547.0
 LEVEL_VALUES := --value core_rows=$(PNC_CORE_ROWS) --value back_gap=$(PNC_BACK_GAP) \
     --value m6_width=$(PNC_M6_WIDTH) --value bump_x=$(PNC_BUMP_OFFSET_X)
 SPARE_VALUES := --value spare_pattern=$(PNC_SPARE_PATTERN)
-ECO_VALUES := --value port_reach=$(PNC_PORT_REACH)
+ECO_VALUES := --value port_reach=$(PNC_PORT_REACH) --value eco_setup_margin=$(PNC_ECO_SETUP_MARGIN) \
+    --value eco_all_gains=$(PNC_ECO_ALL_GAINS)
 
 # Hand-off from the derivative's own final database; its outline and pins
 # differ from the base's by design
