@@ -819,3 +819,52 @@ four findings changed the plan before the first recorded layout.
      - closed: the first floorplan gives a core of 44,360.6 um2 and a die
        of 254.394 x 181.710 um (46,225.9 um2) at 52.05% from 9,077.5 um2
        of scan-netlist cells (``make LEVEL=pnc_5tap floorplan``)
+
+Findings on release 1.6
+-----------------------
+
+Three findings on releases 1.1 to 1.6, as released, changed the RTL on
+every level, the constraints and CI. Each level was laid out again, or
+changed by ECO again, and signed off again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 36 24
+
+   * - id
+     - finding
+     - fix
+     - state
+   * - F16-1
+     - The store's ``V``, ``T``, ``U`` and ``N`` and the held ``c_0``
+       outlive an idle gap of any length, and the 4-bit slot number comes
+       back every 16 slots. A burst whose first slot lies 9 to 15 slots
+       behind the stored set loses up to seven slots (case A); a slot
+       that comes back 16 slots later runs on the old set when its first
+       symbol is lost or when the old set served nothing (case B); a
+       PTRS-free symbol is seeded with the ``c_0`` of 2 ms before
+       (case C). R3-1's fix covered only a slot-first or non-increasing
+       symbol number.
+     - An idle gap of 163,840 cycles with no symbol beat, no set load,
+       no waiting symbol and the lane idle releases the store (an unused
+       set counts as stale) and seeds the next symbol as a slot's first
+       (specification, "Symbol queue and coefficient store").
+       ``eco/pnc_gap.patch`` carries the mend, the model and the cases
+       to every level's copy.
+     - STATE_F16_1
+   * - F16-2
+     - The SDCs derated the fakeram cells' delays by 10% but not their
+       setup and hold checks, so every path into the eight macros was
+       judged against the typical 50 ps checks, while the documents and
+       the hand-off SDCs claimed a 10% margin.
+     - ``set_timing_derate -early 1.10`` and ``-late 1.10 -cell_check``
+       on the fakeram cells in ``pnc_func.sdc``, ``pnc_shift.sdc`` and
+       ``pnc_fast_func.sdc``; OpenSTA scales a hold check by the early
+       factor. The hand-off SDCs are written from these.
+     - STATE_F16_2
+   * - F16-3
+     - CI benched releases 1.1, 1.2 and 1.6 but not release 1.5, whose
+       operand isolation keys on tap positions at three taps.
+     - ``make ci`` runs ``function-lp``: sign-off's lock, design and bench
+       on release 1.5's sources.
+     - STATE_F16_3

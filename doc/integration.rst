@@ -60,7 +60,9 @@ What rests on estimates
 
 - The eight SRAMs are the kit's fakeram macros. They have a typical view
   only, so every corner times them with the typical tables and a 10% derate
-  (twice the cells' 5%). Paths through the SRAMs are estimates at SS and FF.
+  (twice the cells' 5%): their clock-to-output delays shrink or grow by
+  10%, and their setup and hold checks both grow by 10% (55 ps against the
+  tables' 50 ps). Paths through the SRAMs are estimates at SS and FF.
 - The fakeram macros have no layout. The GDS holds them as empty cells, and
   DRC and LVS take them as black boxes.
 - The macro power in the drop analysis is the specification's figure: 2.0 mW
@@ -114,7 +116,8 @@ Constraints
 The hand-off constraints ``pnc_func.sdc`` and ``pnc_shift.sdc`` need no file
 of the project's flow or of the sign-off install. They hold the clocks, the
 uncertainty with the 20 ps clock-port allowance, the 5% cell and net derates,
-the 10% SRAM derates, the port drivers and loads and the port budgets.
+the 10% SRAM derates on delays and on setup and hold checks, the port
+drivers and loads and the port budgets.
 
 The port budgets count from the mean clock arrival at the block's port
 registers. The flow computes that reference from the built clock tree. The

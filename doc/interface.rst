@@ -156,6 +156,17 @@ Frames on ``s_sym_`` and ``s_coef_`` are delimited by ``tlast``. A frame with
 starts the next frame. The specification's rules for the symbol queue decide
 which set serves a symbol and which symbols are dropped.
 
+The slot number repeats every 16 slots, so the block forgets its set over an
+idle gap: 163,840 ``core_clk`` cycles (154.2 us at 1.0625 GHz, 136.5 us at
+1.2 GHz, longer than a slot) in which no beat is offered on ``s_sym_``, no set
+loads, no symbol waits and the lane is idle. The gap releases the stored set
+(``V`` clears and ``s_coef_tready`` can rise; a set that served no symbol
+counts as stale), and the next symbol to start is seeded as a slot's first.
+A burst that comes back after a gap therefore starts with its own sets,
+whatever its slot numbers. A set must not load more than a gap before its
+slot's first symbol with nothing in between: offer a slot's set at the
+slot's start.
+
 ``s_sym_tready`` is low while the packer's clock gate is closed. The gate
 opens in the cycle after ``s_sym_tvalid`` or ``s_coef_tvalid`` is first seen
 high, and ``tready`` can rise in the cycle after that. ``s_sym_tready`` is
@@ -241,8 +252,8 @@ The register file is on ``ctrl_clk``. Addresses are byte addresses; bits
      - ``COEF_STALE_COUNT``
      - RO
      - 0
-     - [15:0] good sets discarded as older than the waiting symbol,
-       wrapping
+     - [15:0] good sets discarded before they served a symbol, as older
+       than the waiting symbol or over an idle gap, wrapping
    * - 0x034
      - ``LAST_TAP0``
      - RO
@@ -374,8 +385,8 @@ and every LMS update moves all five taps.
 ``LAST_TAP0`` reads the centre tap after the last pass of the last completed
 symbol, as in release 1.2. The same value is the held c_0. A symbol with no
 PTRS subcarrier, or with P = 0, is seeded with it when the last completed
-symbol was in the same slot, and with 1 (0x0000_4000) at a slot's first
-symbol or after reset.
+symbol was in the same slot with no idle gap since, and with 1 (0x0000_4000)
+at a slot's first symbol, after an idle gap or after reset.
 
 ``TURNAROUND`` counts the edge at which the macro samples the address of a
 pass's last data word as cycle 1, and holds the cycle in which the tap

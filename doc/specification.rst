@@ -48,9 +48,11 @@ Pass loop
   below, all other taps 0. Pass 1 makes no LMS update.
 * A symbol with no PTRS subcarrier, or with ``P = 0``, is seeded with the
   held ``c_0``: the final ``c_0`` of the last symbol that completed, if that
-  symbol had the same slot number and this symbol is not marked as a slot's
-  first (``s_sym_tuser[1]`` = 0). Otherwise ``c_0 = 1``. Reset clears the
-  held value.
+  symbol had the same slot number, this symbol is not marked as a slot's
+  first (``s_sym_tuser[1]`` = 0) and no idle gap ("Symbol queue and
+  coefficient store") came between the two. Otherwise ``c_0 = 1``. Reset
+  clears the held value, and the first symbol to start after an idle gap is
+  seeded as a slot's first.
 * Passes 2 and later use the current taps, accumulate ``g_j`` and end with
   the LMS update. The update is made at the end of every pass from pass 2 on,
   the last one included. The final ``c_0`` is the value after that update.
@@ -338,14 +340,36 @@ nothing is never left for a new slot. With
 6. A bad set while H waits for a set drops H.
 
 A dropped symbol sets ``SYM_DROP`` and counts in ``SYM_DROP_COUNT``. It
-produces no output. With these rules one bad symbol or set costs at most its
-own slot, a set loaded before its slot's first symbol serves that slot, and
-a set left in the store over an idle gap of any length is never reused for a
-later slot.
+produces no output.
+
+The slot number repeats every 16 slots (2 ms), and the phone idles between
+bursts, so neither the store nor the held ``c_0`` may outlive an idle gap.
+The block counts the ``core_clk`` cycles in which no symbol beat is offered
+(``s_sym_tvalid`` low), no set loads, no symbol waits in a buffer and the
+lane is idle. Any of these starts the count again. An idle gap is 163,840
+such cycles in a row: 154.2 us at 1.0625 GHz and 136.5 us at 1.2 GHz, longer
+than a slot (125 us) at either clock. At its end:
+
+* the store is released as by rule 4: ``V``, ``U`` and ``N`` are cleared and
+  ``s_coef_tready`` rises. A good set released with ``U`` clear counts in
+  ``COEF_STALE_COUNT`` and sets ``COEF_STALE``. A set that waited for the
+  store loads then.
+* the held ``c_0`` is forgotten: the next symbol to start is seeded as a
+  slot's first.
+
+The gap needs no register and no port. With these rules one bad symbol or
+set costs at most its own slot, a set loaded before its slot's first symbol
+serves that slot, and a set left in the store over an idle gap of any length
+is never reused for a later slot. Rule 4's case of ``dist`` = 0 with H
+starting a new slot remains for a slot number that comes back without a gap,
+after 16 slots of traffic.
 
 The channel estimator must offer a slot's set no later than the end of that
 slot's first symbol, so that the set has loaded before the lane needs it. A
-set offered later delays every symbol of its slot. A set that depends on
+set offered later delays every symbol of its slot. A set that loads more
+than an idle gap before its slot's first symbol, with nothing else between,
+is released unused, so the estimator offers a slot's set no earlier than the
+slot's start. A set that depends on
 pilots inside the same slot can stall the symbol stream, and the integration
 notes say so.
 

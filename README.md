@@ -109,8 +109,9 @@ the four earlier levels.
   `pnc_fast` and `pnc_lp`, and on 71 of 352 on `pnc_compact`, as the command samples
   them. The other windows were not checked by the deck in these runs.
 - SRAM timing: the fakeram macros have typical views only. Every corner
-  times them with the typical tables and a 10% derate, so paths through the
-  SRAMs are estimates at SS and FF.
+  times them with the typical tables and a 10% derate on their delays and
+  on their setup and hold checks (55 ps against the tables' 50 ps), so
+  paths through the SRAMs are estimates at SS and FF.
 - SRAM power and drop: the macro power is the specification's 2.0 mW per
   256x128 macro and 3.0 mW per 256x256 macro (2.26 and 3.39 mW in the
   1.2 GHz grade), so `power` and `ir` are estimates.
