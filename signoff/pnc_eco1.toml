@@ -57,8 +57,8 @@ reason = "the block answers OKAY (00) or SLVERR (10) only, so bit 0 of each resp
 [frozen]
 start = "build/pnc/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_g17_ff4", "spare_g09_ff4", "spare_g17_ff0"]
-reason = "each was a spare flip-flop with its clock tied low and is now a register of release 1.2 on a leaf of its own clock, as the integration notes' 'Spare cells' section says an ECO connects one: spare_g17_ff4 holds NO_CONVERGE on the core_clk leaf clknet_leaf_16_core_clk; spare_g09_ff4 holds the clear-mask bit of ERRORS[4] on the ctrl_clk leaf clknet_leaf_6_ctrl_clk and spare_g17_ff0 holds IRQ_ENABLE[4] on the ctrl_clk leaf clknet_leaf_5_ctrl_clk"
+except = ["spare_g18_ff0", "spare_g10_ff3", "spare_g17_ff4"]
+reason = "each was a spare flip-flop with its clock tied low and is now a register of release 1.2 on a leaf of its own clock, as the integration notes' 'Spare cells' section says an ECO connects one: spare_g18_ff0 holds NO_CONVERGE on the core_clk leaf clknet_leaf_18_core_clk; spare_g10_ff3 holds the clear-mask bit of ERRORS[4] and spare_g17_ff4 holds IRQ_ENABLE[4], both on the ctrl_clk leaf clknet_leaf_0_ctrl_clk"
 
 # No cell added, removed or moved
 [[goal]]
