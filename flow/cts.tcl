@@ -224,11 +224,14 @@ estimate_parasitics -placement
 # (PNC_CTS_BUFFERS) and an aim nearer the limit (PNC_CTS_MAX_SLEW, ps at
 # SS): a buffer's own power grows with its size, and the tree's buffers
 # drive about five sinks each.
+# A level that bounds its registers' skew may hold the builder to a tighter
+# limit (PNC_CTS_MAX_SKEW, ps), which takes in the builder's reserve for
+# routing.
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list [level_param CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}] \
     -max_slew [level_param CTS_MAX_SLEW 50] \
-    -max_skew 40 \
+    -max_skew [level_param CTS_MAX_SKEW 40] \
     -sink_clustering_max_diameter [level_param CTS_CLUSTER_DIAMETER 40] \
     -distance_between_buffers [level_param CTS_BUFFER_DISTANCE 50] \
     -apply_ndr none

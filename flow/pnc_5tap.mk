@@ -114,9 +114,19 @@ export PNC_CTS_SLEW_GUARD := 55
 # take the next size: routed, an ICGx1 with six registers read 62.4 ps at
 # SS against 53.6 ps estimated for the level's worst pin (runs/5tap-04.rst)
 export PNC_CTS_GATE_SLEW := 45
+
+# The builder holds the trees to 20 ps of skew, its reserve for routing
+# included (the base's 40 ps)
+# With the idle-gap mend the trees built to 40 ps gave the registers 44.7 ps
+# of skew at TT on placement estimates and 39.6 ps routed, over the clock
+# check's 29.6 ps; evening them out on the routed wires reached only 71 ps
+# of its own measure at SS from 78 ps. Built to 20 ps, the placed trees give
+# 16.3 ps at TT.
+export PNC_CTS_MAX_SKEW := 20
 CTS_VALUES := --value sram_gates=$(PNC_SRAM_GATES) --value "cts_buffers=$(PNC_CTS_BUFFERS)" \
     --value cts_max_slew=$(PNC_CTS_MAX_SLEW) --value cts_slew_guard=$(PNC_CTS_SLEW_GUARD) \
-    --value cts_gate_slew=$(PNC_CTS_GATE_SLEW) --value sram_gate_buffer=$(PNC_SRAM_GATE_BUFFER)
+    --value cts_gate_slew=$(PNC_CTS_GATE_SLEW) --value sram_gate_buffer=$(PNC_SRAM_GATE_BUFFER) \
+    --value cts_max_skew=$(PNC_CTS_MAX_SKEW)
 
 # No DC clock gates, as on pnc_lp (runs/lp-03.rst)
 export PNC_BAR_CELLS := ICGx*DC_ASAP7_75t_L
