@@ -306,7 +306,7 @@ one site.
 Spares used
 ~~~~~~~~~~~
 
-The ECO used 28 spares in four groups. ``build/pnc_eco1/7_eco1_spares.csv``
+The ECO used 28 spares in six groups. ``build/pnc_eco1/7_eco1_spares.csv``
 lists each with its cell, place and role, and ``make check-eco1-spares``
 holds them to their place and cell and every other spare to the plan.
 
@@ -316,36 +316,40 @@ holds them to their place and cell and every other spare to the plan.
    * - group
      - spares
      - roles
+   * - g09 (87, 130) um
+     - 2: 2 ``AO22x1``
+     - the load muxes of the clear-mask bit and of ``IRQ_ENABLE[4]``
    * - g10 (121, 130) um
-     - 7: 1 ``SDFHx1``, 2 ``AND2x2``, 1 ``AO22x1``, 1 ``INVx1``, 1
-       ``AOI21x1``, 1 ``NOR2x1``
-     - the clear-mask bit and its load mux; the sticky bit's keep term;
-       the ``irq`` pair
+     - 4: 1 ``SDFHx1``, 2 ``AND2x2``, 1 ``INVx1``
+     - the clear-mask bit, its write data and reset; the sticky bit's mask
    * - g11 (155, 130) um
-     - 7: 1 ``SDFHx1``, 2 ``AO22x1``, 2 ``NAND2x1``, 1 ``NOR2x1``, 1
-       ``INVx1``
-     - ``NO_CONVERGE``; the event's last gates; ``IRQ_ENABLE[4]``'s load
-       mux
+     - 1: 1 ``NAND2x1``
+     - the event's last gate but one
+   * - g12 (189, 130) um
+     - 1: 1 ``NAND2x1``
+     - the change count's bits 1 and 0
    * - g17 (121, 157) um
-     - 5: 1 ``SDFHx1``, 1 ``AND2x2``, 2 ``AO22x1``, 1 ``INVx1``
-     - ``IRQ_ENABLE[4]``; the read-data and ``irq`` next values
+     - 6: 1 ``SDFHx1``, 1 ``AND2x2``, 2 ``AO22x1``, 1 ``INVx1``, 1
+       ``NOR2x1``
+     - ``IRQ_ENABLE[4]`` and its reset; the read-data and ``irq`` next
+       values; the ``irq`` pair
    * - g18 (155, 157) um
-     - 9: 4 ``NAND2x1``, 2 ``NOR2x1``, 1 ``OAI21x1``, 1 ``INVx1``, 1
-       ``AO22x1``
-     - the change count's zero test, ``last_passes`` of 3 or more, the
-       read select
+     - 14: 1 ``SDFHx1``, 4 ``NAND2x1``, 3 ``NOR2x1``, 1 ``OAI21x1``, 1
+       ``AOI21x1``, 2 ``AO22x1``, 2 ``INVx1``
+     - ``NO_CONVERGE`` and its keep and next terms; the change count's
+       zero test, ``last_passes`` of 3 or more, the event; the read select
 
 The three flip-flops are clocked from the leaves of their own clocks:
-``NO_CONVERGE`` (``spare_g11_ff3``) from ``clknet_leaf_21_core_clk``, the
-clear-mask bit (``spare_g10_ff0``) and ``IRQ_ENABLE[4]``
-(``spare_g17_ff4``) from ``clknet_leaf_9_ctrl_clk``. Each joined a scan
-chain of its clock by metal: ``NO_CONVERGE`` chain 7 (now 330 flip-flops,
+``NO_CONVERGE`` (``spare_g18_ff0``) from ``clknet_leaf_18_core_clk``, the
+clear-mask bit (``spare_g10_ff3``) and ``IRQ_ENABLE[4]``
+(``spare_g17_ff4``) from ``clknet_leaf_0_ctrl_clk``. Each joined a scan
+chain of its clock by metal: ``NO_CONVERGE`` chain 13 (now 332 flip-flops,
 the longest ``core_clk`` length as before), the two ``ctrl_clk`` bits chain
 15 (now 81). Test patterns must follow the new chain lengths.
 
 The ECO rerouted 72 nets: 28 new ones, the tie nets that the used spares
 left, the nets that the new gates tap and the two leaves. The rerouted nets
-hold 1,595 um of wire (671 um before); the block's wire grew by 924 um.
+hold 2,020 um of wire (619 um before); the block's wire grew by 1,401 um.
 
 Hand-off views of 1.2
 ~~~~~~~~~~~~~~~~~~~~~
