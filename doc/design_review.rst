@@ -851,7 +851,14 @@ changed by ECO again, and signed off again.
        (specification, "Symbol queue and coefficient store").
        ``eco/pnc_gap.patch`` carries the mend, the model and the cases
        to every level's copy.
-     - STATE_F16_1
+     - closed: the queue run ends with cases A, B, B with an unused set
+       and C; every level's bench passes them in sign-off, and each fails
+       alone on release 1.1's ``pnc_seq`` in its own step (``make
+       gap-prefail``, in CI), while case C passes on the mended copy. The
+       bench's gaps last 165,840 cycles, not 11 or 16 slot times: the
+       unmended block has no sense of time, and the mended one acts at
+       163,840 cycles whatever the gap's length. Every level laid out
+       again, or changed by ECO again, and signed off (run gap-01)
    * - F16-2
      - The SDCs derated the fakeram cells' delays by 10% but not their
        setup and hold checks, so every path into the eight macros was
@@ -861,10 +868,15 @@ changed by ECO again, and signed off again.
        on the fakeram cells in ``pnc_func.sdc``, ``pnc_shift.sdc`` and
        ``pnc_fast_func.sdc``; OpenSTA scales a hold check by the early
        factor. The hand-off SDCs are written from these.
-     - STATE_F16_2
+     - closed: the macros' setup and hold checks read 55.00 ps at SS and
+       FF in the flow's timing and in sign-off's (its FF hold report and
+       effective SDC), and the hand-off SDCs carry the two lines. Every
+       level meets setup and hold against them (run gap-01); the worst
+       hold path at FF on ``pnc_5tap`` ends at ``u_c0.u_ram/wd_in``
    * - F16-3
      - CI benched releases 1.1, 1.2 and 1.6 but not release 1.5, whose
        operand isolation keys on tap positions at three taps.
      - ``make ci`` runs ``function-lp``: sign-off's lock, design and bench
        on release 1.5's sources.
-     - STATE_F16_3
+     - closed: ``make ci`` runs ``function-lp``; CI passed from a clean
+       clone at a0e3259

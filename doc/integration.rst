@@ -132,26 +132,28 @@ port register whose clock arrives nearest the mean at SS.
      - reference for ``core_clk``
      - reference for ``ctrl_clk``
    * - func
-     - ``u_lane.bitmap_hold[50]$_DFFE_PP_/CLK``, 234.2 ps at SS
-     - ``u_regs.s_axi_rdata[31]$_SDFFE_PP0P_/CLK``, 235.4 ps at SS
+     - ``u_lane.out_wdata[177]$_DFFE_PP_/CLK``, 248.7 ps at SS
+     - ``u_regs.s_axi_rdata[4]$_SDFFE_PP0P_/CLK``, 265.2 ps at SS
    * - shift
-     - ``u_seq.gate_drain$_SDFF_PP1_/CLK``, 240.0 ps at SS
-     - ``u_regs.s_axi_rdata[31]$_SDFFE_PP0P_/CLK``, 235.4 ps at SS
+     - ``u_seq.out_lane[1]$_SDFFE_PP0P_/CLK``, 254.7 ps at SS
+     - ``u_regs.s_axi_rdata[4]$_SDFFE_PP0P_/CLK``, 265.2 ps at SS
 
-These are release 1.2's; the two new ``ctrl_clk`` registers moved the mean,
-so the pins differ from release 1.1's. At SS every port's slack with the
-hand-off SDC equals its slack with the flow's SDC. At FF the flow picks the
-register nearest the mean at FF, so the two differ at a port by up to the
-distance between the two registers' arrivals at FF, which ``make handoff``
-measures: 1.26 ps in func and 0.73 ps in shift (run release-1.2).
+These are release 1.2's, from the layout of run gap-01; the two new
+``ctrl_clk`` registers moved the mean, so the pins differ from release
+1.1's. At SS every port's slack with the hand-off SDC equals its slack with
+the flow's SDC. At FF the flow picks the register nearest the mean at FF, so
+the two differ at a port by up to the distance between the two registers'
+arrivals at FF, which ``make handoff`` measures: 5.04 ps in func and 1.71 ps
+in shift (run gap-01).
 
 The timing models are written with the block's derates in their setup and
 hold times but not in their delays. The top's own 5% derate therefore
 applies to the block's clock-to-output, as it did inside the block.
 
 The models' hold times at the inputs, counted after the clock at the
-block's pin, are large because the block's tree inserts about 234 ps
-(``core_clk``) and 235 ps (``ctrl_clk``) at SS. The top clocks its port
+block's pin, are large because the block's tree inserts about 249 ps
+(``core_clk``) and 265 ps (``ctrl_clk``) at SS in release 1.2 (run gap-01).
+The top clocks its port
 registers about that much later than the block's clock pins. The trial top
 level's tree builder made that balance from the models alone.
 
@@ -161,25 +163,35 @@ level's tree builder made that balance from the models alone.
    * - models
      - input hold at SS
      - input hold at FF
+   * - release 1.6 (``pnc_5tap``)
+     - 112.0 to 232.5 ps
+     - 78.7 to 140.9 ps
+   * - release 1.5 (``pnc_lp``)
+     - 126.1 to 227.8 ps
+     - 78.5 to 135.3 ps
    * - release 1.4 (``pnc_fast``)
-     - 82.7 to 204.5 ps
-     - 57.7 to 124.5 ps
+     - 79.4 to 197.2 ps
+     - 59.1 to 123.2 ps
    * - release 1.3 (``pnc_compact``)
-     - 17.5 to 162.6 ps
-     - 26.1 to 99.5 ps
+     - 13.6 to 137.2 ps
+     - 19.8 to 87.0 ps
    * - release 1.2 (``pnc_eco1``)
-     - 59.7 to 173.6 ps
-     - 49.6 to 108.7 ps
+     - 75.0 to 197.0 ps
+     - 57.4 to 122.5 ps
    * - release 1.1 (``pnc``)
-     - 56.9 to 174.5 ps
-     - 48.4 to 109.3 ps
+     - 76.0 to 197.1 ps
+     - 58.0 to 122.6 ps
 
-Each row is read from that release's ``pnc_ss.lib`` and ``pnc_ff.lib`` at the
-slews that its trial top level gives the block's pins, and agrees with the
-trial's own timing within 0.001 ps. The shortest and the longest hold are
-both on AXI4-Lite inputs (``s_axi_awaddr[11]``, and ``s_axi_awvalid`` or
-``s_axi_wdata[10]``; in 1.3 ``s_axi_awaddr[10]`` and ``s_axi_wdata[19]``; in
-1.4 ``s_axi_awaddr[3]`` and ``s_axi_rready``).
+Each row is read from that release's ``pnc_ss.lib`` and ``pnc_ff.lib`` of
+run gap-01 (the layouts with the idle-gap mend) at the slews that its trial
+top level gives the block's pins, and agrees with the trial's own timing
+within 0.001 ps. The shortest and the longest hold are on AXI4-Lite inputs
+(``s_axi_awaddr[7]``, and ``s_axi_arvalid`` or ``s_axi_bready``; in 1.3
+``s_axi_awaddr[3]`` and ``s_axi_bready``; in 1.5 ``s_axi_awaddr[10]`` or
+``scan_en`` and ``s_axi_rready``; in 1.6 ``s_axi_araddr[6]`` and
+``s_axi_wdata[19]``), but in 1.4, whose shortest at SS is on
+``s_sym_tuser[9]``.
+
 ``make handoff`` writes each range to ``trial/hold_range_ss.txt`` and
 ``hold_range_ff.txt`` beside the views. To read them from a set of views,
 run::
@@ -188,15 +200,15 @@ run::
         --conditions build/pnc_eco1/handoff/trial/conditions_ss.tcl
 
 The two SPEF files are the flow's own extraction. Sign-off extracts its own
-parasitics, and gave +37.7 ps of setup at SS on the release 1.1 and 1.2
-layouts where the flow's extraction gives +29.5 ps; top-level timing with the
-hand-off SPEF is the more pessimistic of the two.
+parasitics, and gave +25.0 ps of setup at SS on the release 1.1 and 1.2
+layouts of run gap-01 where the flow's extraction gives +17.4 ps; top-level
+timing with the hand-off SPEF is the more pessimistic of the two.
 
 Trial top level
 ---------------
 
 ``make handoff`` ends with a trial top level that reads the views as an
-integrator does (run release-1.2, on release 1.2's views):
+integrator does (run gap-01, on release 1.2's views):
 
 - ``pnc.lef`` against the final DEF: the same size, the same 308 pin names
   and 534 pin rectangles on the same layers, no layer above M7, and ``VDD``
@@ -207,7 +219,7 @@ integrator does (run release-1.2, on release 1.2's views):
   violation and no open.
 - OpenSTA times the trial with ``pnc_ss.lib`` at SS and ``pnc_ff.lib`` at FF
   and the hand-off SDC's clocks. Every setup, hold and clock-to-output figure
-  of the models lies within 1.28 ps (SS) and 1.12 ps (FF) of the block's
+  of the models lies within 1.11 ps (SS) and 1.09 ps (FF) of the block's
   own timing at the same slews and loads. The load outside an output is the
   trial net's capacitance less the model pin's own, which stands for the
   block's wire to its port.

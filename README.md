@@ -484,8 +484,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's unit tests, the stack test, `signoff run --only
-lock,design,bench,coverage,mutants` on `pnc`, `signoff run --only
+It runs the model's unit tests (release 1.1's model and the two mended
+copies' models), the stack test, `signoff run --only
+lock,design,bench,coverage,mutants` on `pnc`, the idle-gap cases alone on
+the block without the mend (`make gap-prefail`, each of which must fail
+there, and case C, which must pass with the mend), `signoff run --only
 lock,design,bench` on `pnc_eco1` (the patched sources), the proofs of
 mutants 6 and 25, the four-state reset check, the flow through global
 placement with its floorplan and scan checks, the scan flush, `signoff run
@@ -497,13 +500,16 @@ through global placement, its floorplan check with the two planted faults,
 the scan flush, `signoff run --early` on its placed DEF and the equivalence
 proof of its placed netlist; and the same for the speed grade
 (`make ci-fast`), whose floorplan faults add a netlist over its 55% bound,
-for the low-power build (`make ci-lp`), with a netlist over its 53%
-bound, and for the five-tap derivative: `signoff run --only
+for the low-power build: `signoff run --only lock,design,bench` on its
+sources at three taps (`make function-lp`) and `make ci-lp`, with a
+netlist over its 53% bound; and for the five-tap derivative: `signoff run --only
 lock,design,bench` on its sources with the five-tap vectors
 (`make function-5tap`) and `make ci-5tap`, whose floorplan faults add a
 pin moved from the frozen reference and a die one row taller.
 From a clean clone with an empty `HOME` it
-passed at a8b4956 (release 1.6's commit) in 29 min 51 s (`THREADS=4`,
+passed at a0e3259 (the idle-gap mend, every level's sources) in
+30 min 18 s (`THREADS=4`, beside a sign-off run), at a8b4956 (release
+1.6's commit) in 29 min 51 s (`THREADS=4`,
 beside the release run's sign-off), at 5ebc7d0 (release 1.5's commit) in 16 min 43 s (beside the
 release run's sign-off), at de66def (release 1.4's commit) in 13 min 42 s (8 threads, beside
 the release run's sign-off), at a673700 (release 1.3's records) in
@@ -546,12 +552,15 @@ seven-layer stack from it.
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one unit a file |
 | `model/` | bit-exact Python model, signal generator and vector writer |
-| `tb/`, `tests/` | testbench and vectors, scan and reset benches, stack test, mutant proofs |
+| `tb/`, `tests/` | testbench and vectors (release 1.1's; each level's build makes its own from its copy's model), scan and reset benches, stack test, mutant proofs, the idle-gap cases without the mend (`tests/gap/prefail.sh`) |
 | `flow/` | constraints, stack derivation, layout stages, the ECO stage, the settings of the compact level, the speed grade and the low-power build and the five-tap derivative (`pnc_compact.mk`,
-`pnc_fast.mk`, `pnc_lp.mk`, `pnc_5tap.mk`, with the latter's frozen pins
-`pnc_5tap_pins.def`), hand-off and the project's checks |
+`pnc_fast.mk`, `pnc_lp.mk`, `pnc_5tap.mk`), the frozen pins of the base,
+the compact derivative and the five-tap derivative (`pnc_pins.def` and
+`pnc_compact_pins.def`, written by `freeze_released_pins.sh` from the
+released floorplans at 0058a63, and `pnc_5tap_pins.def`), hand-off and the
+project's checks |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending items |
 | `runs/` | the table of runs (`runs.csv`), the recorded sign-off figures (`signoff.csv`) and a record of each run that decided something |
-| `eco/` | release 1.2's patch of the RTL, model and bench, release 1.5's and release 1.6's RTL patches, the five-tap vector script, their design description and make fragments |
+| `eco/` | the idle-gap mend of every level (`pnc_gap.patch`: RTL, model, model tests and bench, and `pnc_base_cases.patch`, which points the base's bench at its copy's vectors), release 1.2's patch of the RTL, model and bench, release 1.5's and release 1.6's RTL patches, the five-tap vector script, their design description and make fragments |
 | `VERSION` | the release, 1.6 |
