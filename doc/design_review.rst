@@ -871,8 +871,9 @@ changed by ECO again, and signed off again.
      - closed: the macros' setup and hold checks read 55.00 ps at SS and
        FF in the flow's timing and in sign-off's (its FF hold report and
        effective SDC), and the hand-off SDCs carry the two lines. Every
-       level meets setup and hold against them (run gap-01); the worst
-       hold path at FF on ``pnc_5tap`` ends at ``u_c0.u_ram/wd_in``
+       level meets setup and hold against them (run gap-01): at the macro
+       pins the worst hold at FF is +11.7 ps and the worst setup at SS
+       +221.4 ps
    * - F16-3
      - CI benched releases 1.1, 1.2 and 1.6 but not release 1.5, whose
        operand isolation keys on tap positions at three taps.

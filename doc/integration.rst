@@ -7,6 +7,13 @@ stack. The block's ports, registers and timing rules are in the interface
 document (Hemipode-PNC interface). Its algorithm and physical plan are in the
 specification (Hemipode-PNC specification).
 
+Every release's views are now built from layouts that carry the idle-gap
+mend (the interface document, "Symbols and sets") and time the SRAMs'
+checks with their 10% margin. Each release keeps its released outline,
+pins and feed, so a top level that placed a release takes its new views
+without a floorplan change. The figures below are run gap-01's unless they
+name another run.
+
 Hand-off views
 --------------
 
@@ -426,8 +433,8 @@ that corner. The die spans three bump rows (y = 0, 60, 120 um): 12 bumps,
 6 a rail, VDD where i + j is even. VDD has 46 feed points and VSS 53,
 against 76 each in 1.2; a bump carries about two thirds more current than
 in 1.2, and the top's bump current budget must allow for it. The block's
-static drop from these points is 2.64% on VDD and 2.48% on VSS, both at the
-north edge of the west half. ``flow/check/bumps.py`` and the grid script
+static drop from these points is 2.60% on VDD and 2.36% on VSS (run
+gap-01). ``flow/check/bumps.py`` and the grid script
 take an offset should a top level need the block off the lattice
 (``BUMP_OFFSET_X`` and ``BUMP_OFFSET_Y`` in ``flow/pnc_compact.mk``); the
 drop must then be signed off again.
@@ -438,7 +445,7 @@ Hand-off views of 1.3
 ``make handoff`` builds 1.3's views into ``build/pnc_compact/handoff/``
 beside 1.2's, with the same files and checks: the trial top level reads
 them and the fault runs fail as required. The models match the block
-within 0.61 ps at SS and 0.63 ps at FF. Release 1.3's spares are its own
+within 0.56 ps at SS and 0.59 ps at FF (run gap-01). Release 1.3's spares are its own
 1,000 cells in 25 groups (``build/pnc_compact/check/spares.txt``); an ECO
 of 1.3 uses those, not 1.2's.
 
@@ -469,16 +476,16 @@ The die is release 1.2's, 242.298 x 173.070 um. The grade's ``pnc.lef`` and
 both against the base's), so every pin has release 1.2's name, edge, layer
 and place. The grid and the M7 straps are release 1.2's: place the instance
 with its lower-left corner on a bump centre, as for 1.2; VDD and VSS are
-fed at 76 points each. The grade draws more current: 69.74 mW at TT on
-the workload against 61.66 mW, and its static drop from these points is
-2.67% on VDD and 2.71% on VSS against 2.36% and 2.40% (release-1.4),
+fed at 76 points each. The grade draws more current: 69.09 mW at TT on
+the workload against 61.69 mW, and its static drop from these points is
+2.67% on VDD and 2.71% on VSS against 2.35% and 2.39% (run gap-01),
 within the same 3% per rail. The top's bump current budget must allow for
-the 13% more.
+the 12% more.
 
 What differs for the top level is timing. The grade's models are its own
 (``pnc_ss.lib``, ``pnc_tt.lib``, ``pnc_ff.lib``), and its input hold
-range at the block's pins is 82.7 to 204.5 ps at SS and 57.7 to 124.5 ps
-at FF (table above), against 59.7 to 173.6 ps and 49.6 to 108.7 ps for
+range at the block's pins is 79.4 to 197.2 ps at SS and 59.1 to 123.2 ps
+at FF (table above), against 75.0 to 197.0 ps and 57.4 to 122.5 ps for
 release 1.2. A top level that holds release 1.2's inputs in time holds the
 grade's only if its own early arrivals clear these larger figures; read
 them from the grade's models, not from release 1.2's.
@@ -512,16 +519,16 @@ release 1.2's byte for byte (``make handoff`` checks both against the
 base's), so every pin has release 1.2's name, edge, layer and place. The
 grid and the M7 straps are release 1.2's: place the instance with its
 lower-left corner on a bump centre, as for 1.2; VDD and VSS are fed at 76
-points each. The static drop from these points is 1.46% on VDD and 1.51%
-on VSS against 2.36% and 2.40% for release 1.2 (run lp-04), within the
+points each. The static drop from these points is 1.46% on VDD and 1.53%
+on VSS against 2.35% and 2.39% for release 1.2 (run gap-01), within the
 same 3% per rail; the analysis still charges each macro the assumed 2.0 or
 3.0 mW.
 
 What the top reads is the build's own timing models (``pnc_ss.lib``,
 ``pnc_tt.lib``, ``pnc_ff.lib``). The input hold range at the block's pins
-is 59.0 to 221.0 ps at SS and 46.0 to 131.6 ps at FF, against 59.7 to
-173.6 ps and 49.6 to 108.7 ps for release 1.2: the longest, on
-``s_axi_wvalid``, is 47.4 ps longer at SS than release 1.2's longest. A top level that holds release
+is 126.1 to 227.8 ps at SS and 78.5 to 135.3 ps at FF, against 75.0 to
+197.0 ps and 57.4 to 122.5 ps for release 1.2 (run gap-01): the longest,
+on ``s_axi_rready``, is 30.8 ps longer at SS than release 1.2's longest. A top level that holds release
 1.2's inputs in time holds the build's only if its own early arrivals
 clear these figures; read them from the build's models.
 
@@ -529,7 +536,7 @@ Power
 ~~~~~
 
 Sign-off's power at TT on the workload, with the specification's assumed
-2.0 and 3.0 mW a macro for the drop:
+2.0 and 3.0 mW a macro for the drop (run gap-01):
 
 .. list-table::
    :header-rows: 1
@@ -544,14 +551,14 @@ Sign-off's power at TT on the workload, with the specification's assumed
      - 24.28
      - 3.08
    * - standard cells
-     - 19.38
-     - 16.01
+     - 19.41
+     - 15.89
    * - ``power_mw``
-     - 61.66
-     - 37.09
+     - 61.69
+     - 36.97
    * - idle, standard cells and macros (the project's measurement)
-     - 0.868 + 23.9 = 24.8
-     - 0.671 + 1.031 = 1.70
+     - 0.899 + 23.9 = 24.8
+     - 0.763 + 1.031 = 1.79
 
 Each macro's clock runs through a clock gate enabled by the macro's own
 ``ce``, so a macro sees clock edges only in the cycles in which it is
@@ -604,8 +611,8 @@ the die. Place each instance with its lower-left corner on a bump centre of the
 top's array, so that the bump columns lie over the strap groups.
 
 The block's static drop is at most 3% per rail at the workload's activity,
-measured from these feed points (2.36% VDD and 2.40% VSS in the last whole
-sign-off). That figure counts from the bumps, so it holds only where the
+measured from these feed points (2.35% VDD and 2.39% VSS in run
+gap-01's sign-off of release 1.2). That figure counts from the bumps, so it holds only where the
 top's own drop from the supply to the bumps is budgeted on top of it: the
 two drops add, and the sum is what the cells see.
 
@@ -639,7 +646,7 @@ The grid keeps the base's pitches, with 43 M7 straps a rail. Place the
 instance with its lower-left corner on a bump centre, as for release 1.2:
 the 60 um bump array then covers the die with 20 bumps, 10 a rail, in
 5 columns and 4 rows, and feeds each rail at 86 points on M7. The static
-drop from these points is 1.51% on VDD and 1.49% on VSS (run 5tap-06),
+drop from these points is 1.66% on VDD and 1.62% on VSS (run gap-01),
 within 3% per rail, with each macro charged its assumed 2.0 or 3.0 mW.
 
 Timing at the pins
@@ -650,15 +657,17 @@ in release 1.2, with the same uncertainty, OCV, corners, scan shift and
 port budgets; the constraints are release 1.2's (``pnc_func.sdc`` and
 ``pnc_shift.sdc`` in ``build/pnc_5tap/handoff/``). The input hold range at
 the block's pins, read from the build's own models at the trial top
-level's slews, is 65.0 to 221.3 ps at SS and 52.3 to 135.2 ps at FF,
-against 59.0 to 221.0 ps and 46.0 to 131.6 ps for release 1.5.
+level's slews, is 112.0 to 232.5 ps at SS and 78.7 to 140.9 ps at FF,
+against 126.1 to 227.8 ps and 78.5 to 135.3 ps for release 1.5 (run
+gap-01).
 
-One figure of the SS model lies outside the project's 3.0 ps bound on the
-block's own timing: ``s_coef_tvalid``'s hold at ``core_clk``, which the
-model gives as 162.07 ps where the block needs 156.79 ps. The model asks
-5.28 ps more hold than the block needs, so a top level that meets the
-model meets the block. Every other figure at SS, and every figure at FF,
-lies within 2.76 ps.
+Figures of both models lie outside the project's 3.0 ps bound on the
+block's own timing, all on ``s_coef_tvalid``'s hold at ``core_clk``: the
+SS model gives 155.13 ps where the block needs 149.00 ps (rise) and
+144.53 ps against 140.50 ps (fall), and the FF model 97.72 ps against
+94.69 ps (run gap-01). The models ask more hold than the block needs, so a
+top level that meets the models meets the block. Every other figure lies
+within 0.59 ps at SS and 0.53 ps at FF.
 
 Power
 ~~~~~
@@ -679,16 +688,17 @@ Sign-off's power at TT on the workload, with the specification's assumed
      - 3.08
      - 3.08
    * - standard cells
-     - 16.01
-     - 21.45
+     - 15.89
+     - 21.59
    * - ``power_mw``
-     - 37.09
-     - 42.53
+     - 36.97
+     - 42.66
    * - idle, standard cells and macros (the project's measurement)
-     - 0.671 + 1.031 = 1.70
-     - 0.735 + 1.031 = 1.77
+     - 0.763 + 1.031 = 1.79
+     - 0.793 + 1.031 = 1.83
 
-The two more taps draw 4.59 mW more in the lane. The macros' accesses are
+These are run gap-01's figures. The two more taps drew 4.59 mW more in
+the lane on release 1.6's layout (run 5tap-06). The macros' accesses are
 those of release 1.5, and the macro figures rest on the kit's SRAM models,
 as in release 1.5.
 

@@ -27,3 +27,9 @@ release-1.5,5ebc7d0,3,sign-off,22.6,0,,5.3,0,0,8017.3,242.3 x 173.1,37.09,16.01
 5tap-05,d282846,5,route,18.5,0,,5.3,0,0,,254.4 x 181.7,,
 5tap-06,bd6d672,5,sign-off,26.8,0,,7.9,0,0,10615.6,254.4 x 181.7,42.53,21.45
 release-1.6,a8b4956,5,sign-off,26.8,0,,7.9,0,0,10615.6,254.4 x 181.7,42.53,21.45
+gap-01/pnc,98a946d,3,sign-off,25.0,0,,7.9,0,0,7972.5,242.3 x 173.1,61.69,
+gap-01/pnc_eco1,98a946d,3,sign-off,25.0,0,,5.0,0,0,7972.5,242.3 x 173.1,61.69,
+gap-01/pnc_compact,98a946d,3,sign-off,10.6,0,,9.5,0,0,7842.3,216.6 x 154.7,61.13,
+gap-01/pnc_fast,98a946d,3,sign-off,27.3,0,,8.6,0,0,7841.0,242.3 x 173.1,69.09,
+gap-01/pnc_lp,98a946d,3,sign-off,25.1,0,,8.6,0,0,8077.1,242.3 x 173.1,36.97,15.89
+gap-01/pnc_5tap,98a946d,5,sign-off,23.7,0,,7.5,0,0,10488.9,254.4 x 181.7,42.66,

@@ -9,7 +9,7 @@ take the 256-QAM decisions as pilots and adapt a three-tap ICI filter (five
 taps in release 1.6) by block LMS, up to five passes a symbol. The block is one flat level on ASAP7 with a
 seven-layer metal stack (M1 to M7). It runs `core_clk` at 1.0625 GHz and
 `ctrl_clk` at half that, 1.2 GHz and 600 MHz in the speed grade, and holds
-eight SRAM macros, 47,756 cells from synthesis and, from release 1.1, 1,000
+eight SRAM macros, 47,541 cells from synthesis and, from release 1.1, 1,000
 spare cells in 25 groups.
 
 The project holds six sign-off levels:
@@ -28,7 +28,7 @@ The project holds six sign-off levels:
 - `pnc_lp`, release 1.5: release 1.2's function, clocks, outline, pins and
   feed with less power: a clock gate for each SRAM macro, enabled by the
   macro's own `ce`, operand isolation in the lane and clock trees built for
-  power. 37.09 mW at TT on the workload against 61.66 mW, and 1.70 mW in
+  power. 36.97 mW at TT on the workload against 61.69 mW, and 1.79 mW in
   idle against 24.8 mW. It drops into release 1.2's slot. Every mask is
   new.
 - `pnc_5tap`, release 1.6: release 1.5 at five ICI taps (offsets -2 to
@@ -47,67 +47,69 @@ output ports east and the coefficient, AXI4-Lite and clock ports north. The
 empty band at the north centre is the AXI4-Lite output registers' placement
 region, which the placer keeps for its 40 members (`runs/compact-hole.rst`).
 
-**Status: release 1.6.** The whole sign-off of the six levels from a
-clean checkout of commit a8b4956 gives SIGNOFF PASS on `pnc_5tap`, the
-five-tap derivative, with 29 checks passing (its record check equal to run
-5tap-06's figures) and 27 of 30 mutants caught, and SIGNOFF PASS on
-`pnc_lp` with 29. The four earlier levels stay open: SIGNOFF OPEN with 28
-checks passing on `pnc`, 29 on `pnc_eco1`, 28 on `pnc_compact` and 28 on
-`pnc_fast`, each open only on its `mutants:all` row, whose reason starts
-with `tool:` (the mutant proofs stop at fixed CPU limits that the
-`patience` key does not raise, at 25 of 30 against a bar of 26, with five
-survivors that the project's proofs and analysis show to change no port).
-All five earlier levels rebuilt to their released DEF md5s. The project's
-checks pass on all six. One project check misses: the five-tap level's
-hand-off SS model asks 5.28 ps more hold on `s_coef_tvalid` than the block
-needs, over the model check's 3.0 ps bound, so `make handoff` fails on
-that level after running its other parts, which pass. The figures come
-from the layouts of commit a8b4956 and the runs recorded in
-`runs/release-1.6.rst` (releases 1.5 and 1.6), `runs/release-1.5.rst`
-and `runs/release-1.4.rst` (releases 1.1 to 1.4, whose layouts this run
-rebuilt byte for byte), unless a row names another source.
+**Status: release 1.6 with the idle-gap mend and the SRAM checks'
+margin.** Every level now carries the mend of the coefficient store and the
+held c_0 over an idle gap, and times the SRAMs' setup and hold checks with
+their 10% margin. Each was laid out once more (release 1.2 changed by its
+ECO once more on the new base) at commit 98a946d with `THREADS=4`, and its
+whole sign-off ran once on that layout (run gap-01): SIGNOFF PASS on
+`pnc_5tap` and `pnc_lp`, 28 checks passing on each; SIGNOFF OPEN on `pnc`
+(27 passing), `pnc_eco1` (28), `pnc_compact` (27) and `pnc_fast` (27),
+each open only on its `mutants:all` row, whose reason starts with `tool:`
+(the mutant proofs stop at fixed CPU limits that the `patience` key does
+not raise, at 25 of 30 against a bar of 26, with the same five survivors
+that the project's proofs and analysis show to change no port). The
+`record` check had nothing to compare in these runs, which wrote the
+figures to `runs/signoff.csv` (`--record`). The outlines and pins are the
+released ones. The project's checks pass on all six. One project check
+misses, as in release 1.6: the five-tap level's hand-off models ask more
+hold on `s_coef_tvalid` than the block needs, 6.13 ps at SS and 3.03 ps at
+FF, over the model check's 3.0 ps bound, so `make handoff` fails on that
+level after running its other parts, which pass. The figures below come
+from run gap-01 (`runs/gap-01.rst`), unless a row names another source;
+the release sections further down describe each release as it was
+released.
 
 ## Targets and results
 
-Release 1.5 (`pnc_lp`) beside release 1.4 (`pnc_fast`), release 1.3
-(`pnc_compact`), release 1.2 (`pnc_eco1`) and release 1.1 (`pnc`), from
-the release runs at 5ebc7d0 and de66def, which give the same layouts for
-the four earlier levels.
+Run gap-01's layouts, one column a release, from the sign-off reports and
+the project's checks of that run.
 
 | target | limit | release 1.6 | release 1.5 | release 1.4 | release 1.3 | release 1.2 | release 1.1 | judged by |
 |---|---|---|---|---|---|---|---|---|
-| `core_clk` and `ctrl_clk` periods | 1.1 to 1.3: 941 and 1,882 ps; 1.4: 833 and 1,666 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | 833 ps, 1,666 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | sign-off `sdc`, bench `clock` |
-| `core_clk` and `ctrl_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 / 56 ps uncertainty | 0 ps slack | +26.8 ps (func); +7.41 ns in shift | +22.6 ps (func); +7.43 ns in shift | +44.1 ps at 833 ps (func); +7.53 ns in shift | +25.8 ps (func); +7.38 ns in shift | +37.7 ps; +7.42 ns | +37.7 ps; +7.45 ns | sign-off `slack` |
-| hold at FF and SS, 8 ps uncertainty | 0 ps slack | +7.9 ps at FF, +28.2 ps at SS | +5.3 ps at FF, +19.6 ps at SS | +6.3 ps at FF, +18.4 ps at SS | +7.8 ps at FF, +18.8 ps at SS | +7.9 ps, +26.5 ps | +7.9 ps, +25.2 ps | sign-off `slack` |
+| `core_clk` and `ctrl_clk` periods | 1.1 to 1.3, 1.5, 1.6: 941 and 1,882 ps; 1.4: 833 and 1,666 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | 833 ps, 1,666 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | 941 ps, 1,882 ps | sign-off `sdc`, bench `clock` |
+| setup at SS 0.63 V 100 C, 5% OCV, 28 / 56 ps uncertainty; the SRAMs' checks at 55 ps | 0 ps slack | +23.7 ps (func); +7.41 ns in shift | +25.1 ps (func); +7.39 ns in shift | +27.3 ps (func); +7.48 ns in shift | +10.6 ps (func); +7.43 ns in shift | +25.0 ps (func); +7.38 ns in shift | +25.0 ps (func); +7.38 ns in shift | sign-off `slack` |
+| hold at FF and SS, 8 ps uncertainty; the SRAMs' checks at 55 ps | 0 ps slack | +7.5 ps at FF, +26.4 ps at SS | +8.6 ps at FF, +23.6 ps at SS | +8.6 ps at FF, +26.8 ps at SS | +9.5 ps at FF, +27.7 ps at SS | +5.0 ps at FF, +24.5 ps at SS | +7.9 ps at FF, +24.5 ps at SS | sign-off `slack` |
 | port budgets (`s_sym_` 376 ps, `s_coef_` 470 ps, `m_out_` 423 ps, AXI and `irq` 1,035 ps, shift 2.0 ns) | as locked | met | met | met | met | met | met | sign-off `sdc`, `slack` |
-| clock skew, port registers, clock slew | port registers within 5% of the period (47.05 ps; 41.65 ps at 833 ps); 60 ps slew | 23.8 ps skew, 14.0 ps port skew, 33.8 ps slew | 42.8 ps skew, 21.8 ps port skew, 39.0 ps slew | 24.8 ps skew, 16.0 ps port skew (bound 41.65 ps), 35.4 ps slew | 26.5 ps skew, 15.4 ps port skew, 33.5 ps slew | 29.6, 16.1, 36.7 ps | 29.6, 16.0, 36.7 ps | sign-off `clocks` |
-| slew at every pin of the clock networks | 60 ps at TT; `pnc_5tap`: at SS too | 37.1 ps (52.8 ps at SS, held at 60 ps at SS too) | 48.2 ps (72.1 ps at SS, at a macro gate's output into its macro's clock pin) | 42.6 ps (55.7 ps at SS) | 35.6 ps (52.7 ps at SS) | 40.9 ps (60.8 ps at SS) | 40.9 ps (60.8 ps) | `make check-clock` (with `LEVEL=pnc_fast` or `LEVEL=pnc_compact`), `make check-eco1-clock` |
+| clock skew, port registers, clock slew | port registers within 5% of the period (47.05 ps; 41.65 ps at 833 ps); 60 ps slew | 17.3 ps skew, 9.2 ps port skew, 28.9 ps slew | 30.8 ps skew, 16.0 ps port skew, 42.2 ps slew | 30.6 ps skew, 20.2 ps port skew, 32.8 ps slew | 32.6 ps skew, 17.8 ps port skew, 35.2 ps slew | 46.2 ps skew, 36.3 ps port skew, 52.1 ps slew | 46.2 ps skew, 36.3 ps port skew, 36.2 ps slew | sign-off `clocks` |
+| slew at every pin of the clock networks | 60 ps at TT; `pnc_5tap`: at SS too | 33.0 ps (45.1 ps at SS) | 48.5 ps (72.4 ps at SS) | 38.9 ps (52.5 ps at SS) | 42.6 ps (57.1 ps at SS) | 54.7 ps (64.4 ps at SS) | 49.5 ps (63.6 ps at SS) | `make check-clock` (with `LEVEL=`), `make check-eco1-clock` |
 | throughput | 9,478 cycles a symbol | 8,181 | 8,177 | 8,177 | 8,177 | 8,177 | 8,177 | sign-off goal `bench_symbol_cycles` |
-| static drop at the workload's activity | 3% per rail | 1.51% VDD, 1.49% VSS (86 and 86 feed points) | 1.46% VDD, 1.51% VSS (76 and 76 feed points) | 2.67% VDD, 2.71% VSS (76 and 76 feed points) | 2.64% VDD, 2.48% VSS (46 and 53 feed points) | 2.36%, 2.40% (76 and 76) | 2.36%, 2.40% | sign-off `ir` |
-| nothing above M7 | M7 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | the same | the same | sign-off `routing`; `make check-gds`, `make check-eco1-gds` |
-| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock classes (99 of 494 windows); LVS clean (macros as black boxes) | 0 markers beyond stock classes (90 of 450 windows); LVS clean (macros as black boxes) | 0 markers beyond stock classes; LVS clean (macros as black boxes) | 0 markers beyond stock classes; LVS clean (macros as black boxes) | the same | the same | sign-off `drc`, `lvs` |
-| cells | about 50,000 (ceiling 100,000); `pnc_5tap`: 128,000 planned | 63,565 from synthesis; 77,117 placed (128,000 planned) | 47,523 from synthesis; 58,846 placed | 47,072 from synthesis; 56,287 placed | 47,745 from synthesis; 57,396 placed | 1.1's 57,012 placed; the patched RTL synthesizes to 47,745 | 47,756; 57,012 placed | sign-off `size`; the synthesis's count |
-| metal-only change (1.2) | no cell added, removed or moved | (every mask new) | (every mask new) | (every mask new) | (every mask new) | 0 added, 0 removed, 0 resized, 0 moved; 72 nets rerouted | (base) | sign-off `frozen` and goals |
+| static drop at the workload's activity | 3% per rail | 1.66% VDD, 1.62% VSS | 1.46% VDD, 1.53% VSS | 2.67% VDD, 2.71% VSS | 2.60% VDD, 2.36% VSS | 2.35% VDD, 2.39% VSS | 2.35% VDD, 2.39% VSS | sign-off `ir` |
+| DRC, LVS | no class beyond a stock block's | 0 markers beyond stock classes (99 of 494 windows); LVS clean (macros as black boxes) | 0 markers beyond stock classes (90 of 450 windows); LVS clean (macros as black boxes) | 0 markers beyond stock classes (90 of 450 windows); LVS clean (macros as black boxes) | 0 markers beyond stock classes (71 of 352 windows); LVS clean (macros as black boxes) | 0 markers beyond stock classes (90 of 450 windows); LVS clean (macros as black boxes) | 0 markers beyond stock classes (90 of 450 windows); LVS clean (macros as black boxes) | sign-off `drc`, `lvs` |
+| nothing above M7 | M7 | no wire above M7; no GDS shape on V7, M8, V8, M9, V9 | the same | the same | the same | the same | the same | sign-off `routing`; `make check-gds`, `make check-eco1-gds` |
+| cells | about 50,000 (ceiling 100,000); `pnc_5tap`: 128,000 planned | 63,599 from synthesis; 75,364 placed | 47,745 from synthesis; 58,581 placed | 46,687 from synthesis; 56,649 placed | 47,740 from synthesis; 57,028 placed | 47,553 from synthesis; 57,762 placed | 47,541 from synthesis; 57,762 placed | sign-off `size` |
+| metal-only change (1.2) | no cell added, removed or moved | (every mask new) | (every mask new) | (every mask new) | (every mask new) | 0 added, 0 removed, 0 moved; base layers, ports, pins, outline and clock tree unchanged | (base) | sign-off `frozen` and goals |
 | masks | 1.2: metal and via layers only | every mask new | every mask new | every mask new | every mask new | M2 to M7 and V1 to V6 differ; M1 and every layer below unchanged | (base) | `make check-gds-xor` |
 | macro area | 14,012 um2 | 14,012.9 um2 | 14,012.9 um2 | 14,012.9 um2 | 14,012.9 um2 | the same | the same | sign-off goal `macro_area_um2` |
-| SLVT share | at most 35% of cells | 0.6% (441 of 77,117) | 0.8% (483 of 58,846) | 20.6% (11,588 of 56,287) | 0.8% (459 of 57,396) | 0.8% (466 of 57,012) | the same | `make check-final-placement`, `make check-eco1-placement` |
-| M6 and M7 grid tracks | at most 25% each | 14.2% and 22.0% | 14.5% and 20.4% | 14.5% and 20.4% | 18.7% and 19.9% | 14.5% and 20.4% | the same | `make check-floorplan` |
-| power at TT on the workload | `pnc_lp`: `power_mw` at most 46.2 mW, standard cells at most 18.4 mW | 42.53 mW; standard cells 21.45 mW; macros on Liberty 3.08 mW | 37.09 mW; standard cells 16.01 mW; macros on Liberty 3.08 mW | 69.74 mW | 61.64 mW | 61.66 mW; standard cells 19.38 mW | 61.66 mW | sign-off `power`, goals `power_mw`, `std_cell_power_mw` |
-| idle power of standard cells and macros | `pnc_lp` and `pnc_5tap`: at most 2.5 mW | 1.77 mW (0.735 + 1.031) | 1.70 mW (0.671 + 1.031) | (no target) | (no target) | 0.868 + 23.9 = 24.8 mW | (no target) | `make LEVEL=pnc_lp idle-power`, seen to fail with a macro gate's enable tied high |
-| idle over full-load standard-cell power | at most 15% | 3.25% (0.735 mW over 22.599 mW, TT) | 3.98% (0.671 mW over 16.857 mW, TT) | 4.84% on the bench (1.108 mW over 22.900 mW, TT, at 833 ps); 5.43% estimated at the line rate | 4.18% (0.835 mW over 19.989 mW, TT) | 4.33% (0.868 / 20.078 mW) | 4.30% (0.863 / 20.071 mW) | `make idle-power` (with `LEVEL=`), `make idle-power-eco1` |
-| utilization at start, aspect | `pnc`: 52%, 1.4:1; `pnc_compact`: 65% or more, 1.4:1; `pnc_fast`: at most 55%, 1.4:1; `pnc_lp` and `pnc_5tap`: 51% to 53%, 1.4:1 | 52.15% without spares, 52.44% with them; 1.4000 | 51.96% without spares, 52.28% with them; 1.4000 | 52.04% without spares, 52.37% with them; 1.4000 | 65.34% without spares, 65.76% with them; 1.4000 | 51.98%, 52.31%; 1.400 | the same | `make check-floorplan`, `make check-spares` |
-| die area | `pnc`, `pnc_fast` and `pnc_lp`: 41,934 to 41,935 um2; `pnc_compact`: at most 33,547 um2; `pnc_5tap`: at most 50,300 um2, frozen | 46,225.9 um2 (254.394 x 181.710 um), frozen | 41,934.5 um2 (242.298 x 173.070 um), release 1.2's | 41,934.5 um2 (242.298 x 173.070 um), release 1.2's | 33,509.3 um2 (216.594 x 154.710 um) | 41,934.5 um2 (242.298 x 173.070 um) | the same | sign-off goal `die_area_um2`; `make check-floorplan` |
+| SLVT share | at most 35% of cells | 0.6% (475 of 75,364) | 0.6% (339 of 58,581) | 17.4% (9,872 of 56,649) | 0.9% (505 of 57,028) | 0.8% (474 of 57,762) | 0.8% (474 of 57,762) | `make check-final-placement`, `make check-eco1-placement` |
+| M6 and M7 grid tracks | at most 25% each | 14.2% and 22.0% | 14.5% and 20.4% | 14.5% and 20.4% | 18.7% and 19.9% | 14.5% and 20.4% | 14.5% and 20.4% | `make check-floorplan` |
+| power at TT on the workload | `pnc_lp`: `power_mw` at most 46.2 mW, standard cells at most 18.4 mW | 42.66 mW | 36.97 mW; standard cells 15.89 mW | 69.09 mW | 61.13 mW | 61.69 mW | 61.69 mW | sign-off `power`, goals |
+| idle power of standard cells and macros | `pnc_lp` and `pnc_5tap`: at most 2.5 mW | 1.825 mW | 1.794 mW | (no target) | (no target) | (no target) | (no target) | `make idle-power` (with `LEVEL=`) |
+| idle over full-load standard-cell power | at most 15% | 3.49% | 4.56% | 4.98% | 4.56% | 4.47% | 4.43% | `make idle-power`, `make idle-power-eco1` |
+| utilization at start | `pnc`: 52%; `pnc_compact`: 65% or more; `pnc_fast`: at most 55%; `pnc_lp` and `pnc_5tap`: 51% to 53% | 52.16% without spares, 52.46% with them | 52.03% without spares, 52.36% with them | 51.95% without spares, 52.27% with them | 65.39% without spares, 65.80% with them | 51.93% without spares, 52.26% with them | 51.93% without spares, 52.26% with them | `make check-floorplan`, `make check-spares` |
+| die area | `pnc`, `pnc_fast` and `pnc_lp`: 41,934 to 41,935 um2; `pnc_compact`: at most 33,547 um2; `pnc_5tap`: 46,225 to 46,226 um2 | 46,225.9 um2 (254.394 x 181.710 um) | 41,934.5 um2 (242.298 x 173.070 um) | 41,934.5 um2 (242.298 x 173.070 um) | 33,509.3 um2 (216.594 x 154.710 um) | 41,934.5 um2 (242.298 x 173.070 um) | 41,934.5 um2 (242.298 x 173.070 um) | sign-off goal `die_area_um2`; `make check-floorplan` |
 | spare cells | the planned 25 groups | 1,000 unused in 25 groups over the new logic region | 1,000 unused in the base's 25 groups | 1,000 unused in the base's 25 groups | 1,000 unused in 25 groups over the new logic region | 28 used (3 flip-flops, 25 gates), 972 unused as planned | 1,000 unused | `make check-spares`, `make check-eco1-spares` |
 | tap turnaround | 20 cycles | 19 cycles after an update, 18 after the seed, in every bench run | 18 cycles in every bench run | 18 cycles in every bench run, at 833 ps | 18 cycles in every bench run | 18 | 18 | bench, `TURNAROUND` register |
-| coverage | 90% of lines and branches | 100% lines, 99.8% branches (thrice-patched RTL) | 100% lines, 99.8% branches (twice-patched RTL) | 100% lines, 99.8% branches (patched RTL) | 100% lines, 99.8% branches (patched RTL) | the same | 100%, 99.8% | sign-off `coverage` |
-| mutants | 26 of 30; 14 of 20 in control | 27 of 30 (pass; 1 set aside); 20 of 20 | 26 of 30 (pass; 1 set aside); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | the same | the same | sign-off `mutants` |
-| equivalence with the synthesized RTL | every point proved | all proved against the level's synthesis | all proved against the level's synthesis | all proved against the grade's synthesis | all proved | all proved against the incremental reference netlist | all proved | sign-off `equiv` |
+| coverage | 90% of lines and branches | 100.0% lines, 99.8% branches | 100.0% lines, 99.8% branches | 100.0% lines, 99.8% branches | 100.0% lines, 99.8% branches | 100.0% lines, 99.8% branches | 100.0% lines, 99.8% branches | sign-off `coverage` |
+| mutants | 26 of 30; 14 of 20 in control | 27 of 30 (pass; 1 set aside); 20 of 20 | 26 of 30 (pass; 1 set aside); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | 25 of 30 (open, `tool:` row); 20 of 20 | sign-off `mutants` |
+| equivalence with the synthesized RTL | every point proved | all proved | all proved | all proved | all proved | all proved | all proved | sign-off `equiv` |
 
 ### What the sign-off sampled or estimated
 
 - DRC: the deck ran on 90 of the die's 450 windows on `pnc`, `pnc_eco1`,
-  `pnc_fast` and `pnc_lp`, and on 71 of 352 on `pnc_compact`, as the command samples
-  them. The other windows were not checked by the deck in these runs.
+  `pnc_fast` and `pnc_lp`, on 71 of 352 on `pnc_compact` and on 99 of 494
+  on `pnc_5tap`, as the command samples them (run gap-01). The other
+  windows were not checked by the deck in these runs.
 - SRAM timing: the fakeram macros have typical views only. Every corner
   times them with the typical tables and a 10% derate on their delays and
   on their setup and hold checks (55 ps against the tables' 50 ps), so
@@ -118,15 +120,60 @@ the four earlier levels.
 - DRC and LVS take the fakeram macros as black boxes with their LEF pins;
   the kit has no layout for them. LVS traces metal and vias to the cells'
   pins and extracts no device (ASAP7 has no LVS deck).
-- `rtl`: 1,147 compare points (1,146 on `pnc_compact`, 1,148 on
-  `pnc_fast`, 1,147 on `pnc_lp`) rest on 20,000 random cycles rather than
-  a proof, on every level.
+- `rtl`: 1,147 compare points (1,144 on `pnc_compact`, 1,146 on
+  `pnc_fast`, 1,595 on `pnc_5tap`) rest on 20,000 random cycles rather
+  than a proof, on every level (run gap-01).
 - Sign-off's own `utilisation_pct` figure on `pnc_compact` (160.8%) counts
   the cells over the rows alone; the derivative's macro row fills the south
   edge, so its rows cover only the logic region. The project's floorplan
   check counts over the core, as the specification does.
 - Power: activity comes from the workload run without cell delays, so
   glitch power is left out.
+
+## The idle-gap mend and the SRAM checks' margin
+
+Three findings on releases 1.1 to 1.6 (the design review's "Findings on
+release 1.6") changed every level after release 1.6; release 1.7 is not
+started. Each level was built again with them (run gap-01):
+
+- The idle-gap mend: the coefficient store and the held c_0 no longer
+  outlive an idle gap. The slot number repeats every 16 slots, and a burst
+  that came back after a gap lost up to seven slots or ran a slot on the
+  set or the seed of 2 ms before. The block now counts cycles with no
+  symbol beat, no set load, no waiting symbol and the lane idle, and at
+  163,840 of them (longer than a slot at 1.0625 and at 1.2 GHz) releases
+  the store and seeds the next symbol as a slot's first (specification,
+  "Symbol queue and coefficient store"; interface document, "Symbols and
+  sets"). No register or port changes. `rtl/` and `tb/` are locked, so the
+  mend, the model's change and the bench's cases are one patch
+  (`eco/pnc_gap.patch`) that every level's copy takes: the base through
+  `eco/gap.mk` (with `eco/pnc_base_cases.patch`, which points its bench at
+  the copy's vectors), release 1.2 and every derivative after release
+  1.2's patch (`eco/eco.mk`); each fails on fuzz. The queue run gains the
+  cases A, B, B with an unused set, and C; `make gap-prefail` shows each
+  failing alone on release 1.1's `pnc_seq`. The bench's gaps last
+  165,840 cycles, not the 11 or 16 slot times of the cases as found: the
+  block without the mend has no sense of time, and the mended block acts
+  at 163,840 cycles whatever the gap's length.
+- The SRAM checks' margin: the SDCs now derate the fakeram cells' setup
+  and hold checks by 10% as well as their delays, in every mode of every
+  level and in the hand-off SDCs. The checks read 55 ps at SS and FF;
+  every level meets timing against them. At the macro pins the worst hold
+  at FF is +11.7 ps (`pnc`, `pnc_eco1`) to +20.0 ps (`pnc_compact`), and
+  the worst setup at SS +221 ps (`pnc_fast`).
+- CI benches release 1.5's sources (`make function-lp`).
+
+What the rebuild took beyond the three changes, each in its level's
+settings with its reason: the base and the compact derivative keep their
+released pins from frozen files (their pins follow the netlist's
+connections, and the mend moved most of them); release 1.2's reference
+check compares a gated register's data only where its gates pass an edge
+(the two syntheses of the lane differ only there); the compact
+derivative's routed ECO aims 5 ps past zero (it had stopped at -0.5 ps);
+the five-tap derivative's trees are built to 20 ps of skew (built to
+40 ps they gave 39.6 ps against the level's 29.6 ps bound). Release 1.2
+is again a metal-only ECO, now on the mended base: its spares, leaves and
+chains are in the integration notes.
 
 ## Release 1.6
 
@@ -385,7 +432,8 @@ of 242.298 x 173.070 um (41,934.5 um2) around a core of 237.978 x 168.750 um.
 After freeze an RTL change needs a reason from a report, a review or a
 failing test, named in its commit message. No change has been made to `rtl/`
 since; release 1.2's RTL change is the patch in `eco/`, which release 1.3
-applies as it is.
+applies as it is, and the idle-gap mend, which every level takes, is a
+patch in `eco/` too (design review F16-1).
 
 ## What is closed and what is open
 
@@ -440,20 +488,28 @@ Closed:
   on its layout (`make LEVEL=pnc_5tap check-final`, with the frozen
   outline's and the clock check's fault runs), and its whole sign-off,
   which passes.
+- The idle-gap mend on every level: the specification's and interface
+  document's rules, the model with five tests, the bench's cases A, B, B
+  with an unused set, and C, each seen to fail alone without the mend
+  (`make gap-prefail`), and every level laid out or changed by ECO again
+  and signed off (run gap-01). Review row F16-1.
+- The SRAMs' setup and hold checks carry the 10% margin that the documents
+  state, in every mode, level and hand-off SDC, and every level meets
+  timing against them (run gap-01). Review row F16-2.
+- CI benches release 1.5's sources (`make function-lp`). Review row F16-3.
 - Clock buffers counted by one rule in every release record
   (`make clock-buffers`).
 - Hand-off views of releases 1.2, 1.3, 1.4, 1.5 and 1.6 (`make handoff`;
   1.6's with the one open model figure below): GDS, LEF abstract,
   SS/TT/FF timing models, netlist, SPEF, stand-alone func and shift SDC and
-  pin order. The LEF and the pin order equal 1.1's. A trial top level reads
+  pin order. The LEF and the pin order of 1.2, 1.4 and 1.5 equal 1.1's,
+  and 1.1's and 1.3's are the released ones. A trial top level reads
   them: the LEF equals the DEF's pins, the port nets route clean on M1 to
-  M7, and the models' setup, hold and clock-to-output lie within 1.28 ps of
-  the block's timing at SS and 1.12 ps at FF for 1.2, within 0.61 ps
-  and 0.63 ps for 1.3, within 0.75 ps and 0.45 ps for 1.4, and within
-  2.75 ps and 2.58 ps for 1.5 (on the AXI4-Lite inputs; at most 3.0 ps). The checks
-  are seen to fail on a LEF without one pin and a model without one arc
-  (`runs/release-1.5.rst`). 1.3's LEF has its own outline and pins; 1.4's
-  and 1.5's equal 1.2's.
+  M7, and the models' setup, hold and clock-to-output lie within 1.11 ps
+  of the block's timing at SS and 1.09 ps at FF for 1.2, within 0.56 ps
+  and 0.59 ps for 1.3, within 2.47 ps and 2.45 ps for 1.4, and within
+  1.62 ps and 1.63 ps for 1.5 (at most 3.0 ps; run gap-01). The checks
+  are seen to fail on a LEF without one pin and a model without one arc.
 - The project's checks: stack test, floorplan and scan checks, four-state
   reset check, scan flush of every chain, clock tree report, GDS layer scan,
   spare check, Vt share, grid tracks, idle power, and the equivalence proof
@@ -466,13 +522,18 @@ Open:
   of 30 and `pnc_5tap` with 27 of 30, since their draws hold one mutant
   that sign-off sets aside by rule; their survivors are faults that
   survive on the other levels too.
-- The hand-off model check on `pnc_5tap`: the SS model gives
-  `s_coef_tvalid`'s hold as 162.07 ps where the block needs 156.79 ps,
-  5.28 ps over the 3.0 ps bound; the model is the stricter. The gap
-  follows one AO331x1 on the path and not the cells around it; laypnr's
-  timer and model writer differ there, and the cause inside the model
-  writer is not proven (run 5tap-06). `make handoff` fails on that level
-  and runs its other parts.
+- The hand-off model check on `pnc_5tap`: on run gap-01's layout the SS
+  model gives `s_coef_tvalid`'s hold as 155.13 ps where the block needs
+  149.00 ps (6.13 ps over the block, against the 3.0 ps bound), and the FF
+  model 97.72 ps against 94.69 ps (3.03 ps); the model is the stricter in
+  both. On release 1.6's layout the SS gap followed one AO331x1 on the
+  path and not the cells around it; laypnr's timer and model writer differ
+  there, and the cause inside the model writer is not proven (run
+  5tap-06). `make handoff` fails on that level and runs its other parts.
+- Sign-off's clock skew on `pnc` and `pnc_eco1` is 46.2 ps and their port
+  skew 36.3 ps against the 47.05 ps bound, where release 1.2 had 29.6 ps
+  and 16.1 ps; the base has no skew bound of its own, and its trees were
+  not tuned again (run gap-01).
 - The fakeram macros have no layout or characterized views in the kit. DRC
   and LVS take them as black boxes, and their timing and power are estimates.
 - The trial top level has no power grid and was not streamed to GDS or run
