@@ -170,6 +170,14 @@ needs 149.00 ps (6.13 ps), and the FF model 97.72 ps against 94.69 ps
 both. Its trial top level meets timing at SS and FF and its fault runs
 fail as required.
 
+Pictures
+--------
+
+The final placements of the five-tap derivative and of the base, drawn by
+``make LEVEL=pnc_5tap placement-picture`` and ``make placement-picture``:
+``runs/img/gap-01-5tap-placement.png`` and
+``runs/img/gap-01-pnc-placement.png``.
+
 CI
 --
 

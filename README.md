@@ -37,10 +37,10 @@ The project holds six sign-off levels:
   utilization, with release 1.2's pins in release 1.2's order. It needs a
   slot of its own. Every mask is new.
 
-<img src="runs/img/5tap-06-placement.png" width="560" alt="release 1.6's placement: eight SRAM macros along the south edge in facing pairs with four pin channels, the logic region above them with 25 spare-cell groups, symbol ports west, output ports east, coefficient, AXI4-Lite and clock ports north">
+<img src="runs/img/gap-01-5tap-placement.png" width="560" alt="release 1.6's placement with the idle-gap mend: eight SRAM macros along the south edge in facing pairs with four pin channels, the logic region above them with 25 spare-cell groups, symbol ports west, output ports east, coefficient, AXI4-Lite and clock ports north">
 
-The picture is release 1.6's final placement (5tap-06's layout), drawn by
-`make LEVEL=pnc_5tap placement-picture`: the eight SRAM macros along the
+The picture is release 1.6's final placement with the idle-gap mend (run
+gap-01's layout), drawn by `make LEVEL=pnc_5tap placement-picture`: the eight SRAM macros along the
 south edge in facing pairs, each pair's pins facing a 10 um channel; the
 logic region above them; the 25 spare groups; the symbol ports west, the
 output ports east and the coefficient, AXI4-Lite and clock ports north. The
