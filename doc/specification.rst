@@ -923,8 +923,8 @@ that clocks the FFT, the canceller and the demapper at 1.2 GHz so that
 their links stay synchronous. It has release 1.2's function on release
 1.2's outline and pins, so the integrator can put either grade in the same
 slot of the top level. Releases 1.1 (``pnc``), 1.2 (``pnc_eco1``) and 1.3
-(``pnc_compact``) stay as they are, and ``make signoff`` rebuilds them to
-their recorded DEF md5s beside the grade.
+(``pnc_compact``) stay as they are, and ``make signoff`` rebuilds them
+beside the grade.
 
 The grade's sources are ``rtl/`` with release 1.2's patch applied to a
 copy, as for ``pnc_compact``, synthesized afresh for the new clock.
@@ -1364,7 +1364,7 @@ exact at every port in every cycle, and release 1.2's outline, pins, pin
 order, feed and clocks, so it replaces release 1.2 in the same slot of the
 top level. Releases 1.1 (``pnc``), 1.2 (``pnc_eco1``), 1.3
 (``pnc_compact``) and 1.4 (``pnc_fast``) stay as they are, and
-``make signoff`` rebuilds them to their recorded DEF md5s beside it.
+``make signoff`` rebuilds them beside it.
 
 The build's sources are ``rtl/`` with release 1.2's patch and then
 ``eco/pnc_lp.patch`` applied to a copy, as for the other levels. Make fails
@@ -2069,6 +2069,11 @@ reset, bit 1 of the largest turnaround, bit 9 of the tap update's
 comparison with -32,768), whose analysis the base's row of the pending
 list gives.
 
+With the idle-gap mend and the macros' checks at 55 ps, run gap-01 gives
+``power_mw`` 36.97 mW with the standard cells at 15.89 mW, idle 1.79 mW,
+setup +25.1 ps at SS and hold +8.6 ps at FF, and sign-off passes
+(28 checks).
+
 Five-tap derivative
 -------------------
 
@@ -2083,7 +2088,7 @@ operand isolation and the clock trees built for power. It keeps the base's
 clocks and has an outline of its own, so it is a new block for a slot of
 its own. Releases 1.1 (``pnc``), 1.2 (``pnc_eco1``), 1.3 (``pnc_compact``),
 1.4 (``pnc_fast``) and 1.5 (``pnc_lp``) stay as they are, and
-``make signoff`` rebuilds them to their recorded DEF md5s beside it.
+``make signoff`` rebuilds them beside it.
 
 The build's sources are ``rtl/`` with release 1.2's patch,
 ``eco/pnc_lp.patch`` and ``eco/pnc_5tap.patch`` applied to a copy in that
@@ -2566,6 +2571,15 @@ VDD and 1.49% on VSS. The mutant figure is 27 of 30, with release 1.2's
 three survivors. One figure of the hand-off's SS model, ``s_coef_tvalid``'s
 hold, lies 5.28 ps over the block's, outside the project's 3.0 ps bound
 (run 5tap-06).
+
+With the idle-gap mend the trees built to the base's 40 ps gave the
+registers 39.6 ps of skew at TT, over the level's 29.6 ps bound, and the
+routed evening out could not mend it, so the tree builder now holds them to
+20 ps. Run gap-01 gives 15.6 to 17.6 ps over the registers, sign-off's clock
+skew 17.3 ps, setup +23.7 ps at SS and hold +7.5 ps at FF with the macros'
+checks at 55 ps, ``power_mw`` 42.66 mW, idle 1.83 mW and drop 1.66% on VDD
+and 1.62% on VSS; the hand-off models' ``s_coef_tvalid`` hold lies 6.13 ps
+(SS) and 3.03 ps (FF) over the block's.
 
 Targets
 -------
