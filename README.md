@@ -580,7 +580,9 @@ derivative's reset check joined); for 1.2 it passed at 54ead51 in
 10 min 1 s, for 1.1 at 1162aeb in 7 min 23 s (8 threads), and for 1.0 at
 ec9c0ba in 9 min 19 s.
 
-`make signoff` builds release 1.1's base from a clean checkout to GDS,
+Run gap-01's layouts were built with `THREADS=4`, and `make signoff
+THREADS=4` rebuilds them; a rebuild at another thread count was not
+compared with them. `make signoff` builds release 1.1's base from a clean checkout to GDS,
 runs the project's checks on it (`make check-final`) and its whole
 sign-off as level `pnc` (`make signoff-base`); then it builds the ECO
 (`make eco1`, `make eco1-reference`), runs `make check-eco1` and the whole
