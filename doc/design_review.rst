@@ -857,8 +857,11 @@ changed by ECO again, and signed off again.
        gap-prefail``, in CI), while case C passes on the mended copy. The
        bench's gaps last 165,840 cycles, not 11 or 16 slot times: the
        unmended block has no sense of time, and the mended one acts at
-       163,840 cycles whatever the gap's length. Every level laid out
-       again, or changed by ECO again, and signed off (run gap-01)
+       163,840 cycles whatever the gap's length. Case A sends two
+       symbols in each of slots 0 to 5, back to back, not fourteen at
+       the symbol rate, and cases B and C run at ``PASS_LIMIT`` 2. Every
+       level laid out again, or changed by ECO again, and signed off
+       (run gap-01)
    * - F16-2
      - The SDCs derated the fakeram cells' delays by 10% but not their
        setup and hold checks, so every path into the eight macros was

@@ -32,7 +32,12 @@ What changed
 
   Case A's first slot (tuser 00) is dropped and slot 5's symbol comes out
   in its place; in B and C the right symbol comes out with the old set or
-  the old seed.
+  the old seed. The bench's cases differ from the cases as found in three
+  ways: the gaps last 165,840 cycles, not 11 or 16 slot times; case A
+  sends two symbols in each of slots 0 to 5, back to back, not fourteen at
+  the symbol rate; cases B and C run at ``PASS_LIMIT`` 2. They live in the
+  queue run, since the bench already has the twelve runs that sign-off
+  allows.
 - The SRAM checks (commit 4268f9e): ``set_timing_derate -early 1.10`` and
   ``-late 1.10 -cell_check`` on the fakeram cells in all three SDCs. The
   macros' setup and hold checks read 55.00 ps at SS and FF in the flow's
