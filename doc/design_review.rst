@@ -883,4 +883,4 @@ changed by ECO again, and signed off again.
      - ``make ci`` runs ``function-lp``: sign-off's lock, design and bench
        on release 1.5's sources.
      - closed: ``make ci`` runs ``function-lp``; CI passed from a clean
-       clone at a0e3259
+       clone at a0e3259 and at 2dfd6bd

@@ -186,5 +186,6 @@ The final placements of the five-tap derivative and of the base, drawn by
 CI
 --
 
-``.ci/run`` from a clean clone of a0e3259 with an empty ``HOME``, at
-``THREADS=4`` beside a sign-off run: passed in 30 min 18 s.
+``.ci/run`` from a clean clone with an empty ``HOME``: passed at a0e3259
+in 30 min 18 s (``THREADS=4``, beside a sign-off run), and at 2dfd6bd in
+16 min 46 s (8 threads, alone).

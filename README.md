@@ -568,7 +568,8 @@ lock,design,bench` on its sources with the five-tap vectors
 (`make function-5tap`) and `make ci-5tap`, whose floorplan faults add a
 pin moved from the frozen reference and a die one row taller.
 From a clean clone with an empty `HOME` it
-passed at a0e3259 (the idle-gap mend, every level's sources) in
+passed at 2dfd6bd (run gap-01's records) in 16 min 46 s (8 threads,
+alone), at a0e3259 (the idle-gap mend, every level's sources) in
 30 min 18 s (`THREADS=4`, beside a sign-off run), at a8b4956 (release
 1.6's commit) in 29 min 51 s (`THREADS=4`,
 beside the release run's sign-off), at 5ebc7d0 (release 1.5's commit) in 16 min 43 s (beside the
