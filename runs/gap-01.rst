@@ -74,7 +74,8 @@ check-eco1`` for release 1.2), at the scripts of commit 98a946d. A stage
 reruns when its inputs' content changes: the later script commits reran
 the stages of the levels built before them, and each gave the same final
 DEF (the base rebuilt from its floorplan in a folder of its own; the
-compact derivative and the low-power build from their trees).
+compact derivative, the speed grade and the low-power build from their
+trees; release 1.2's ECO again on the base).
 
 .. list-table::
    :header-rows: 1
