@@ -122,6 +122,12 @@ Each level's whole sign-off ran once on these layouts with ``--record``
     SIGNOFF PASS pnc_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pnc_5tap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+A second whole sign-off of ``pnc_5tap`` on the same layout, without
+``--record``, compared its figures with the recorded ones::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pnc_5tap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Every check passes on every level but ``mutants`` on the four levels whose
 ``mutants:all`` rows in ``signoff/pending`` start with ``tool:``. Their
 survivors are the same five as before (6, 9, 10, 15 and 25: an output

@@ -60,7 +60,10 @@ each open only on its `mutants:all` row, whose reason starts with `tool:`
 not raise, at 25 of 30 against a bar of 26, with the same five survivors
 that the project's proofs and analysis show to change no port). The
 `record` check had nothing to compare in these runs, which wrote the
-figures to `runs/signoff.csv` (`--record`). The outlines and pins are the
+figures to `runs/signoff.csv` (`--record`); a second whole sign-off of
+`pnc_5tap` on the same layout then gave SIGNOFF PASS with 29 checks
+passing, its `record` check 17 of 17 figures within 2% of the recorded
+ones. The outlines and pins are the
 released ones. The project's checks pass on all six. One project check
 misses, as in release 1.6: the five-tap level's hand-off models ask more
 hold on `s_coef_tvalid` than the block needs, 6.13 ps at SS and 3.03 ps at
