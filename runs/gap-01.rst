@@ -122,11 +122,14 @@ Each level's whole sign-off ran once on these layouts with ``--record``
     SIGNOFF PASS pnc_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pnc_5tap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-A second whole sign-off of ``pnc_5tap`` on the same layout, without
-``--record``, compared its figures with the recorded ones::
+A second whole sign-off of ``pnc_5tap`` and of ``pnc_lp`` on the same
+layouts, without ``--record``, compared their figures with the recorded
+ones::
 
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS pnc_5tap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pnc_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every check passes on every level but ``mutants`` on the four levels whose
 ``mutants:all`` rows in ``signoff/pending`` start with ``tool:``. Their

@@ -61,9 +61,9 @@ not raise, at 25 of 30 against a bar of 26, with the same five survivors
 that the project's proofs and analysis show to change no port). The
 `record` check had nothing to compare in these runs, which wrote the
 figures to `runs/signoff.csv` (`--record`); a second whole sign-off of
-`pnc_5tap` on the same layout then gave SIGNOFF PASS with 29 checks
-passing, its `record` check 17 of 17 figures within 2% of the recorded
-ones. The outlines and pins are the
+`pnc_5tap` and of `pnc_lp` on the same layouts then gave SIGNOFF PASS with
+29 checks passing on each, their `record` checks 17 of 17 and 18 of 18
+figures within 2% of the recorded ones. The outlines and pins are the
 released ones. The project's checks pass on all six. One project check
 misses, as in release 1.6: the five-tap level's hand-off models ask more
 hold on `s_coef_tvalid` than the block needs, 6.13 ps at SS and 3.03 ps at
