@@ -1,7 +1,8 @@
-# Hemipode-PNC sign-off configuration, level pnc_5tap: release 1.6, the
-# low-power build with release 1.2's function, clocks, outline and pins.
-# The locked limits are the base's and two goals on the power at TT; the
-# power feed is written from the level's final layout
+# Hemipode-PNC sign-off configuration, level pnc_5tap: release 1.6, release
+# 1.5's block at N_TAPS = 5, with an outline and pins of its own.
+# The locked limits are the base's with the five-tap cell ceiling and
+# outline, and goals on throughput, macro area and die area; the power
+# feed is written from the level's final layout
 # (make LEVEL=pnc_5tap power-feed).
 include = ["signoff/pnc_5tap.limits.toml", "signoff/pnc_5tap_power.toml"]
 design = "flow/pnc_5tap_design.json"
@@ -9,7 +10,9 @@ design = "flow/pnc_5tap_design.json"
 # The two clocks come from one source, ctrl_clk by a synchronous divide
 related_clocks = [["core_clk", "ctrl_clk"]]
 
-# The twice-patched RTL, synthesized with the base's script, is the reference
+# Release 1.1's RTL with four patches (release 1.2's ECO, the idle-gap mend,
+# release 1.5's power patch, five taps), synthesized with the base's script,
+# is the reference
 [files]
 synth = "build/pnc_5tap/synth/pnc.v"
 def = "build/pnc_5tap/6_final.def"

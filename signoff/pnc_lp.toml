@@ -9,7 +9,9 @@ design = "flow/pnc_lp_design.json"
 # The two clocks come from one source, ctrl_clk by a synchronous divide
 related_clocks = [["core_clk", "ctrl_clk"]]
 
-# The twice-patched RTL, synthesized with the base's script, is the reference
+# Release 1.1's RTL with three patches (release 1.2's ECO, the idle-gap mend,
+# release 1.5's power patch), synthesized with the base's script, is the
+# reference
 [files]
 synth = "build/pnc_lp/synth/pnc.v"
 def = "build/pnc_lp/6_final.def"
