@@ -67,7 +67,7 @@ export PNC_DENSITY := $(PLACE_DENSITY)
 
 .PHONY: stack synth floorplan scan spares stitch place cts route eco finish gds power-feed pictures placement-picture \
         early check-floorplan check-clock check-gds check-spares check-final signoff test-stack test-model \
-        function gap-prefail mutant-proofs xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
+        function gap-prefail probe probe-slot mutant-proofs xcheck scan-flush scan-flush-final idle-power equivalence handoff handoff-sdc handoff-trial \
         handoff-faults handoff-base function-eco1 ci clean FORCE signoff-level signoff-compact handoff-level \
         handoff-compact ci-compact check-floorplan-faults \
         signoff-fast handoff-fast ci-fast check-floorplan-grown grade-paths \
@@ -471,6 +471,16 @@ gap-prefail: base-src
 # where its proof must fail
 mutant-proofs:
 	bash tests/mutants/prove.sh $(BUILD)/mutants
+
+# Cycle figures of the interface document and the specification, measured
+# on the RTL of release 1.2 (three taps) and release 1.6 (five taps). They
+# print what they see and hold no expected value; a wait that never ends
+# fails the run.
+probe: eco-src five-tap-src
+	bash tests/probe/run.sh pnc_eco1 pnc_5tap
+
+probe-slot: eco-src five-tap-src
+	bash tests/probe_slot/run.sh
 
 # Every control output known after the shortest reset
 # The compact derivative runs it on its patched copy of the sources.
