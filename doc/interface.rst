@@ -167,6 +167,11 @@ whatever its slot numbers. A set must not load more than a gap before its
 slot's first symbol with nothing in between: offer a slot's set at the
 slot's start.
 
+After a frame's ``tlast``, the first beat of the next frame on that stream
+is taken at the 9th ``core_clk`` edge after the edge that takes the
+``tlast`` at the earliest (the 6th for sets). Otherwise it is taken within 3
+cycles of ``tvalid`` rising, given a free buffer (for sets, a clear ``V``).
+
 ``s_sym_tready`` is low while the packer's clock gate is closed. The gate
 opens in the cycle after ``s_sym_tvalid`` or ``s_coef_tvalid`` is first seen
 high, and ``tready`` can rise in the cycle after that. ``s_sym_tready`` is
@@ -212,9 +217,10 @@ The register file is on ``ctrl_clk``. Addresses are byte addresses; bits
      - ``STATUS``
      - RO
      - 0
-     - [0] lane busy; [1] coefficient set valid (``V``); [7:4] its slot
-       number ``T``; [10:8] passes of the last completed symbol; [15:12]
-       symbols queued (0 to 2)
+     - [0] lane busy (a symbol's passes are running); [1] coefficient set
+       valid (``V``); [7:4] the slot number ``T`` of the last good set (kept
+       while ``V`` is clear, 0 after reset); [10:8] passes of the last
+       completed symbol; [15:12] symbols queued (0 to 2)
    * - 0x014
      - ``ERRORS``
      - W1C
@@ -271,6 +277,13 @@ The register file is on ``ctrl_clk``. Addresses are byte addresses; bits
 moment sets ``DONE`` and updates ``SYMBOL_COUNT``, ``LAST_TAP0`` and
 ``STATUS[10:8]``. ``STATUS[15:12]`` counts the received symbols that wait in
 full buffers and have not started.
+
+An event reaches ``ERRORS``, its counter and ``STATUS`` within 10
+``core_clk`` cycles of the ``tlast``, or of the start or end of the symbol
+ahead, that decides it. A completed symbol's ``DONE``, ``SYMBOL_COUNT``,
+``LAST_TAP0``, ``NO_CONVERGE`` and ``STATUS[10:8]`` are set before its first
+output beat. A read returns the registers as they stand before the
+``ctrl_clk`` edge at which it is taken.
 
 NO_CONVERGE
 ~~~~~~~~~~~
@@ -329,13 +342,14 @@ Other cases:
 - A W1C write and a set at the same ``core_clk`` edge: the bit stays 1.
   A W1C write with ``wdata[4]`` = 0, or with ``wstrb[0]`` low, leaves it as
   it is.
-- Reset: ``NO_CONVERGE`` and ``IRQ_ENABLE[4]`` are 0 from the first edge of
-  the reset. A reset in mid-traffic loses the symbol in flight, so that
+- Reset: ``NO_CONVERGE`` is 0 from the first ``core_clk`` edge of the
+  reset, and ``IRQ_ENABLE[4]`` from the first ``ctrl_clk`` edge of the
+  reset. A reset in mid-traffic loses the symbol in flight, so that
   symbol never sets the bit. The bit is 0 after the reset until a symbol
   that started after the reset completes with the condition above.
-- An access in the first ``ctrl_clk`` cycle after reset: a read of
-  ``ERRORS`` gives 0 in bit 4, a write of ``IRQ_ENABLE`` sets or clears
-  bit 4 as written, and a W1C write finds the bit already 0.
+- The first access after reset: a read of ``ERRORS`` gives 0 in bit 4, a
+  write of ``IRQ_ENABLE`` sets or clears bit 4 as written, and a W1C write
+  finds the bit already 0.
 - ``irq`` follows ``ERRORS & IRQ_ENABLE`` within two ``ctrl_clk`` cycles,
   bit 4 included.
 
@@ -420,8 +434,11 @@ completes (the cycle in which ``bvalid`` rises).
    * - ``IRQ_ENABLE``
      - at once
 
-A write that completes within 4 ``core_clk`` cycles of a capture point may
-apply to either symbol.
+With the lane idle, an output buffer free and its set loaded, a symbol's
+pass 1 starts at the 8th ``core_clk`` edge after the edge that takes its
+``tlast`` beat. A write whose ``bvalid`` rises by the 7th edge applies to
+that symbol. Elsewhere, a write that completes within 4 ``core_clk`` cycles
+of a capture point may apply to either symbol.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -440,6 +457,9 @@ AXI4-Lite input is captured only by ``ctrl_clk`` registers.
   with no read response waiting, with ``arready`` high for that cycle.
   ``rvalid`` rises in the next cycle with the data and stays high until
   ``rready``.
+* A response counts as waiting until the edge at which it is taken, so the
+  next write is taken two ``ctrl_clk`` cycles after the B handshake at the
+  earliest, and the next read two cycles after the R handshake.
 * ``wstrb`` selects the bytes written. A read-only or reserved bit ignores
   the write.
 * An offset that is not in the table answers ``SLVERR`` (``2'b10``) on read
@@ -457,15 +477,21 @@ AXI4-Lite input is captured only by ``ctrl_clk`` registers.
 Reset
 -----
 
-The block is in reset from the first ``core_clk`` edge at which ``rst_n`` is
-sampled low to the first edge at which it is sampled high. A beat or
-request whose handshake completes at the first of those edges is lost with
+The ``core_clk`` registers are in reset from the first ``core_clk`` edge at
+which ``rst_n`` is sampled low to the first edge at which it is sampled
+high. The ``ctrl_clk`` registers, the AXI4-Lite port and ``irq`` among them,
+are in reset from the first ``ctrl_clk`` edge at which ``rst_n`` is sampled
+low to the first at which it is sampled high. A beat or request whose
+handshake completes at the first of those edges of its clock is lost with
 the reset. In every later cycle of the reset every ``tready``, ``awready``,
 ``wready`` and ``arready`` is low, and every ``tvalid``, ``bvalid`` and
 ``rvalid`` is low, so no handshake completes at any later edge of the
-reset or at the edge that ends it. A port can take a transfer in the first
-cycle after the reset: the stream ports at the first ``core_clk`` edge after
-it, and the AXI4-Lite ports at the first ``ctrl_clk`` edge after it. ``tlast``, ``bresp``,
-``rresp`` and ``irq`` are also reset, so no control output is unknown after
-reset. A transaction that the AXI4-Lite master started before the reset is
-never answered, so the master must be reset with the block.
+reset or at the edge that ends it. After the reset, a stream port takes a
+frame as "Symbols and sets" gives. The AXI4-Lite slave sees a request at
+each ``ctrl_clk`` edge from the one that ends its reset, and takes it one
+cycle after it first sees it, as at any time. A request raised after the
+reset is therefore taken at the second ``ctrl_clk`` edge after the reset at
+the earliest. ``tlast``, ``bresp``, ``rresp`` and ``irq`` are also reset, so
+no control output is unknown after reset. A transaction that the
+AXI4-Lite master started before the reset is never answered, so the master
+must be reset with the block.

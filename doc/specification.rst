@@ -115,7 +115,7 @@ separately.
    * - decision byte
      - 8
      - data: ``{i_Q + 8, i_I + 8}``, I index in the low nibble; PTRS: each
-       nibble 8 if its axis of z is >= 0, else 7
+       nibble 8 if its axis of z is >= 0, else 7, I in the low nibble
    * - ``eps_k``
      - 16
      - ``sat16(d_k - z_k)``
@@ -229,17 +229,17 @@ old output word is read so that its decision bits meet stage 7. A new output
 word is written every 8 subcarriers.
 
 The tap turnaround is the time from the read of a pass's last symbol word to
-new taps in the tap registers. It is counted in clock edges: the edge at
-which the macro samples the last read address is edge 1, and the edge at
-which the tap registers take the new value is edge T. T is at most 20, for
-the LMS update and for the seed alike, wherever the last PTRS subcarrier
-lies (subcarrier 1,583 included). Pass 1 runs with the identity taps, so
-the PTRS product can be formed from ``e_k r_k`` without the ICI filter
-stages. The sequencer starts the next pass when the taps
-are loaded, so a pass costs 1,584 cycles plus a gap of about 25. The lane
-counts the turnaround and the sequencer holds the last and the largest
-value in the ``TURNAROUND`` register. An assertion in ``pnc_seq`` fails the
-simulation on a turnaround over 20 cycles.
+new taps in the tap registers. It is counted in clock edges: the edge at which
+the macro samples the last read address is edge 1, and the edge at which the
+tap registers take the new value is edge T. T is at most 20, for the LMS
+update and for the seed alike, wherever the last PTRS subcarrier lies
+(subcarrier 1,583 included). Pass 1 runs with the identity taps, so the PTRS
+product can be formed from ``e_k r_k`` without the ICI filter stages. The
+sequencer starts the next pass when the taps are loaded, so a pass costs 1,601
+cycles (at five taps, 1,602 for passes 2 to 5). The lane counts the turnaround
+and the sequencer holds the last and the largest value in the ``TURNAROUND``
+register. An assertion in ``pnc_seq`` fails the simulation on a turnaround
+over 20 cycles.
 
 Internal handshakes
 ~~~~~~~~~~~~~~~~~~~
@@ -339,6 +339,9 @@ nothing is never left for a new slot. With
    set. A set that loads is judged by rules 1, 2 and 4.
 6. A bad set while H waits for a set drops H.
 
+A set whose ``tlast`` is taken up to 3 ``core_clk`` edges after H's counts
+when H is judged; a later one does not.
+
 A dropped symbol sets ``SYM_DROP`` and counts in ``SYM_DROP_COUNT``. It
 produces no output.
 
@@ -365,13 +368,18 @@ starting a new slot remains for a slot number that comes back without a gap,
 after 16 slots of traffic.
 
 The channel estimator must offer a slot's set no later than the end of that
-slot's first symbol, so that the set has loaded before the lane needs it. A
-set offered later delays every symbol of its slot. A set that loads more
-than an idle gap before its slot's first symbol, with nothing else between,
-is released unused, so the estimator offers a slot's set no earlier than the
-slot's start. A set that depends on
-pilots inside the same slot can stall the symbol stream, and the integration
-notes say so.
+slot's first symbol. While the store holds the previous slot's set, it takes
+the new one only once the slot's first symbol has arrived and the previous
+slot's symbols have finished, so that symbol waits for the load: its pass 1
+starts 1,599 cycles after its ``tlast``, against 8 for other symbols. At a
+symbol every 9,478 cycles the symbol rate holds, and the FFT waits at most 2
+cycles a frame. A set offered later delays every symbol of its slot and can
+stall the FFT: offered a symbol late, at five passes, it holds
+``s_sym_tready`` low for 121 cycles (125 at five taps). A set that loads
+more than an idle gap before its slot's first symbol, with nothing else
+between, is released unused, so the estimator offers a slot's set no earlier
+than the slot's start. A set that depends on pilots inside the same slot can
+stall the symbol stream, and the integration notes say so.
 
 Buffers and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -380,9 +388,11 @@ The lane starts a symbol only when the whole frame is in its buffer, since
 the framing is known only at ``tlast``. It writes the passes of a symbol into
 one output buffer. When the symbol ends, that buffer passes to the drain,
 and the lane takes the other one once the drain has emptied it. A slot of 14
-symbols, offered back to back with one coefficient load, takes about
-1,584 + 14 x 8,030 + 792 cycles at five passes. The limit is 9,478 cycles a
-symbol.
+symbols, offered back to back with one coefficient load, takes 114,486
+cycles (114,542 at five taps) at five passes, from its first beat to its
+last output beat: 8,177 (8,181) cycles a symbol. A symbol of five passes
+holds the lane 8,007 cycles (8,011), from its pass 1 to the next symbol's.
+The limit is 9,478 cycles a symbol.
 
 Clocks, reset and clock gating
 ------------------------------
@@ -1338,8 +1348,8 @@ In the order in which they are most at risk:
   placement gives the share; the grade's release run records both.
 - Idle over full-load standard-cell power, 15%. Release 1.2 reads 4.33%
   (0.868 mW idle over 20.078 mW at full load, TT). The bench's full load
-  is a symbol every 9,478 cycles, which keeps the lane busy about 8,030
-  cycles of each (85%). At the 1.2 GHz line rate a symbol lasts 10,704
+  is a symbol every 9,478 cycles, which keeps the lane busy 8,005
+  cycles of each (84%). At the 1.2 GHz line rate a symbol lasts 10,704
   cycles, so the lane is busy 75% of them, and the full load's
   denominator is overstated. If the active part, 20.078 - 0.868 =
   19.210 mW, scales with the lane's busy share (9,478 / 10,704 = 0.885),

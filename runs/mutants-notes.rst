@@ -184,3 +184,8 @@ arguments above and on the bench runs that pass on them.
 
 The five survivors stand, and the ``pnc:mutants:all`` row stays in
 ``signoff/pending`` with these reasons.
+
+Run again at 04d74cb with signoff 1.6d and the default ``patience``
+(``signoff run signoff/pnc.toml --only mutants``, 2026-12-27): 25 of 30
+caught, 20 of 20 in control logic, with the same five survivors (6, 9, 10,
+15, 25). The row stays.

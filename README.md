@@ -71,7 +71,12 @@ FF, over the model check's 3.0 ps bound, so `make handoff` fails on that
 level after running its other parts, which pass. The figures below come
 from run gap-01 (`runs/gap-01.rst`), unless a row names another source;
 the release sections further down describe each release as it was
-released.
+released. The port timing that the interface document and the
+specification state (resets, first access, response gaps, capture points,
+register latency, frame gaps, queue outcomes, pass, symbol and slot
+cycles, the slot change at the symbol rate) was measured on the RTL of
+releases 1.2 and 1.6 by the cycle probes at commit 527b048 (run
+probe-01, `runs/probe-01.rst`).
 
 ## Targets and results
 
@@ -500,6 +505,9 @@ Closed:
   state, in every mode, level and hand-off SDC, and every level meets
   timing against them (run gap-01). Review row F16-2.
 - CI benches release 1.5's sources (`make function-lp`). Review row F16-3.
+- The port timing of the interface document and the specification,
+  measured on the RTL of releases 1.2 and 1.6 by the cycle probes
+  (`make probe`, `make probe-slot`; run probe-01).
 - Clock buffers counted by one rule in every release record
   (`make clock-buffers`).
 - Hand-off views of releases 1.2, 1.3, 1.4, 1.5 and 1.6 (`make handoff`;
@@ -524,7 +532,9 @@ Open:
   `pnc_fast`, in `tool:` rows of `signoff/pending`. `pnc_lp` passes with 26
   of 30 and `pnc_5tap` with 27 of 30, since their draws hold one mutant
   that sign-off sets aside by rule; their survivors are faults that
-  survive on the other levels too.
+  survive on the other levels too. `pnc`'s mutants run again with
+  signoff 1.6d at 04d74cb (`signoff run signoff/pnc.toml --only mutants`,
+  2026-12-27) gave the same 25 of 30 and the same five survivors.
 - The hand-off model check on `pnc_5tap`: on run gap-01's layout the SS
   model gives `s_coef_tvalid`'s hold as 155.13 ps where the block needs
   149.00 ps (6.13 ps over the block, against the 3.0 ps bound), and the FF
@@ -570,6 +580,9 @@ netlist over its 53% bound; and for the five-tap derivative: `signoff run --only
 lock,design,bench` on its sources with the five-tap vectors
 (`make function-5tap`) and `make ci-5tap`, whose floorplan faults add a
 pin moved from the frozen reference and a die one row taller.
+The cycle probes (`make probe`, `make probe-slot`) are measurements with no
+expected values and are not in `make ci`; together they take under a
+minute.
 From a clean clone with an empty `HOME` it
 passed at 2dfd6bd (run gap-01's records) in 16 min 46 s (8 threads,
 alone), at a0e3259 (the idle-gap mend, every level's sources) in
@@ -619,7 +632,7 @@ seven-layer stack from it.
 | `doc/` | specification, interface, design review, integration notes |
 | `rtl/` | SystemVerilog, one unit a file |
 | `model/` | bit-exact Python model, signal generator and vector writer |
-| `tb/`, `tests/` | testbench and vectors (release 1.1's; each level's build makes its own from its copy's model), scan and reset benches, stack test, mutant proofs, the idle-gap cases without the mend (`tests/gap/prefail.sh`) |
+| `tb/`, `tests/` | testbench and vectors (release 1.1's; each level's build makes its own from its copy's model), scan and reset benches, stack test, mutant proofs, the idle-gap cases without the mend (`tests/gap/prefail.sh`), the cycle probes (`tests/probe`, `tests/probe_slot`) |
 | `flow/` | constraints, stack derivation, layout stages, the ECO stage, the settings of the compact level, the speed grade and the low-power build and the five-tap derivative (`pnc_compact.mk`,
 `pnc_fast.mk`, `pnc_lp.mk`, `pnc_5tap.mk`), the frozen pins of the base,
 the compact derivative and the five-tap derivative (`pnc_pins.def` and
