@@ -112,8 +112,9 @@ Clocks and reset
   release 1.1 layout). The timing models carry these insertions in their
   arcs.
 - ``rst_n`` is synchronous to ``core_clk``, active low, and is held low for
-  at least 8 ``core_clk`` cycles. A port may take a transfer in the first
-  cycle after the reset.
+  at least 8 ``core_clk`` cycles. The ``ctrl_clk`` side enters and leaves
+  the reset at its own edges, and each port takes its first transfer after
+  the reset as the interface document's "Reset" section gives.
 - The AXI4-Lite master is reset with the block, because a reset abandons a
   transaction in progress.
 

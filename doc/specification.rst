@@ -416,9 +416,11 @@ transaction in progress. It must be held low for at least 8 ``core_clk``
 cycles. In that time every clock gate is open, since each gate's enable
 flip-flop resets to 1, and every register with a reset takes it. Datapath
 registers have no reset, and their valid bits do. The sequencer closes the
-gates in the first cycle after reset. While ``rst_n`` is low, every
-``tready``, ``awready``, ``wready`` and ``arready`` is low, and every
-``tvalid``, ``bvalid`` and ``rvalid`` is low.
+gates in the first cycle after reset. From the first edge of the reset in
+each clock domain to the edge that ends it, every ``tready``, ``awready``,
+``wready`` and ``arready`` is low, and every ``tvalid``, ``bvalid`` and
+``rvalid`` is low; the interface document's "Reset" section gives the
+edges.
 
 There is one clock gate a unit near the root of ``core_clk``: lane with tap
 update, PTRS estimator, packer and drain. Its enable comes from a flip-flop
