@@ -131,6 +131,24 @@ ones::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS pnc_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+A second whole sign-off of the other four levels on the same layouts, at
+c992ce5 (``make signoff-level``, ``signoff-eco1``, ``signoff-compact`` and
+``signoff-fast`` with ``THREADS=4``, one at a time, on 2026-12-27), gave
+the same verdicts with every recorded figure within 2%::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN pnc (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN pnc_eco1 (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN pnc_compact (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN pnc_fast (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Their setup and hold slacks are those of the first runs: +25.0 and +7.9 ps
+(``pnc``), +25.0 and +5.0 ps (``pnc_eco1``), +10.6 and +9.5 ps
+(``pnc_compact``), +27.3 and +8.6 ps (``pnc_fast``).
+
 Every check passes on every level but ``mutants`` on the four levels whose
 ``mutants:all`` rows in ``signoff/pending`` start with ``tool:``. Their
 survivors are the same five as before (6, 9, 10, 15 and 25: an output

@@ -63,7 +63,10 @@ that the project's proofs and analysis show to change no port). The
 figures to `runs/signoff.csv` (`--record`); a second whole sign-off of
 `pnc_5tap` and of `pnc_lp` on the same layouts then gave SIGNOFF PASS with
 29 checks passing on each, their `record` checks 17 of 17 and 18 of 18
-figures within 2% of the recorded ones. The outlines and pins are the
+figures within 2% of the recorded ones. A second whole sign-off of the
+other four levels on the same layouts, at c992ce5, gave the same verdicts,
+`pnc` 28 checks passing, `pnc_eco1` 29, `pnc_compact` 28 and `pnc_fast`
+28, each `record` check 17 of 17. The outlines and pins are the
 released ones. The project's checks pass on all six. One project check
 misses, as in release 1.6: the five-tap level's hand-off models ask more
 hold on `s_coef_tvalid` than the block needs, 6.13 ps at SS and 3.03 ps at
@@ -584,7 +587,8 @@ The cycle probes (`make probe`, `make probe-slot`) are measurements with no
 expected values and are not in `make ci`; together they take under a
 minute.
 From a clean clone with an empty `HOME` it
-passed at 2dfd6bd (run gap-01's records) in 16 min 46 s (8 threads,
+passed at c992ce5 (the port timing documents and the cycle probes) in
+17 min 44 s (8 threads, beside a sign-off run), at 2dfd6bd (run gap-01's records) in 16 min 46 s (8 threads,
 alone), at a0e3259 (the idle-gap mend, every level's sources) in
 30 min 18 s (`THREADS=4`, beside a sign-off run), at a8b4956 (release
 1.6's commit) in 29 min 51 s (`THREADS=4`,
