@@ -587,8 +587,9 @@ The cycle probes (`make probe`, `make probe-slot`) are measurements with no
 expected values and are not in `make ci`; together they take under a
 minute.
 From a clean clone with an empty `HOME` it
-passed at c992ce5 (the port timing documents and the cycle probes) in
-17 min 44 s (8 threads, beside a sign-off run), at 2dfd6bd (run gap-01's records) in 16 min 46 s (8 threads,
+passed at 5e854a9 (the second sign-offs' records) in 28 min 58 s
+(8 threads, alone), at c992ce5 (the port timing documents and the cycle
+probes) in 17 min 44 s (8 threads, beside a sign-off run), at 2dfd6bd (run gap-01's records) in 16 min 46 s (8 threads,
 alone), at a0e3259 (the idle-gap mend, every level's sources) in
 30 min 18 s (`THREADS=4`, beside a sign-off run), at a8b4956 (release
 1.6's commit) in 29 min 51 s (`THREADS=4`,
