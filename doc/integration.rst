@@ -577,10 +577,10 @@ estimates, as every power and drop figure of the macros is.
 What software sees
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.2's function, exact at every port in every cycle: the locked
-bench passes on the build unchanged, and ``ID`` reads 0x504E4301 as in
-release 1.2. Software cannot tell a 1.5 part from a 1.2 part by its
-registers.
+Release 1.2's function, exact at every port in every cycle: the bench of
+release 1.2's copy, with the idle-gap patch, passes on the build unchanged,
+and ``ID`` reads 0x504E4301 as in release 1.2. Software cannot tell a 1.5
+part from a 1.2 part by its registers.
 
 Streams
 -------

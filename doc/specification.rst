@@ -360,12 +360,14 @@ than a slot (125 us) at either clock. At its end:
 * the held ``c_0`` is forgotten: the next symbol to start is seeded as a
   slot's first.
 
-The gap needs no register and no port. With these rules one bad symbol or
-set costs at most its own slot, a set loaded before its slot's first symbol
-serves that slot, and a set left in the store over an idle gap of any length
-is never reused for a later slot. Rule 4's case of ``dist`` = 0 with H
-starting a new slot remains for a slot number that comes back without a gap,
-after 16 slots of traffic.
+The gap needs no register and no port. Its RTL, model and bench cases are
+the idle-gap patch, ``eco/pnc_gap.patch``, which every level's copy of the
+sources takes. With these rules one bad symbol or set costs at most its own
+slot, a set loaded before its slot's first symbol serves that slot, and a
+set left in the store over an idle gap of any length is never reused for a
+later slot. Rule 4's case of ``dist`` = 0 with H starting a new slot
+remains for a slot number that comes back without a gap, after 16 slots of
+traffic.
 
 The channel estimator must offer a slot's set no later than the end of that
 slot's first symbol. While the store holds the previous slot's set, it takes
@@ -704,16 +706,19 @@ symbol.
 Patch and level
 ~~~~~~~~~~~~~~~
 
-The RTL, model and testbench changes are one patch, ``eco/``, which
-``make`` applies to a copy in the build folder; it fails if the patch does
-not apply cleanly. The ECO's reference netlist is built incrementally, as
-an ECO's reference usually is: every unit whose RTL the patch leaves
+The RTL, model and testbench changes are one patch, ``eco/pnc_eco1.patch``,
+which ``make`` applies to a copy in the build folder; the idle-gap patch,
+``eco/pnc_gap.patch``, follows it on the same copy. Make fails if either
+patch does not apply cleanly. The idle-gap patch adds its cases to the
+queue run and remakes that run's vectors; every other run keeps release
+1.2's. The ECO's reference netlist is built incrementally, as an ECO's
+reference usually is: every unit whose RTL release 1.2's patch leaves
 unchanged keeps the cells of the 1.1 synthesis, found by its instances, and
-the register file, the sequencer, the status unit and the top come from
-the synthesis of the patched RTL with the 1.1 script. Sign-off's ``rtl``
-check holds that netlist to the patched RTL. The ECO is a second sign-off level, ``pnc_eco1``,
-with every limit of ``pnc``, a ``[frozen]`` table on the 1.1 routed
-database and goals of no cell added, removed or moved.
+the register file, the sequencer, the status unit and the top come from the
+synthesis of the patched RTL with the 1.1 script. Sign-off's ``rtl`` check
+holds that netlist to the patched RTL. The ECO is a second sign-off level,
+``pnc_eco1``, with every limit of ``pnc``, a ``[frozen]`` table on the 1.1
+routed database and goals of no cell added, removed or moved.
 
 Implementation on the spares
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -776,11 +781,12 @@ port budgets, pin sides, the eight macros, the Vt mix, the grid's track
 share, the drop limit and feed, idle power, throughput and nothing above
 M7. Releases 1.1 (``pnc``) and 1.2 (``pnc_eco1``) stay as they are.
 
-The derivative's sources are ``rtl/`` with release 1.2's patch applied to a
-copy, synthesized with the base's script. ``NO_CONVERGE`` is ordinary logic
-in the base layers, and equivalence is against that synthesis. The
-synthesis holds 47,745 cells; its scan netlist holds 6,847.6 um2 of cells,
-every flip-flop counted at its scan twin's area.
+The derivative's sources are ``rtl/`` with release 1.2's patch and then the
+idle-gap patch applied to a copy, synthesized with the base's script.
+``NO_CONVERGE`` is ordinary logic in the base layers, and equivalence is
+against that synthesis. The synthesis holds 47,745 cells; its scan netlist
+holds 6,847.6 um2 of cells, every flip-flop counted at its scan twin's
+area.
 
 Outline
 ~~~~~~~
@@ -938,10 +944,12 @@ slot of the top level. Releases 1.1 (``pnc``), 1.2 (``pnc_eco1``) and 1.3
 (``pnc_compact``) stay as they are, and ``make signoff`` rebuilds them
 beside the grade.
 
-The grade's sources are ``rtl/`` with release 1.2's patch applied to a
-copy, as for ``pnc_compact``, synthesized afresh for the new clock.
-``rtl/``, ``tb/`` and the patch do not change, so the testbench, the
-model's vectors and the function are release 1.2's. Equivalence is against
+The grade's sources are ``rtl/`` with release 1.2's patch and then the
+idle-gap patch applied to a copy, as for ``pnc_compact``, synthesized afresh
+for the new clock. ``rtl/``, ``tb/`` and both patches do not change, so the
+testbench and the function are release 1.2's with the idle-gap mend: the
+idle-gap patch adds its cases to the queue run and remakes that run's
+vectors, and every other run keeps release 1.2's. Equivalence is against
 the grade's own synthesis. ``signoff/pnc_fast.toml`` includes the locked
 ``signoff/pnc_fast.limits.toml``.
 
@@ -1378,15 +1386,17 @@ top level. Releases 1.1 (``pnc``), 1.2 (``pnc_eco1``), 1.3
 (``pnc_compact``) and 1.4 (``pnc_fast``) stay as they are, and
 ``make signoff`` rebuilds them beside it.
 
-The build's sources are ``rtl/`` with release 1.2's patch and then
-``eco/pnc_lp.patch`` applied to a copy, as for the other levels. Make fails
-if either patch does not apply cleanly. ``rtl/``, ``tb/`` and release 1.2's
-patch do not change, so the locked testbench, the model's vectors and the
-four-state reset check run on the copy unchanged, and the registers of the
-interface document read as in release 1.2. Equivalence is against the
-level's own synthesis. ``signoff/pnc_lp.toml`` includes the locked
-``signoff/pnc_lp.limits.toml``. Each change in the patch has a measured
-saving as its reason.
+The build's sources are ``rtl/`` with release 1.2's patch, the idle-gap
+patch and ``eco/pnc_lp.patch`` applied to a copy in that order, as for the
+other levels. Make fails if a patch does not apply cleanly. ``rtl/``,
+``tb/``, release 1.2's patch and the idle-gap patch do not change, so the
+testbench, the model's vectors and the four-state reset check are those of
+release 1.2's copy: the idle-gap patch adds its cases to the queue run and
+remakes that run's vectors, and every other run keeps release 1.2's. The
+registers of the interface document read as in release 1.2. Equivalence is
+against the level's own synthesis. ``signoff/pnc_lp.toml`` includes the
+locked ``signoff/pnc_lp.limits.toml``. Each change in
+``eco/pnc_lp.patch`` has a measured saving as its reason.
 
 Goals and limits
 ~~~~~~~~~~~~~~~~
@@ -2102,14 +2112,15 @@ its own. Releases 1.1 (``pnc``), 1.2 (``pnc_eco1``), 1.3 (``pnc_compact``),
 1.4 (``pnc_fast``) and 1.5 (``pnc_lp``) stay as they are, and
 ``make signoff`` rebuilds them beside it.
 
-The build's sources are ``rtl/`` with release 1.2's patch,
-``eco/pnc_lp.patch`` and ``eco/pnc_5tap.patch`` applied to a copy in that
-order. Make fails if a patch does not apply cleanly. The new patch sets
+The build's sources are ``rtl/`` with release 1.2's patch, the idle-gap
+patch, ``eco/pnc_lp.patch`` and ``eco/pnc_5tap.patch`` applied to a copy in
+that order. Make fails if a patch does not apply cleanly. The new patch sets
 ``N_TAPS_DEFAULT`` to 5, and the lane, the tap update and the register file
 size their lines, products, accumulators and ``TAPS`` from it. Any further
 change in the patch is exact at the ports in every cycle and has a failing
-path as its reason. The testbench is the locked one, run on vectors that
-the copy's model makes at five taps when the copy is built. Equivalence is
+path as its reason. The testbench is the locked one with the idle-gap
+patch, run on vectors that the copy's model makes at five taps when the
+copy is built; the queue run holds the idle-gap cases. Equivalence is
 against the level's own synthesis. ``signoff/pnc_5tap.toml`` includes the
 locked ``signoff/pnc_5tap.limits.toml``. Software sees release 1.2's
 block, except where the interface document gives the five-tap outcomes:

@@ -194,14 +194,16 @@ the five parts of `make handoff` from a clean checkout (`VERSION` holds
 runs 5tap-01 to 5tap-06. It is the five-tap derivative, level `pnc_5tap`. It is a new block for a slot of
 its own:
 
-- Sources: `rtl/` with release 1.2's patch, `eco/pnc_lp.patch` and
+- Sources: `rtl/` with release 1.2's patch, the idle-gap patch
+  (`eco/pnc_gap.patch`, since run gap-01), `eco/pnc_lp.patch` and
   `eco/pnc_5tap.patch` applied to a copy in that order (`eco/five_tap.mk`;
   each fails on fuzz). The new patch sets `N_TAPS_DEFAULT` to 5 and gives
   each tap its own copy of the gradient's `w_k` register, whose fanout to
   the ten multipliers of a component had missed setup by 35 ps (5tap-01,
-  5tap-03). The bench is the locked one, on vectors that the copy's model
-  makes at five taps when the copy is built (`eco/five_tap_vectors.py`);
-  it passes 16 of 16 and reads a turnaround of 19 cycles. Equivalence is
+  5tap-03). The bench is the locked one with the idle-gap patch, on vectors
+  that the copy's model makes at five taps when the copy is built
+  (`eco/five_tap_vectors.py`), the queue run with the idle-gap cases; it
+  passes 16 of 16 and reads a turnaround of 19 cycles. Equivalence is
   against the level's own synthesis (63,565 cells).
 - Outline: frozen from the first synthesis by the base's rule, 657 core
   rows, die 254.394 x 181.710 um (46,225.9 um2, ceiling 50,300 um2);
@@ -230,11 +232,13 @@ the four parts of `make handoff` from a clean checkout (`VERSION` holds
 runs lp-01 to lp-04. It is the low-power build, level `pnc_lp`, and it
 replaces release 1.2 in the same slot:
 
-- Sources: `rtl/` with release 1.2's patch and then `eco/pnc_lp.patch`
-  applied to a copy (`eco/lp.mk`; both fail on fuzz). The patch changes RTL
-  only: the bench, vectors and model are release 1.2's, and the locked
-  bench passes on it unchanged. Equivalence is against the level's own
-  synthesis (47,523 cells).
+- Sources: `rtl/` with release 1.2's patch, the idle-gap patch
+  (`eco/pnc_gap.patch`, since run gap-01) and `eco/pnc_lp.patch` applied to
+  a copy in that order (`eco/lp.mk`; each fails on fuzz). The last patch
+  changes RTL only, so the bench, vectors and model are those of release
+  1.2's copy: the idle-gap patch adds its cases to the queue run and
+  remakes that run's vectors, and every other run keeps release 1.2's.
+  Equivalence is against the level's own synthesis (47,523 cells).
 - SRAM clock gates: each wrapper clocks its macro through a
   `pnc_clock_gate` whose enable is the macro's own `ce`, so a macro sees
   edges only in the cycles in which it is accessed (8.2% on the workload).
@@ -268,11 +272,13 @@ Release 1.4 is the layout of commit de66def, built by `make signoff` and
   every port budget keeps its picoseconds, and the ports timed at half a
   period get 416.5 ps (`flow/constraints/pnc_fast_func.sdc`). The macro
   power of the drop analysis is 2.26 and 3.39 mW.
-- Sources: `rtl/` with release 1.2's patch applied to a copy, synthesized
+- Sources: `rtl/` with release 1.2's patch and then the idle-gap patch
+  (`eco/pnc_gap.patch`, since run gap-01) applied to a copy, synthesized
   afresh for 833 ps at high effort with the SLVT twins at a leak price of
   0.1 (47,072 cells, 14.9% SLVT); equivalence is against that synthesis.
-  `rtl/`, `tb/` and the patch are unchanged, and the grade has no RTL patch
-  of its own.
+  `rtl/`, `tb/` and both patches are unchanged, and the grade has no RTL
+  patch of its own. The idle-gap patch adds its cases to the queue run and
+  remakes that run's vectors; every other run keeps release 1.2's.
 - Outline and pins: release 1.2's die, core, macro row, channels, grid and
   feed, by its 625 core rows; the pins are placed at the base floorplan's
   places, and the LEF and pin order equal release 1.2's. Starting
@@ -296,10 +302,12 @@ Release 1.3 is the layout of commit 554003d, built by `make signoff` and
 `make handoff` from a clean checkout (`VERSION` holds 1.3) and recorded in
 `runs/release-1.3.rst`. It is the compact derivative, level `pnc_compact`:
 
-- Sources: `rtl/` with release 1.2's patch applied to a copy, synthesized
+- Sources: `rtl/` with release 1.2's patch and then the idle-gap patch
+  (`eco/pnc_gap.patch`, since run gap-01) applied to a copy, synthesized
   with the base's script (47,745 cells), so `NO_CONVERGE` is ordinary logic
-  and equivalence is against that synthesis. `rtl/`, `tb/` and the patch are
-  unchanged.
+  and equivalence is against that synthesis. `rtl/`, `tb/` and both patches
+  are unchanged. The idle-gap patch adds its cases to the queue run and
+  remakes that run's vectors; every other run keeps release 1.2's.
 - Flow: `make LEVEL=pnc_compact TARGET` runs the base's stages and checks
   in `build/pnc_compact/`. `flow/pnc_compact.mk` gives the derivative's
   settings; each defaults to the base's value, and the base rebuilds to its
@@ -337,8 +345,9 @@ Release 1.2 is the layout of commit 54ead51, built by `make signoff` and
 
 - The RTL, model and bench changes are one patch, `eco/pnc_eco1.patch`,
   which `make eco-src` applies with `git apply` to a copy in
-  `build/pnc_eco1/src/`; `rtl/` and `tb/` stay release 1.1's, as the lock
-  holds them. The patched bench checks the bit against the model in every
+  `build/pnc_eco1/src/`, followed by the idle-gap patch
+  (`eco/pnc_gap.patch`, since run gap-01); `rtl/` and `tb/` stay release
+  1.1's, as the lock holds them. The patched bench checks the bit against the model in every
   run that completes symbols and adds the cases of the interface (review
   rows ECO-1 to ECO-4). The throughput and workload runs give 1.1's figures.
 - The ECO stage (`make eco1`) works on release 1.1's routed database.
@@ -392,9 +401,12 @@ Release 1.1 is the layout of commit 504a2f0: release 1.0's RTL with 1,000
 spare cells in 25 groups, recorded in `runs/release-1.1.rst`. The base of
 release 1.2 is that layout: `make signoff-base` at release 1.2's commit
 rebuilds it byte for byte (final DEF md5 666ce812639173646e41265b121992fe
-at `THREADS=8`) and signs it off as level `pnc`. To rebuild release 1.1's
-own tree, clone, `git checkout 504a2f0`, link `build/` to an empty folder
-and run `make signoff` and `make handoff`. It is not signed off: the row
+at `THREADS=8`) and signs it off as level `pnc`. Level `pnc` now builds
+from a copy of `rtl/` and `tb/` with the idle-gap patch
+(`eco/pnc_gap.patch`, since run gap-01) and `eco/pnc_base_cases.patch`
+(`eco/gap.mk`). To rebuild release 1.1's own tree, clone,
+`git checkout 504a2f0`, link `build/` to an empty folder and run
+`make signoff` and `make handoff`. It is not signed off: the row
 `pnc:mutants:all` stays open.
 
 ## Release 1.0
