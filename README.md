@@ -599,7 +599,8 @@ The cycle probes (`make probe`, `make probe-slot`) are measurements with no
 expected values and are not in `make ci`; together they take under a
 minute.
 From a clean clone with an empty `HOME` it
-passed at 5e854a9 (the second sign-offs' records) in 28 min 58 s
+passed at 8608bfd (each level's sources name the idle-gap patch) in
+25 min 47 s (8 threads, alone), at 5e854a9 (the second sign-offs' records) in 28 min 58 s
 (8 threads, alone), at c992ce5 (the port timing documents and the cycle
 probes) in 17 min 44 s (8 threads, beside a sign-off run), at 2dfd6bd (run gap-01's records) in 16 min 46 s (8 threads,
 alone), at a0e3259 (the idle-gap mend, every level's sources) in
